@@ -8,7 +8,7 @@ GATE_SIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 RTL_SIM_OPTIONS := --threads $(CHECK_THREADS)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks scan-shift xprop xprop-rtl xprop-synth latency \
+.PHONY: checks scan-shift xprop xprop-rtl xprop-synth latency sram-model sram-model-probe \
   scan-shift-probe xprop-probe latency-probe
 
 checks: scan-shift xprop latency
@@ -116,3 +116,26 @@ latency-probe:
 	! $(CHECKS_MAKE) latency LATENCY_LIMIT=5 LATENCY_DIR=$(LATENCY_PROBE_DIR)
 	@grep -q '^LATENCY FAIL: .* limit 5$$' $(LATENCY_PROBE_DIR)/latency.log
 	@echo "probe caught: latency above a limit of 5"
+
+# the SRAM macro's simulation model: a second write replaces the first
+SRAM_DIR := $(CHECKS_DIR)/sram
+SRAM_MODEL ?= sim/fakeram7_256x256.sv
+
+sram-model:
+	@mkdir -p $(SRAM_DIR) && rm -f $(SRAM_DIR)/sram.log
+	@$(SIM_TOOL) $(SRAM_MODEL) tests/sram/sram_model_tb.sv --top sram_model_tb $(RTL_SIM_OPTIONS) \
+	  > $(SRAM_DIR)/sram.log 2>&1; simulated=$$?; grep -v ': warning: ' $(SRAM_DIR)/sram.log; \
+	  test $$simulated -eq 0 && grep -qx 'SRAM MODEL PASS' $(SRAM_DIR)/sram.log
+
+# a write that ORs into the old word, as in the kit's own model
+SRAM_PROBE_DIR := $(CHECKS_DIR)/sram_probe
+
+sram-model-probe:
+	@mkdir -p $(SRAM_PROBE_DIR)
+	sed 's/memory\[addr_in\] <= wd_in;/memory[addr_in] <= memory[addr_in] | wd_in;/' sim/fakeram7_256x256.sv \
+	  > $(SRAM_PROBE_DIR)/fakeram7_256x256.sv
+	@! cmp -s sim/fakeram7_256x256.sv $(SRAM_PROBE_DIR)/fakeram7_256x256.sv || { echo "probe: no write in the model"; exit 1; }
+	! $(CHECKS_MAKE) sram-model SRAM_MODEL=$(SRAM_PROBE_DIR)/fakeram7_256x256.sv SRAM_DIR=$(SRAM_PROBE_DIR)
+	@grep -q '^word written twice' $(SRAM_PROBE_DIR)/sram.log
+	@grep -q '^SRAM MODEL FAIL' $(SRAM_PROBE_DIR)/sram.log
+	@echo "probe caught: a second write ORed into the first"
