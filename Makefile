@@ -16,7 +16,7 @@ include tools/sim.mk
 
 # the tests named in the README
 .PHONY: test
-test: model-test cases bench xprop-rtl latency
+test: model-test cases bench xprop-rtl latency sram-model
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan

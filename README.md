@@ -25,7 +25,7 @@ r02 is the first whole sign-off (RTL of 58e881f); r03 is the second layout with 
 
 ## Use
 
-    make test          # model tests, vectors check, testbench (11 runs), four-state reset and latency checks
+    make test          # model tests, vectors check, testbench (11 runs), four-state reset, latency and SRAM model checks
     make ci-flow       # synthesis through placement, equivalence, early sign-off, floorplan check
     make gds           # clock tree, routing, fill, GDS
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
