@@ -30,7 +30,7 @@ FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow clean-flow FORCE \
-  cts route eco gds signoff-timing signoff
+  cts route eco gds signoff-timing signoff views
 .NOTPARALLEL:
 
 synth: $(SYNTH_DIR)/mimo_dec.v
@@ -178,6 +178,37 @@ check-floorplan: $(PLACE_DIR)/placed.def
 	  --platform $(PLATFORM_DIR) | tee $(PLACE_DIR)/check_floorplan.rpt
 	@grep -q '^FLOORPLAN PASS' $(PLACE_DIR)/check_floorplan.rpt
 
+# hand-off views of the final layout
+# The views are written on every call and take no make prerequisite in
+# build/final. The layout stages' stamps include flow/setup.tcl, so a
+# prerequisite there could start a whole new layout.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_DB ?= $(FINAL_DIR)/final.odb
+VIEWS_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
+VIEWS_COPIES := mimo_dec.gds mimo_dec.v mimo_dec_pg.v mimo_dec.spef
+VIEWS_SESSIONS := abstract func shift slow fast read_slow read_fast
+
+views:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(addprefix $(VIEWS_WORK)/,$(VIEWS_SESSIONS))
+	$(call run_pnr,flow/views.tcl,$(VIEWS_WORK)/abstract,DB=$(VIEWS_DB))
+	$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/func,DB=$(VIEWS_DB) MODE=func)
+	$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/shift,DB=$(VIEWS_DB) MODE=shift SDC_FILE=$(SHIFT_SDC))
+	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/slow,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=slow)
+	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/fast,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=fast)
+	cp $(VIEWS_WORK)/abstract/mimo_dec.lef $(VIEWS_WORK)/func/mimo_dec_func.sdc $(VIEWS_WORK)/shift/mimo_dec_shift.sdc \
+	  $(VIEWS_WORK)/slow/mimo_dec_slow.lib $(VIEWS_WORK)/fast/mimo_dec_fast.lib $(addprefix $(FINAL_DIR)/,$(VIEWS_COPIES)) $(VIEWS_DIR)
+	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_slow,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_slow.lib)
+	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_fast,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_fast.lib)
+	python3 flow/check_views.py --lef $(VIEWS_DIR)/mimo_dec.lef --def $(FINAL_DIR)/final.def \
+	  --netlist $(SYNTH_DIR)/mimo_dec.v --slow-lib $(VIEWS_DIR)/mimo_dec_slow.lib --fast-lib $(VIEWS_DIR)/mimo_dec_fast.lib \
+	  > $(VIEWS_WORK)/check_views.rpt || { cat $(VIEWS_WORK)/check_views.rpt; exit 1; }
+	cat $(VIEWS_WORK)/check_views.rpt
+	{ cat flow/views_readme.txt; \
+	  printf '\nChecks\n------\n\n'; cat $(VIEWS_WORK)/read_*/liberty_read.rpt $(VIEWS_WORK)/check_views.rpt; \
+	  printf '\nChecksums\n---------\n\n'; cd $(VIEWS_DIR) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc; } > $(VIEWS_DIR)/README.txt.new
+	mv $(VIEWS_DIR)/README.txt.new $(VIEWS_DIR)/README.txt
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(EARLY_DIR) \
-	  $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SIGNOFF_DIR)
+	  $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SIGNOFF_DIR) $(VIEWS_DIR)

@@ -12,8 +12,15 @@ foreach vt {R L} {
 read_lef $platform/lef/fakeram7_256x256.lef
 
 # timing views at SS (setup) and FF (hold)
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# A stage that sets CORNER loads that corner alone. The Liberty models need
+# this, because with both corners loaded the fast model takes the slow
+# corner's minimum period.
+set corner_process {slow SS fast FF}
+if {[info exists ::env(CORNER)]} {
+  set corner_process [list $::env(CORNER) [dict get $corner_process $::env(CORNER)]]
+}
+define_corners {*}[dict keys $corner_process]
+foreach {corner process} $corner_process {
   foreach vt {RVT LVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
       set lib $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release.lib

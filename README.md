@@ -28,6 +28,7 @@ r02 is the first whole sign-off (RTL of 58e881f); r03 is the second layout with 
     make test          # model tests, vectors check, testbench (11 runs), four-state reset, latency and SRAM model checks
     make ci-flow       # synthesis through placement, equivalence, early sign-off, floorplan check
     make gds           # clock tree, routing, fill, GDS
+    make views         # abstract, timing models, netlists, parasitics and constraints of the final layout, in build/views
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
 
 Required tools: the sign-off command `signoff`, Verilator, Python 3 with numpy, OpenROAD and KLayout, and the team's synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). CI runs [.ci/run](.ci/run).
