@@ -270,7 +270,25 @@ Port budgets count from the mean clock arrival at the block's registers, so the 
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as it is high, at 46% starting utilization counting macros and cells. The floorplan script computes the outline from the synthesized netlist (scan flops counted), and the outline is frozen at RTL freeze.
+The die is a rectangle 1.6 times as wide as it is high, at 46% starting utilization counting macros and cells. The outline was derived from the synthesized netlist at RTL freeze, with every flop counted at its scan twin's size, and is frozen from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells at scan size
+     - 6,338.8 um2 (5,726.3 um2 synthesized and 612.5 um2 of scan growth for 8,402 flops)
+   * - macros
+     - 22,344.0 um2
+   * - core at 46%
+     - 62,354.0 um2
+   * - die
+     - 318.492 x 199.260 um (1.598:1)
+   * - core
+     - 316.332 x 197.100 um, 62,349.0 um2, four rows (1.08 um) inside the die edge
+
+The floorplan script holds these figures and reports, beside them, the outline that the current netlist would give, so that any drift after the freeze is visible.
 
 The data flow runs south to north through the middle, with the macros on both flanks and their pins facing the centre. The west macros sit in two columns in orientation MY, the east macros mirror them in R0. The outer columns hold half 1 and the inner columns half 0; group A lies south and group B north. Pin channels beside the outer columns give access to their pins. The central region holds every rotation and Hadamard cell, with lanes 0 to 7 west and 8 to 15 east; it binds its members and admits other cells, so the clock root, the clock gates and repair buffers can sit in it. The ingress band runs along the south edge, the egress band along the north edge, and the ring corner sits in the west between the macro rows. The row gap between the macro rows carries the clock trunk from the west pin to the die centre, where the tree starts; the four clock gates sit near the centre, so each half reaches its west and east macros at equal length.
 
@@ -279,7 +297,7 @@ Pins: ingress on the south edge (s0 to s3 from west to east), egress on the nort
 Power grid
 ----------
 
-The macros draw 40 mW (5 mW each at full rate) and the logic an estimated 40 to 60 mW at the typical corner, about 140 mA at 0.70 V. The static drop limit is 3% per rail, 21 mV. Cell rails run on M1 and M2, with straps on M5 and M6 and a top mesh on M8 and M9 that carries the block's supply pins. M5 straps cross each macro to reach its M4 supply stripes.
+The macros draw 40 mW (5 mW each at full rate) and the logic an estimated 40 to 60 mW at the typical corner, about 140 mA at 0.70 V. The static drop limit is 3% per rail, 21 mV. Cell rails run on M1 and M2, with straps on M5 and M6 and a top mesh on M8 and M9 that carries the block's supply pins. M6 and M8 both run east to west, so upright M7 straps on a 20 um pitch join them. M5 straps cross each macro to reach its M4 supply stripes.
 
 Size
 ----

@@ -39,33 +39,37 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core holds the cells (at scan size) and macros at 46%. The die is
-# 1.6 times as wide as it is tall, with a margin of four rows round the core.
-set utilization 0.46
-set aspect 1.6
+# The outline was derived from the synthesized netlist at RTL freeze: cells
+# at scan size and macros at 46% of the core, 1.6 times as wide as tall,
+# with a margin of four rows round the core. It is fixed from then on, and
+# the derivation below is only reported, so that a later netlist shows how
+# far it has moved from the frozen figures.
+set die_width 318.492
+set die_height 199.260
 set row_height 0.27
 set site_width 0.054
 set margin [expr {4 * $row_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_area [expr {$core_width * $core_height}]
+
+set utilization 0.46
+set aspect 1.6
 set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set a [expr {$aspect}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# The core height is a whole number of rows and the width a whole number of
-# sites, chosen so that the core area meets the utilization.
-set die_height [expr {2 * $margin + round(($height - 2 * $margin) / $row_height) * $row_height}]
-set core_height [expr {$die_height - 2 * $margin}]
-set die_width [expr {2 * $margin + round($core_target / $core_height / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2 * $margin}]
-set core_area [expr {$core_width * $core_height}]
+set derived_height [expr {2 * $margin + round(($height - 2 * $margin) / $row_height) * $row_height}]
+set derived_width [expr {2 * $margin + round($core_target / ($derived_height - 2 * $margin) / $site_width) * $site_width}]
 
 set lines [list \
   [format "std cell area      %10.1f um2" $cell_area] \
   [format "scan flop growth   %10.1f um2 (%d flops to SDFH)" $scan_area $flops] \
   [format "macro area         %10.1f um2" $macro_area] \
   [format "core at 46%%        %10.1f um2" $core_target] \
-  [format "die                %10.3f x %.3f um (aspect %.3f)" $die_width $die_height [expr {$die_width / $die_height}]] \
+  [format "derived die        %10.3f x %.3f um" $derived_width $derived_height] \
+  [format "frozen die         %10.3f x %.3f um (aspect %.3f)" $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "core               %10.3f x %.3f um, %.1f um2" $core_width $core_height $core_area] \
   [format "start utilization  %10.2f %%" [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $core_area}]]]
 set report [open $out/outline.rpt w]
