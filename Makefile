@@ -30,7 +30,7 @@ FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow clean-flow FORCE \
-  cts route eco gds signoff-timing signoff views
+  cts route eco gds signoff-timing signoff views equiv-final equiv-run equiv-probe
 .NOTPARALLEL:
 
 synth: $(SYNTH_DIR)/mimo_dec.v
@@ -154,6 +154,7 @@ signoff-timing: $(FINAL_DIR)/mimo_dec.gds
 signoff: $(FINAL_DIR)/mimo_dec.gds
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	python3 flow/check_floorplan.py --def $(FINAL_DIR)/final.def --floorplan $(FLOORPLAN_DIR)/floorplan.def \
 	  --platform $(PLATFORM_DIR) > $(FINAL_DIR)/check_floorplan.rpt; \
 	cat $(FINAL_DIR)/check_floorplan.rpt; grep -q '^FLOORPLAN PASS' $(FINAL_DIR)/check_floorplan.rpt || status=1; \
@@ -167,6 +168,35 @@ $(EQUIV_DIR)/equivalent: $(PLACE_DIR)/placed.def $(SYNTH_DIR)/mimo_dec.v
 	touch $@
 
 equiv: $(EQUIV_DIR)/equivalent
+
+# equivalence of the final netlist (scan held off) with the RTL
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+
+$(EQUIV_FINAL_DIR)/equivalent: $(FINAL_DIR)/final.def $(SYNTH_DIR)/mimo_dec.v
+	$(call run_equiv,$(FINAL_DIR)/mimo_dec.v,$(EQUIV_FINAL_DIR))
+	touch $@
+
+equiv-final: $(EQUIV_FINAL_DIR)/equivalent
+
+# one netlist against the RTL, every time it is called
+EQUIV_NETLIST ?= $(FINAL_DIR)/mimo_dec.v
+EQUIV_RUN_DIR ?= $(BUILD)/equiv_run
+
+equiv-run:
+	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_RUN_DIR))
+
+# probe: the final netlist with its first NAND2 turned into a NOR2
+EQUIV_PROBE_DIR := $(BUILD)/equiv_probe
+
+equiv-probe: $(FINAL_DIR)/final.def $(SYNTH_DIR)/mimo_dec.v
+	mkdir -p $(EQUIV_PROBE_DIR)_netlist
+	perl -pe 'if (!$$done && s/\bNAND2x1_ASAP7_75t_R\b/NOR2x1_ASAP7_75t_R/) { $$done = 1 }' $(FINAL_DIR)/mimo_dec.v \
+	  > $(EQUIV_PROBE_DIR)_netlist/mimo_dec.v
+	! cmp -s $(FINAL_DIR)/mimo_dec.v $(EQUIV_PROBE_DIR)_netlist/mimo_dec.v
+	! $(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(EQUIV_PROBE_DIR)_netlist/mimo_dec.v EQUIV_RUN_DIR=$(EQUIV_PROBE_DIR)
+	grep -q 'Verdict: ' $(EQUIV_PROBE_DIR)/eqcheck.log
+	! grep -q 'Verdict: EQUIVALENT' $(EQUIV_PROBE_DIR)/eqcheck.log
+	@echo "probe caught: a NAND2 turned into a NOR2, verdict $$(grep -o 'Verdict: [A-Z_]*' $(EQUIV_PROBE_DIR)/eqcheck.log)"
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(PLACE_DIR)/placed.def
