@@ -16,69 +16,71 @@ The plan was reviewed before design work, against the requirements alone, by wor
      - With TX j on row j, transceiver 0 leaks on TX 0 and 1 and lags by 1 chirp. Rows 0-3 depend only on p mod 4, so every offset gives the same energy and the search keeps 0. The same holds for transceiver 1. For any assignment, offsets o and o + 8 give equal energy.
      - high
      - Rows assigned by the code table, under which no rotation from 1 to 7 maps a transceiver's rows onto themselves. The search finds the lag modulo 8 and bit 3 comes from OFFSETS. Both inherent limits are in the specification.
-     - Model tests: every lag 0-15 on every transceiver, and the plain assignment shown blind. Bench run with lags 3 and 11 on every transceiver.
+     - Model tests ``test_every_lag_on_every_transceiver`` and ``test_natural_rows_are_blind``; bench run ``lags`` (lags 3 and 11 on every transceiver).
    * - R2
      - The kit's behavioural model of ``fakeram7_256x256`` ORs each write into the old word and starts as X: the first egress beat is X, and range bin 2 reads back the OR of range bins 0 and 2.
      - high
      - The project's own simulation model of the macro (a write replaces the word, X after an edge with ``ce_in`` low). The kit's LEF and Liberty stay in use.
-     - Unit check of the model (one address written twice, read back). Every bench run that reaches range bin 2.
+     - SRAM model check ``make sram-model`` (one address written twice and read back, a read during a write, ``ce_in`` low); bench run ``workload``, which reaches range bin 2.
    * - R3
      - ``m_axis_tready`` low for one cycle: the read register holds while the macro's data is valid only in the cycle after the read, so the next beat is X or a vector is skipped. A stall of three cycles at the end of a range bin also lets the ingress write the half before its last read is taken.
      - high
      - While stalled, the macros of the half being read re-read the held address with ``ce_in`` high. A half passes to the ingress only after its last read has been taken.
-     - Bench run with back-pressure of 1, 2, 3 and random cycles at every phase, across beat 511 and frame starts.
+     - Bench run ``backpressure`` (stalls of 1, 2, 3 and random cycles at every phase, across beat 511 and frame starts).
    * - R4
      - A capture 3 chirps late needs Z[p] = Y[(p + 13) mod 16] under the first rotation rule, so ``tuser`` showed 13, and an OFFSETS value of 3 mixed the TX outputs.
      - medium
      - The offset is the lag in chirps and Z[p] = Y[(p - o) mod 16]; odd transceivers rotate by (o + 8) mod 16 in the same direction.
-     - Model test of the lag-3 example of the interface page; bench runs with known lags.
+     - Model tests ``test_lag_three_example`` and ``test_examples_of_the_interface``; bench run ``lags``.
    * - R5
      - With 4 range bins a frame and a search of about 265 cycles, the mean gap between range bins was about 578 cycles against a limit of 512, for a correct block.
      - medium
      - ``rangebin_cycles`` averages only gaps that end on a range bin other than 0, and ``search_cycles`` carries the search.
-     - The workload run's two figures and their goals.
+     - Bench run ``workload``: ``rangebin_cycles`` 512 and ``search_cycles`` 274 against 512 each, judged by sign-off's bench check.
    * - R6
      - Port 0 stalls while ports 1 to 3 run two beats ahead when a core reset flushes the buffers. After the reset the ports offer different beats and every later vector is mixed.
      - medium
      - The Doppler engine restarts every port at range bin 0 after a core reset (integration notes), and every port's ``tlast`` is checked against beat 511.
-     - Bench runs with a core reset at different port fill levels, and with ``tlast`` early, late and missing on one port.
+     - Bench runs ``core_reset`` (a core reset at different port fill levels) and ``tlast`` (early, late and missing on one port).
    * - R7
      - After power-up the configuration copy arrives 20 to 30 core cycles after reset ends, so a beat taken at once starts a frame with an unknown frame length and search enable.
      - medium
      - The copy resets with the core, and every ``tready`` stays low until the first complete copy has arrived.
-     - Bench runs with an access in the first cycle after each reset ends; the four-state simulation after reset.
+     - Bench runs ``core_reset`` and ``ring_reset`` (ring access and ingress offered in the first cycle after each reset); four-state check ``make xprop`` on the RTL and the synthesized netlist.
    * - R8
      - ``rst_n`` falls 300 ps before an edge; with an asynchronous reset ``tready`` and ``tvalid`` fall inside the neighbours' setup windows, and a neighbour can count a beat that the block drops.
      - medium
      - Each reset is synchronized on both edges; the handshake outputs fall at the first edge of reset.
-     - Bench runs with each reset alone in mid-traffic; port timing at sign-off.
+     - Bench runs ``core_reset`` and ``ring_reset`` (each reset alone in mid-traffic); sign-off's slack check on the port budgets.
    * - R9
      - The die centre lies inside the central region; made exclusive, the region pushes the clock root and the four gates 60 um or more off centre.
      - medium
      - The region binds its members and admits other cells. A script checks after placement that every rotation and Hadamard cell lies inside it.
-     - Floorplan check in CI; placement and clock tree runs.
+     - Floorplan check ``make check-floorplan`` in CI and on the final layout.
    * - R10
      - At 8 lanes, 256 search decodes take 512 cycles and ``rangebin_cycles`` is 1,024 against 512.
      - low
      - At 8 lanes the search evaluates offsets 0 to 7 only, which gives the same result because E(o + 8) = E(o); the limits scale by 16 / LANES. The block is built at 16 lanes.
-     - Model test of E(o + 8) = E(o) on random vectors; the workload run.
+     - Model test ``test_energy_repeats_every_eight_offsets``; bench run ``workload``.
    * - R11
      - Counted from the ``clk`` pin, an insertion delay of about 300 ps leaves nothing of the ingress's 350 ps for ``tready``.
      - none as raised
      - Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels; port registers must be clocked near that mean. The gate after the flop that an asynchronous reset would need is gone with R8.
-     - Sign-off timing: port budgets and the clock check at port registers.
+     - Sign-off's slack check on the port budgets; the clock report's spread of port register arrivals against the mean.
    * - R12
      - The macro has only a typical Liberty view (218 ps access); scaled to SS it is about 300 ps, more than the 10% derate allows for.
      - low
      - The read stage is planned with about 300 ps, and every figure that rests on the typical view is marked as an estimate.
-     - Placed timing of the read stage, with its margin in the run record.
+     - Routed timing of the read stage in the record of run r04.
    * - D1
      - All ports are in range bin 100 and port 0 asserts ``tlast`` at beat 300. If port 0 then drops beats through its next ``tlast`` and the ports resume together, port 0 supplies range bin 102 while the others supply 101; every later ``tlast`` falls on beat 511, so the mismatch is permanent and silent, and the next frame's range bin 0 is the wrong one.
      - high
      - On any ``tlast`` error the block sets the port's status bit, stops the decoder, and accepts and discards beats on every port until a core reset. The Doppler and angle engines restart at range bin 0 after it.
-     - Bench run with ``tlast`` early, late and missing on one port.
+     - Bench run ``tlast``.
    * - D2
      - Frames run back to back and the shift changes from 0 to 4 during frame 0. If frame 1's first ingress beat is its start, up to 512 vectors of frame 0 get shift 4; if its first read is, the vectors still in the pipeline do. A frame length written from 4 to 512 makes the sequencer miss the end of frame 0, and frame 1 gets no search.
      - medium
      - Frame start is defined at the decoder: the previous frame's last vector enters the egress register first, then the configuration copy is applied and the search or decode of range bin 0 starts.
-     - Bench run with a configuration write in mid-frame.
+     - Bench run ``config`` (a configuration write in mid-frame).
+
+Every test and check named above passed at RTL freeze. The model tests, testbench runs and the four-state, latency and SRAM model checks ran in ``make test``. The testbench runs ran again on the synthesized and final netlists, with the slack, clock and goal checks, in the whole sign-off run r05, and the floorplan check ran on its final layout. No finding is open.

@@ -332,3 +332,8 @@ Throughput figures
 ------------------
 
 The testbench's workload run keeps every ingress port valid and ``m_axis_tready`` high, crosses at least two frame boundaries, and prints two figures. ``rangebin_cycles`` is the mean number of cycles between the first egress beats of consecutive range bins, over every gap that ends on a range bin other than 0 (limit 512). ``search_cycles`` is a frame's length in cycles, first egress beat to first egress beat, less 512 for each range bin in it (limit 512). Both limits hold at 16 lanes and would scale by 16 / LANES.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit a3ef493, together with the outline given under Floorplan. Every later RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason. The whole sign-off run of the frozen RTL (r05) passed at 1.0 GHz with +56.2 ps of setup slack at SS and +5.7 ps of hold slack at FF.

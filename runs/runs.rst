@@ -44,5 +44,23 @@ Runs
      - 0
      - 0
      - 29,695
+   * - r04 layout rebuilt on the current RTL, whole sign-off
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
+   * - r05 open-items list cleared, whole sign-off: SIGNOFF PASS
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
 
-Setup and hold of r02 and r03 are sign-off's figures, from extracted parasitics with 5% derates; r01's are the placer's. Figures that involve the SRAM read paths rest on the macro's typical-only Liberty view and are estimates.
+Setup and hold of r02 to r05 are sign-off's figures, from extracted parasitics with 5% derates; r01's are the placer's. Figures that involve the SRAM read paths rest on the macro's typical-only Liberty view and are estimates.
+
+Both layouts were built on the RTL of a3ef493. r04's came from the flow of 143e2a6; rebuilt with the flow of 1e87b4f (frozen outline, a corner switch in the setup script), it gave the same DEF and netlist checksums, and r05 ran on that rebuild. Records: ``r01_first_placement.rst``, ``r02_first_signoff.rst``, ``r04_rebuild_signoff.rst`` (r04 and r05). The excerpts of r04 and r05 were written by ``excerpt.py`` from each run's report.json; those of r02 and r03 predate it. ``signoff.csv`` holds the figures recorded by r04, against which r05's record check compared its own.

@@ -2,26 +2,42 @@
 
 `mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), about 50,000 cells. The specification, interface, integration notes and review table are in [doc/](doc/).
 
-![Routed layout, run r03](doc/layout.png)
+![Routed layout, run r05](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off (r02) ended SIGNOFF FAIL; its flow faults were fixed and a second layout (r03) passed the 17 checks it was judged on. The open items are in [signoff/pending](signoff/pending). RTL freeze is not yet declared: the layout must first be rebuilt on the current RTL (commit a3ef493 and later).
+**Status: signed off.** The whole sign-off run r05 ended SIGNOFF PASS on the layout of the RTL at a3ef493, at commit aa785b5: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to judge. The open-items list [signoff/pending](signoff/pending) is empty. The figures below come from r05 unless the last column says otherwise.
 
-| Target (specification) | Limit | Measured | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +56.2 ps | r03, sign-off slack |
-| Hold at SS and FF, 5% OCV | >= 0 | +5.7 ps (func and shift) | r03 |
-| Range bin time | 512 cycles | 512 | bench workload, d6f1b8e |
-| Search per frame | 512 cycles | 274 | bench workload, d6f1b8e |
-| SRAM read to egress beat | 8 cycles | 6 | latency check, d6f1b8e |
-| Cells | about 50,000 | 49,323 placed (38,233 synthesized) | r03, r02 |
-| SLVT share | 28% | 0% | floorplan check, r01 placement |
-| Utilization, starting | 46% | 46.0% (47.8% placed) | floorplan, r03 |
-| Aspect | 1.6:1 | 318.5 x 199.3 um | floorplan, r03 |
-| Static IR drop | 3% per rail | not measured | open (pending) |
-| DRC, LVS | stock classes only | DRC 0, LVS pass | r03 |
-| Coverage | 90% lines, branches | 96.3%, 92.7% | r02 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +56.2 ps | r05 |
+| Hold at SS, TT and FF, 5% OCV | >= 0 | +5.7 ps at FF (func and shift) | r05 |
+| Port register arrival against the mean | 50 ps | 9.9 ps | r05 |
+| Clock slew | 60 ps | 30.1 ps | r05 |
+| Range bin time | 512 cycles | 512 | r05 bench |
+| Search per frame | 512 cycles | 274 | r05 bench |
+| SRAM read to egress beat | 8 cycles | 6 | latency check, aa785b5 |
+| Cells | about 50,000 | 49,323 placed (38,107 synthesized) | r05 |
+| SLVT share | at most 28% | 0% | floorplan check on the r05 layout |
+| Utilization, starting | 46% | 46.0% (47.8% placed) | floorplan, r05 |
+| Aspect | 1.6:1 | 318.492 x 199.260 um | r05 |
+| Static IR drop | 3% per rail | VDD 1.61%, VSS 1.56% | r05 |
+| Power, workload at TT | none set | 84.4 mW (SRAM 53.8 mW) | r05 |
+| DRC, LVS | stock classes only | DRC 0, LVS pass | r05 |
+| Coverage | 90% lines and branches | 100%, 99.0% | r05 |
+| Mutants caught | 85% (control 70%) | 96.7% (95%) | r05 |
 
-r02 is the first whole sign-off (RTL of 58e881f); r03 is the second layout with the flow of 36218bb, judged by `signoff run --only` on 17 checks. Both predate the RTL fixes of 7f78486 and a3ef493. The run table and records are in [runs/](runs/).
+Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r05.
+
+## RTL freeze
+
+The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list). From here on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The outline is frozen with it at a 318.492 x 199.260 um die and a 316.332 x 197.100 um core, as derived in the specification's Floorplan section. The floorplan script holds these figures and reports the outline that the current netlist would give.
+
+## Known weaknesses
+
+- Two mutants of r05 survive the testbench. One holds the search's clock gate open, which changes only power. The other marks every search sum as finished, which changes nothing at the ports because a partial sum never exceeds its full sum and E(o + 8) = E(o). Record r04 gives the argument.
+- In the layout sessions, which load the slow and fast corners together, the timer skips the FF arcs of XOR2 and XNOR2 (STA-1122). Sign-off times one corner at a time and found hold met, but the flow's own hold repair may not have seen those arcs.
+- The hold margin at FF is 5.7 ps, on the ingress valid input of port 3 against a zero-delay input at the mean clock arrival. It is thin if the parent's timing of the block is less favourable than this constraint.
+- The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins.
+- The abstract's M8 and M9 obstructions cover the supply pins (see build/views/README.txt).
 
 ## Use
 
