@@ -34,7 +34,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 ## Known weaknesses
 
 - Two mutants of r05 survive the testbench. One holds the search's clock gate open, which changes only power. The other marks every search sum as finished, which changes nothing at the ports because a partial sum never exceeds its full sum and E(o + 8) = E(o). Record r04 gives the argument.
-- In the layout sessions, which load the slow and fast corners together, the timer skips the FF arcs of XOR2 and XNOR2 (STA-1122). Sign-off times one corner at a time and found hold met, but the flow's own hold repair may not have seen those arcs.
+- The layout sessions load the slow and fast corners together. In them, the timer drops one A-to-Y arc group of the RVT XOR2 and XNOR2 cells' FF views (STA-1122). Paths through those cells are still timed at FF by the other groups: one XOR2x1 read 10.7 ps on a hold path. So the flow's fast-corner delays on them may come from fewer groups than the library holds. Sign-off times one corner at a time and found hold met.
 - The hold margin at FF is 5.7 ps, on the ingress valid input of port 3 against a zero-delay input at the mean clock arrival. It is thin if the parent's timing of the block is less favourable than this constraint.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins.
 - The abstract's M8 and M9 obstructions cover the supply pins (see build/views/README.txt).
