@@ -59,10 +59,11 @@ def die_size(path):
 
 
 def read_abstract(path):
-    """Size, pin directions, pin rectangles and obstruction layers of the top macro."""
+    """Size, pin directions, pin rectangles, pin layers and obstruction layers of the top macro."""
     size = None
     pins = {}
     rects = {}
+    pin_layers = {}
     obstructions = set()
     macro = pin = None
     in_obstruction = False
@@ -80,19 +81,22 @@ def read_abstract(path):
             pin = words[1]
             pins[pin] = None
             rects[pin] = []
+            pin_layers[pin] = set()
         elif words[0] == "DIRECTION" and pin:
             pins[pin] = words[1].lower()
         elif words[0] == "OBS":
             in_obstruction = True
         elif words[0] == "LAYER" and in_obstruction:
             obstructions.add(words[1])
+        elif words[0] == "LAYER" and pin:
+            pin_layers[pin].add(words[1])
         elif words[0] == "RECT" and pin and not in_obstruction:
             rects[pin].append(tuple(float(word) for word in words[1:5]))
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif words[0] == "END" and len(words) == 1 and in_obstruction:
             in_obstruction = False
-    return size, pins, rects, obstructions
+    return size, pins, rects, pin_layers, obstructions
 
 
 def groups(text, keyword):
@@ -173,7 +177,7 @@ def main():
 
     # abstract against the netlist and the die
     ports = netlist_ports(arguments.netlist)
-    size, pins, rects, obstructions = read_abstract(arguments.lef)
+    size, pins, rects, pin_layers, obstructions = read_abstract(arguments.lef)
     width, height = die_size(arguments.def_file)
     failures.check(size is not None and abs(size[0] - width) < 1e-3 and abs(size[1] - height) < 1e-3,
                    f"abstract size {size} against die {width:.3f} x {height:.3f} um")
@@ -192,8 +196,14 @@ def main():
     no_shape = sorted(name for name in ports if name in pins and not rects.get(name))
     failures.check(not inside and not no_shape,
                    f"signal pins on the boundary ({len(inside)} off it {inside[:5]}, {len(no_shape)} without a shape)")
-    routing = {f"M{index}" for index in range(1, 10)}
-    failures.check(routing <= obstructions, f"obstructions on M1 to M9 ({sorted(obstructions & routing)})")
+    signal_layers = {f"M{index}" for index in range(1, 8)}
+    failures.check(signal_layers <= obstructions, f"obstructions on M1 to M7 ({sorted(obstructions & signal_layers)})")
+    open_layers = sorted(obstructions & {"M8", "M9"})
+    failures.check(not open_layers, f"no obstruction on M8 and M9, over the supply pins ({open_layers})")
+    supply_layers = sorted({layer for name in SUPPLY_PINS for layer in pin_layers.get(name, ())})
+    failures.check(supply_layers == ["M8", "M9"], f"supply pins on M8 and M9 ({supply_layers})")
+    high_signals = sorted(name for name in ports if set(pin_layers.get(name, ())) & {"M8", "M9"})
+    failures.check(not high_signals, f"{len(high_signals)} signal pins on M8 or M9 {high_signals[:5]}")
 
     # models at SS and FF
     slow_pins = read_model(arguments.slow_lib)
