@@ -8,7 +8,7 @@ GATE_SIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 RTL_SIM_OPTIONS := --threads $(CHECK_THREADS)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks scan-shift xprop xprop-rtl xprop-synth latency sram-model sram-model-probe \
+.PHONY: checks scan-shift xprop xprop-rtl xprop-synth latency sram-model sram-model-probe equiv-probe \
   scan-shift-probe xprop-probe latency-probe
 
 checks: scan-shift xprop latency
@@ -139,3 +139,16 @@ sram-model-probe:
 	@grep -q '^word written twice' $(SRAM_PROBE_DIR)/sram.log
 	@grep -q '^SRAM MODEL FAIL' $(SRAM_PROBE_DIR)/sram.log
 	@echo "probe caught: a second write ORed into the first"
+
+# equivalence probe: the final netlist with its first NAND2 turned into a NOR2
+EQUIV_PROBE_DIR := $(BUILD)/equiv_probe
+
+equiv-probe: $(BUILD)/final/final.def $(BUILD)/synth/mimo_dec.v
+	mkdir -p $(EQUIV_PROBE_DIR)_netlist
+	perl -pe 'if (!$$done && s/\bNAND2x1_ASAP7_75t_R\b/NOR2x1_ASAP7_75t_R/) { $$done = 1 }' $(FINAL_DIR)/mimo_dec.v \
+	  > $(EQUIV_PROBE_DIR)_netlist/mimo_dec.v
+	! cmp -s $(FINAL_DIR)/mimo_dec.v $(EQUIV_PROBE_DIR)_netlist/mimo_dec.v
+	! $(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(EQUIV_PROBE_DIR)_netlist/mimo_dec.v EQUIV_RUN_DIR=$(EQUIV_PROBE_DIR)
+	grep -q 'Verdict: ' $(EQUIV_PROBE_DIR)/eqcheck.log
+	! grep -q 'Verdict: EQUIVALENT' $(EQUIV_PROBE_DIR)/eqcheck.log
+	@echo "probe caught: a NAND2 turned into a NOR2, verdict $$(grep -o 'Verdict: [A-Z_]*' $(EQUIV_PROBE_DIR)/eqcheck.log)"
