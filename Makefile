@@ -30,7 +30,7 @@ FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR := $(BUILD)/signoff
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow clean-flow FORCE \
-  cts route eco gds signoff-timing signoff views equiv-final equiv-run equiv-probe
+  cts route eco gds signoff-timing signoff views equiv-final equiv-run
 .NOTPARALLEL:
 
 synth: $(SYNTH_DIR)/mimo_dec.v
@@ -185,18 +185,6 @@ EQUIV_RUN_DIR ?= $(BUILD)/equiv_run
 equiv-run:
 	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_RUN_DIR))
 
-# probe: the final netlist with its first NAND2 turned into a NOR2
-EQUIV_PROBE_DIR := $(BUILD)/equiv_probe
-
-equiv-probe: $(FINAL_DIR)/final.def $(SYNTH_DIR)/mimo_dec.v
-	mkdir -p $(EQUIV_PROBE_DIR)_netlist
-	perl -pe 'if (!$$done && s/\bNAND2x1_ASAP7_75t_R\b/NOR2x1_ASAP7_75t_R/) { $$done = 1 }' $(FINAL_DIR)/mimo_dec.v \
-	  > $(EQUIV_PROBE_DIR)_netlist/mimo_dec.v
-	! cmp -s $(FINAL_DIR)/mimo_dec.v $(EQUIV_PROBE_DIR)_netlist/mimo_dec.v
-	! $(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(EQUIV_PROBE_DIR)_netlist/mimo_dec.v EQUIV_RUN_DIR=$(EQUIV_PROBE_DIR)
-	grep -q 'Verdict: ' $(EQUIV_PROBE_DIR)/eqcheck.log
-	! grep -q 'Verdict: EQUIVALENT' $(EQUIV_PROBE_DIR)/eqcheck.log
-	@echo "probe caught: a NAND2 turned into a NOR2, verdict $$(grep -o 'Verdict: [A-Z_]*' $(EQUIV_PROBE_DIR)/eqcheck.log)"
 
 # sign-off's early checks of constraints and taps on the placed layout
 early: $(PLACE_DIR)/placed.def

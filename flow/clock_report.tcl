@@ -29,7 +29,7 @@ foreach cell [concat [get_fanout -from $ports_in -endpoints_only -only_cells] \
 set limit 30.0
 set worst_overall 0.0
 foreach clock {clk ring_clk} {
-  # The sign-off helper that the constraints source measures the arrivals.
+  # The sign-off procedures that the constraints source measure the arrivals.
   # It keeps them by corner in the layout tool and by pin in the timer.
   if {[info commands ::clock_arrival::sinks] ne ""} {
     set arrivals [::clock_arrival::sinks $clock]
