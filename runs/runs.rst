@@ -60,7 +60,25 @@ Runs
      - 0
      - 0
      - 29,695
+   * - r06 release bars (--release), whole sign-off: SIGNOFF PASS
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
+   * - r07 make signoff from a clean checkout: SIGNOFF PASS
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
 
-Setup and hold of r02 to r05 are sign-off's figures, from extracted parasitics with 5% derates; r01's are the placer's. Figures that involve the SRAM read paths rest on the macro's typical-only Liberty view and are estimates.
+Setup and hold of r02 to r07 are sign-off's figures, from extracted parasitics with 5% derates; r01's are the placer's. Figures that involve the SRAM read paths rest on the macro's typical-only Liberty view and are estimates.
 
 Both layouts were built on the RTL of a3ef493. r04's came from the flow of 143e2a6; rebuilt with the flow of 1e87b4f (frozen outline, a corner switch in the setup script), it gave the same DEF and netlist checksums, and r05 ran on that rebuild. Records: ``r01_first_placement.rst``, ``r02_first_signoff.rst``, ``r04_rebuild_signoff.rst`` (r04 and r05). The excerpts of r04 and r05 were written by ``excerpt.py`` from each run's report.json; those of r02 and r03 predate it. ``signoff.csv`` holds the figures recorded by r04, against which r05's record check compared its own.
+
+r06 ran the whole sign-off with ``--release`` at 9e1fca2 on the r05 layout and passed (excerpt ``r06_signoff_excerpt.txt``). r07 is ``make signoff`` from a clean clone of b40fcb5 with an empty HOME: synthesis to GDS, the project's checks, the final netlist's equivalence and the whole sign-off, in 29 minutes. Its final DEF had the same checksum as r05's, and it passed with lock not applicable, since a clone outside the project tree has no locked files to compare.
