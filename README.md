@@ -37,7 +37,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The layout sessions load the slow and fast corners together. In them, the timer drops one A-to-Y arc group of the RVT XOR2 and XNOR2 cells' FF views (STA-1122). Paths through those cells are still timed at FF by the other groups: one XOR2x1 read 10.7 ps on a hold path. So the flow's fast-corner delays on them may come from fewer groups than the library holds. Sign-off times one corner at a time and found hold met.
 - The hold margin at FF is 5.7 ps, on the ingress valid input of port 3 against a zero-delay input at the mean clock arrival. It is thin if the parent's timing of the block is less favourable than this constraint.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins.
-- Sign-off's DRC checks a sample of the die: 128 of its 640 windows of 10 um in each run. Runs with other draws are listed in the run table.
+- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. Thirteen draws on the r05 layout all passed and together covered 331 windows (51.7%). The rest of the die has not been checked by the deck.
 - The timing models leave out the exceptions given with -to, so they time the reset pins as data (see build/views/README.txt).
 
 ## Use
