@@ -43,7 +43,7 @@ The worst setup path runs inside the search, from an ``own`` register through a 
 
 Two mutants survived. One holds the search's clock gate open, which only costs power, since every search register that must keep its value has its own enable. The other holds ``energy_valid`` at 1, so that the best-offset compare also sees the partial sums after RX 0 to 2 and the search's done flag rises three cycles early. A partial sum never exceeds the full sum of its own offset, and offset 15 can never beat offset 7 because E(o + 8) = E(o), so the stored offsets come out the same. The bench cannot see either one at the ports. Both stand in the README's list of known weaknesses; the mutation check passed with them (29 of 30).
 
-In every two-corner session, the timer warns that the FF views of the RVT XOR2 and XNOR2 cells have an A-to-Y arc group that the linked SS cells lack, and passes it by (STA-1122). A hold path through an XOR2x1_ASAP7_75t_R on the final database was still timed at FF (10.7 ps through the cell), so those cells keep their other arc groups. The effect of the dropped group on the flow's figures was not measured. Sign-off times one corner at a time and found hold met.
+In every two-corner session, the timer warns that the FF views of the RVT XOR2 and XNOR2 cells have an A-to-Y arc group that the linked SS cells lack, and passes it by. A hold path through an XOR2x1_ASAP7_75t_R on the final database was still timed at FF (10.7 ps through the cell), so those cells keep their other arc groups. The effect of the dropped group on the flow's figures was not measured. Sign-off times one corner at a time and found hold met.
 
 Excerpt: ``r04_signoff_excerpt.txt``.
 

@@ -25,7 +25,7 @@
 | Coverage | 90% lines and branches | 100%, 99.0% | r05 |
 | Mutants caught | 85% (control 70%) | 96.7% (95%) | r05 |
 
-Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r05.
+Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r06.
 
 ## RTL freeze
 
@@ -34,8 +34,8 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 ## Known weaknesses
 
 - Two mutants of r05 survive the testbench. One holds the search's clock gate open, which changes only power. The other marks every search sum as finished, which changes nothing at the ports because a partial sum never exceeds its full sum and E(o + 8) = E(o). Record r04 gives the argument.
-- The layout sessions load the slow and fast corners together. In them, the timer drops one A-to-Y arc group of the RVT XOR2 and XNOR2 cells' FF views (STA-1122). Paths through those cells are still timed at FF by the other groups: one XOR2x1 read 10.7 ps on a hold path. So the flow's fast-corner delays on them may come from fewer groups than the library holds. Sign-off times one corner at a time and found hold met.
-- The hold margin at FF is 5.7 ps, on the ingress valid input of port 3 against a zero-delay input at the mean clock arrival. It is thin if the parent's timing of the block is less favourable than this constraint.
+- The layout sessions load the slow and fast corners together. In them, the timer drops one A-to-Y arc group of the RVT XOR2 and XNOR2 cells' FF views, with a warning. Paths through those cells are still timed at FF by the other groups: one XOR2x1 read 10.7 ps on a hold path. So the flow's fast-corner delays on them may come from fewer groups than the library holds. Sign-off times one corner at a time and found hold met.
+- The hold slack at FF is 5.7 ps after 10 ps of hold uncertainty, on the ingress valid input of port 3 against a zero-delay input at the mean clock arrival. It is thin if the parent's timing of the block is less favourable than this constraint.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins.
 - Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. Thirteen draws on the r05 layout all passed and together covered 331 windows (51.7%). The rest of the die has not been checked by the deck.
 - The timing models leave out the exceptions given with -to, so they time the reset pins as data (see build/views/README.txt).
