@@ -81,6 +81,6 @@ Setup and hold of r02 to r07 are sign-off's figures, from extracted parasitics w
 
 Both layouts were built on the RTL of a3ef493. r04's came from the flow of 143e2a6; rebuilt with the flow of 1e87b4f (frozen outline, a corner switch in the setup script), it gave the same DEF and netlist checksums, and r05 ran on that rebuild. Records: ``r01_first_placement.rst``, ``r02_first_signoff.rst``, ``r04_rebuild_signoff.rst`` (r04 and r05). The excerpts of r04 and r05 were written by ``excerpt.py`` from each run's report.json; those of r02 and r03 predate it. ``signoff.csv`` holds the figures recorded by r04, against which r05's record check compared its own.
 
-r06 ran the whole sign-off with ``--release`` at 9e1fca2 on the r05 layout and passed (excerpt ``r06_signoff_excerpt.txt``). r07 is ``make signoff`` from a clean clone of b40fcb5 with an empty HOME: synthesis to GDS, the project's checks, the final netlist's equivalence and the whole sign-off, in 29 minutes. Its final DEF had the same checksum as r05's, and it passed with lock not applicable, since a clone outside the project tree has no locked files to compare.
+r06 ran the whole sign-off with ``--release`` at 9e1fca2 on the r05 layout and passed (excerpt ``r06_signoff_excerpt.txt``). r07 is ``make signoff`` from a clean clone of b40fcb5 with an empty HOME: synthesis to GDS, the project's checks, the final netlist's equivalence and the whole sign-off, in 29 minutes (excerpt ``r07_signoff_excerpt.txt``). Its final DEF had the same checksum as r05's, and it passed with lock not applicable, since a clone outside the project tree has no locked files to compare.
 
 Sign-off's DRC checks 128 of the die's 640 windows in each run. On the r05 layout it was run again with ``--only drc`` and seeds 1 to 12, each a new draw. All 13 draws passed with no violation outside the stock rule classes. Together they checked 331 of the 640 windows (51.7%), as counted by ``drc_windows.py`` from the window clips, so about half of the die has never been checked by the deck.

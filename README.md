@@ -25,7 +25,7 @@
 | Coverage | 90% lines and branches | 100%, 99.0% | r05 |
 | Mutants caught | 85% (control 70%) | 96.7% (95%) | r05 |
 
-Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r06.
+Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r07.
 
 ## RTL freeze
 
