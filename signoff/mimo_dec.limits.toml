@@ -70,3 +70,15 @@ max = 512
 [[goal]]
 figure = "bench_search_cycles"
 max = 512
+
+# outline frozen at RTL freeze: 1.6:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 63400
+max = 63470
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
