@@ -8,7 +8,7 @@ The block is built on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). 
 Operation
 ---------
 
-A range bin is written into one half of a ping-pong cube buffer while the other half is read and decoded, so in steady state one vector enters and one leaves every cycle and a range bin takes 512 cycles. On range bin 0 of each frame an alignment search first decodes the Doppler 0 vector of every RX at all 16 offsets and keeps, for each transceiver, the offset that puts the most energy on its own four TX. The search holds the decoder for about 280 cycles a frame, against the 512 allowed.
+A range bin is written into one half of a ping-pong cube buffer while the other half is read and decoded, so in steady state one vector enters and one leaves every cycle and a range bin takes 512 cycles. On range bin 0 of each frame an alignment search first decodes the Doppler 0 vector of every RX at all 16 offsets and keeps, for each transceiver, the offset that puts the most energy on its own four TX. The search holds the decoder for 274 cycles a frame (Search schedule), against the 512 allowed.
 
 .. list-table:: Data formats
    :header-rows: 1
@@ -71,6 +71,35 @@ Alignment search
 After range bin 0 of a frame is in the buffer, the search reads the Doppler 0 vector of each of the 16 RX once for every offset, 256 reads, through the decoder's rotation and butterflies. For transceiver t and offset o it sums I^2 + Q^2 of the unscaled 20-bit rows X[c(j)] of its four TX over its four RX. The sum is exact in 44 bits: |X| is at most 2^19, so each square is at most 2^38 and the 32 terms stay below 2^43. The largest sum wins and the lowest offset wins a tie, so the result lies in 0 to 7. The reads go offset by offset, and within an offset transceiver by transceiver, so one accumulator and one comparison per transceiver suffice.
 
 When CONTROL.search_enable is 0 the search is skipped and the offsets come whole from OFFSETS.
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+With the ingress ports always valid and ``m_axis_tready`` always high, the search and the frame start take a fixed number of cycles. Count from the clock edge at which the sequencer issues the last read of a frame as edge E. A read issued at an edge is taken by the macros at the next edge (R) and its vector enters the egress register at R+6, 7 edges after its issue; in steady state the next read issues at E + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - last read of the previous frame issued
+   * - E + 7
+     - its vector enters the egress register; the pipeline is empty
+   * - E + 8
+     - frame start: the new frame's configuration copy is taken
+   * - E + 9 to E + 264
+     - the 256 search reads issue, one an edge, offset 0 first; within an offset transceiver 0 first, and within a transceiver RX 0 first
+   * - E + 270
+     - the search takes the rows of its last read (offset 15, transceiver 3, RX 3), tapped at R+4
+   * - E + 273
+     - the last compare is made: the offsets found are final
+   * - E + 274
+     - the offsets found become the frame's offsets (FRAME_OFFSETS)
+   * - E + 275
+     - first read of the new frame's range bin 0 issued
+
+So a frame with the search enabled costs exactly 274 cycles more than its range bins' 512 each: ``search_cycles`` (Throughput figures) is 274 in every frame of the workload run. With the search disabled, the frame's offsets are taken from OFFSETS at E + 8, the first read issues at E + 9, and a frame costs 8 cycles more.
 
 Cube buffer
 -----------
@@ -205,7 +234,7 @@ So an SRAM read reaches the egress in 6 cycles, against the 8 allowed, which lea
 Frame start
 -----------
 
-Frame start is defined at the decoder. The sequencer issues no read of a new frame's range bin 0 until the previous frame's last vector has entered the egress register; it then takes the latest complete configuration copy, runs the search if it is enabled, and decodes range bin 0 with the offsets found. Every beat of a frame therefore uses one shift, one frame length and one set of offsets, even with frames back to back and the configuration written in mid-frame. The drain costs about 7 cycles a frame, inside the search's budget.
+Frame start is defined at the decoder. The sequencer issues no read of a new frame's range bin 0 until the previous frame's last vector has entered the egress register; it then takes the latest complete configuration copy, runs the search if it is enabled, and decodes range bin 0 with the offsets found. Every beat of a frame therefore uses one shift, one frame length and one set of offsets, even with frames back to back and the configuration written in mid-frame. The drain costs 8 cycles a frame (Search schedule), inside the search's budget.
 
 Clocks, resets and modes
 ------------------------
