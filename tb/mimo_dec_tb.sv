@@ -35,6 +35,9 @@ module mimo_dec_tb;
   localparam int StarveIdleCycles = 4;
   localparam int StarveMinCycles = 200;
 
+  // FRAME_OFFSETS reads across a frame start, one a ring cycle
+  localparam int StartReads = 56;
+
   // ring registers
   localparam logic [5:0] NodeId = 6'd1;
   localparam logic [7:0] AddrId = 8'h00;
@@ -808,6 +811,113 @@ module mimo_dec_tb;
                      candidate_tuser[live[0]]));
   endtask
 
+  // Checks the specification's Search schedule: with every port valid and
+  // m_axis_tready high, a frame lasts, first egress beat to first egress beat,
+  // exactly its range bins' 512 cycles each plus the frame start and search of
+  // the next frame (274 cycles with the search enabled, 8 without it).
+  task automatic measure_frames(input string run, input int expected, input int least_frames, output int longest,
+                                output string problem);
+    int range_bins = check_beat / RangeBinBeats;
+    int frame = 0;
+    int measured = 0;
+    longest = 0;
+    problem = "";
+    if (range_bins > MaxRangeBins)
+      fail($sformatf("bench: %0d range bins, only %0d are timed", range_bins, MaxRangeBins));
+    for (int k = 0; k < range_bins; k++) begin
+      int next = k + 1;
+      int cycles;
+      if (!range_bin_starts_frame[k]) continue;
+      while (next < range_bins && !range_bin_starts_frame[next]) next++;
+      if (next < range_bins) begin
+        cycles = int'((range_bin_time[next] - range_bin_time[k]) / period_ns) - RangeBinBeats * (next - k);
+        $display("%s: frame %0d (%0d range bins) took %0d cycles beyond 512 a range bin", run, frame, next - k,
+                 cycles);
+        if (cycles > longest) longest = cycles;
+        if (cycles != expected && problem == "")
+          problem = $sformatf("%s: frame %0d took %0d cycles beyond its range bins, expected exactly %0d", run,
+                              frame, cycles, expected);
+        measured++;
+      end
+      frame++;
+    end
+    if (measured < least_frames)
+      problem = $sformatf("%s: %0d frame boundaries crossed, at least %0d needed", run, measured, least_frames);
+  endtask
+
+  task automatic check_frame_lengths(input string run, input int expected, input int least_frames);
+    int longest;
+    string problem;
+    measure_frames(run, expected, least_frames, longest, problem);
+    if (problem != "") fail(problem);
+  endtask
+
+  // expected tuser of a frame, which must not depend on the configuration history
+  task automatic frame_tuser(input int segment, input int frame, output logic [15:0] tuser);
+    int found = 0;
+    tuser = '0;
+    for (int c = 0; c < candidate_count; c++) begin
+      if (candidate_segment[c] != segment || candidate_frame[c] != frame) continue;
+      if (found > 0 && candidate_tuser[c] !== tuser)
+        fail($sformatf("bench: frame %0d has more than one expected tuser", frame));
+      tuser = candidate_tuser[c];
+      found++;
+    end
+    if (found == 0) fail($sformatf("bench: no expected data for frame %0d", frame));
+  endtask
+
+  // Checks the specification's Search schedule against the interface's
+  // Configuration latency. FRAME_OFFSETS takes the found offsets at E + 274,
+  // 8 or 9 cycles before the bench sees the frame's first egress beat, and the
+  // ring's copy is at most 200 cycles old. Reads taken while the search runs
+  // must show the previous frame's offsets, reads from 200 cycles after the
+  // change the new ones. Two ring cycles of margin cover the edge at which the
+  // answer takes its value.
+  task automatic check_offsets_across_start(input int frame, input int first_seq, input int last_seq);
+    logic [15:0] previous;
+    logic [15:0] current;
+    realtime first_beat = range_bin_time[frame];
+    realtime search_end = first_beat - 9 * period_ns - 2 * RingPeriod;
+    realtime settled = first_beat - 8 * period_ns + ConfigReachCycles * period_ns + 2 * RingPeriod;
+    int previous_reads = 0;
+    int current_reads = 0;
+    realtime first_current = 0.0;
+    bit current_seen = 0;
+    frame_tuser(check_segment, frame - 1, previous);
+    frame_tuser(check_segment, frame, current);
+    if (previous == current) fail($sformatf("bench: frames %0d and %0d have the same offsets", frame - 1, frame));
+    if (!range_bin_starts_frame[frame]) fail($sformatf("bench: range bin %0d does not start a frame", frame));
+    for (int seq = first_seq; seq <= last_seq; seq++) begin
+      logic [31:0] value = ring_answer[seq][31:0];
+      realtime taken = ring_take_time[seq];
+      realtime offset = taken - first_beat;
+      if (!ring_answer_valid[seq]) fail("FRAME_OFFSETS read dropped");
+      if (!current_seen && value === {16'h0, current}) begin
+        current_seen = 1;
+        first_current = offset;
+      end
+      if (taken < search_end) begin
+        previous_reads++;
+        if (value !== {16'h0, previous})
+          fail($sformatf("frame %0d: FRAME_OFFSETS reads %h during the search (%0.0f ns from the first egress beat), expected the previous frame's %h",
+                         frame, value, offset, previous));
+      end else if (taken >= settled) begin
+        current_reads++;
+        if (value !== {16'h0, current})
+          fail($sformatf("frame %0d: FRAME_OFFSETS reads %h after the change (%0.0f ns from the first egress beat), expected %h",
+                         frame, value, offset, current));
+      end else if (value !== {16'h0, previous} && value !== {16'h0, current}) begin
+        fail($sformatf("frame %0d: FRAME_OFFSETS reads %h during its change from %h to %h", frame, value, previous,
+                       current));
+      end
+    end
+    if (previous_reads == 0 || current_reads == 0)
+      fail($sformatf("bench: FRAME_OFFSETS reads around frame %0d: %0d before the change, %0d after it", frame,
+                     previous_reads, current_reads));
+    $display("frame %0d: FRAME_OFFSETS %h to %h, %0d reads before the change and %0d after it, first new read %0.0f ns after the first egress beat",
+             frame, previous, current, previous_reads, current_reads, first_current);
+  endtask
+
   task automatic pass();
     repeat (100) @(posedge clk);
     $display("BENCH PASS");
@@ -818,9 +928,9 @@ module mimo_dec_tb;
   task automatic run_workload();
     real gaps = 0.0;
     int gap_count = 0;
-    real search_worst = 0.0;
     int rangebin_cycles;
     int search_cycles;
+    string schedule_problem;
     int range_bins;
     power_up(0);
     start_segment(0);
@@ -832,23 +942,17 @@ module mimo_dec_tb;
         gap_count++;
       end
     end
-    for (int k = 0; k < range_bins; k++) begin
-      if (range_bin_starts_frame[k]) begin
-        int next = k + 1;
-        while (next < range_bins && !range_bin_starts_frame[next]) next++;
-        if (next < range_bins) begin
-          real length = (range_bin_time[next] - range_bin_time[k]) / period_ns - RangeBinBeats * (next - k);
-          if (length > search_worst) search_worst = length;
-        end
-      end
-    end
     if (gap_count == 0) fail("workload: no range bin gap to measure");
     rangebin_cycles = int'($ceil(gaps / gap_count));
-    search_cycles = int'($ceil(search_worst));
+
+    // Frame lengths of the specification's Search schedule. search_cycles is
+    // the longest frame's figure, and every frame must show exactly 274.
+    measure_frames("workload", 274, 2, search_cycles, schedule_problem);
     $display("FIGURE rangebin_cycles %0d", rangebin_cycles);
     $display("FIGURE search_cycles %0d", search_cycles);
     if (rangebin_cycles > 512) fail($sformatf("rangebin_cycles %0d exceeds 512", rangebin_cycles));
     if (search_cycles > 512) fail($sformatf("search_cycles %0d exceeds 512", search_cycles));
+    if (schedule_problem != "") fail(schedule_problem);
     expect_register(AddrStatus, 32'h0, "after the workload");
     pass();
   endtask
@@ -1009,6 +1113,9 @@ module mimo_dec_tb;
     wait_beats(1024 + 300, 20000, "second frame");
     check_frame_offsets("frame 1");
     wait_segment(20000);
+
+    // frame lengths of the specification's Search schedule
+    check_frame_lengths("lags", 274, 1);
     pass();
   endtask
 
@@ -1026,15 +1133,30 @@ module mimo_dec_tb;
     pass();
   endtask
 
-  // one range bin per frame, each with a close search decision
+  // One range bin per frame, each with a close search decision. Back-to-back
+  // FRAME_OFFSETS reads span each frame start, from the previous frame's last
+  // beats to well past the 200-cycle copy latency.
   task automatic run_search();
+    int frames = segment_out_beats[0] / RangeBinBeats;
     power_up(0);
     start_segment(0);
-    for (int f = 0; f < segment_out_beats[0] / RangeBinBeats; f++) begin
+    for (int f = 0; f < frames; f++) begin
+      int first_seq;
+      int last_seq;
+      if (f > 0) begin
+        wait_beats(RangeBinBeats * f - 16, 20000, $sformatf("frame %0d", f - 1));
+        ring_push({1'b0, 1'b0, NodeId, AddrFrameOffsets, 32'h0}, first_seq);
+        for (int i = 1; i < StartReads; i++) ring_push({1'b0, 1'b0, NodeId, AddrFrameOffsets, 32'h0}, last_seq);
+        ring_wait(last_seq);
+        check_offsets_across_start(f, first_seq, last_seq);
+      end
       wait_beats(RangeBinBeats * f + 300, 20000, $sformatf("frame %0d", f));
       check_frame_offsets($sformatf("frame %0d", f));
     end
     wait_segment(20000);
+
+    // frame lengths of the specification's Search schedule
+    check_frame_lengths("search", 274, frames - 1);
     pass();
   endtask
 
@@ -1046,6 +1168,9 @@ module mimo_dec_tb;
       change_register(AddrControl, f + 1);
     end
     wait_segment(20000);
+
+    // frame lengths of the specification's Search schedule
+    check_frame_lengths("scale", 274, 7);
     pass();
   endtask
 
