@@ -8,7 +8,7 @@ GATE_SIM_OPTIONS := -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 RTL_SIM_OPTIONS := --threads $(CHECK_THREADS)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks scan-shift xprop xprop-rtl xprop-synth latency sram-model sram-model-probe equiv-probe \
+.PHONY: checks scan-shift xprop xprop-rtl xprop-synth latency sram-model sram-model-probe equiv-probe equiv-verdict \
   scan-shift-probe xprop-probe latency-probe
 
 checks: scan-shift xprop latency
@@ -152,3 +152,13 @@ equiv-probe: $(BUILD)/final/final.def $(BUILD)/synth/mimo_dec.v
 	grep -q 'Verdict: ' $(EQUIV_PROBE_DIR)/eqcheck.log
 	! grep -q 'Verdict: EQUIVALENT' $(EQUIV_PROBE_DIR)/eqcheck.log
 	@echo "probe caught: a NAND2 turned into a NOR2, verdict $$(grep -o 'Verdict: [A-Z_]*' $(EQUIV_PROBE_DIR)/eqcheck.log)"
+
+# one netlist against the RTL, with a verdict line of the project's own
+# A proof that the checker could not decide, or a run that gave no verdict,
+# fails as an error, apart from a netlist that differs.
+equiv-verdict:
+	@$(CHECKS_MAKE) equiv-run > /dev/null 2>&1; status=$$?; \
+	  verdict=$$(grep -o 'Verdict: [A-Z_-]*' $(EQUIV_RUN_DIR)/eqcheck.log 2>/dev/null); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "Verdict: EQUIVALENT" ]; then echo "EQUIV PASS: $(EQUIV_NETLIST) equals the RTL"; \
+	  elif [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; then echo "EQUIV FAIL: $(EQUIV_NETLIST) differs from the RTL"; exit 1; \
+	  else echo "EQUIV ERROR: no decided verdict on $(EQUIV_NETLIST) ($${verdict:-none}), see $(EQUIV_RUN_DIR)"; exit 1; fi
