@@ -18,6 +18,17 @@ include tools/sim.mk
 .PHONY: test
 test: model-test cases bench xprop-rtl latency sram-model
 
+# model vectors for the hand-off
+# VECTOR_CASES names a subset of the cases, all of them by default.
+VECTORS_DIR := $(BUILD)/vectors
+VECTOR_CASES ?=
+
+.PHONY: vectors
+vectors:
+	rm -rf $(VECTORS_DIR)
+	python3 model/gen_cases.py --out $(VECTORS_DIR) $(addprefix --case ,$(VECTOR_CASES))
+	cd $(VECTORS_DIR) && sha256sum */*.hex > SHA256SUMS
+
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place

@@ -310,9 +310,17 @@ def build():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="folder of the cases")
+    parser.add_argument("--case", action="append", dest="cases", metavar="NAME",
+                        help="write only this case; may be given more than once (default: every case)")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
-    for name, case in build().items():
+    cases = build()
+    unknown = [name for name in args.cases or [] if name not in cases]
+    if unknown:
+        parser.error(f"no case named {', '.join(unknown)}; the cases are {', '.join(cases)}")
+    for name, case in cases.items():
+        if args.cases and name not in args.cases:
+            continue
         case.write(os.path.join(args.out, name))
         if not args.quiet:
             ties, high, low = coverage(case)
