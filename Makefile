@@ -216,27 +216,56 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DB ?= $(FINAL_DIR)/final.odb
 VIEWS_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
 VIEWS_COPIES := mimo_dec.gds mimo_dec.v mimo_dec_pg.v mimo_dec.spef
-VIEWS_SESSIONS := abstract func shift slow fast read_slow read_fast
+VIEWS_SESSIONS := abstract func shift slow fast shift_slow shift_fast \
+  read_slow read_fast read_shift_slow read_shift_fast
+VIEWS_MODELS := slow/mimo_dec_slow fast/mimo_dec_fast shift_slow/mimo_dec_shift_slow shift_fast/mimo_dec_shift_fast
+VIEWS_CHECK = python3 flow/check_views.py --lef $(VIEWS_DIR)/mimo_dec.lef --def $(FINAL_DIR)/final.def \
+  --netlist $(SYNTH_DIR)/mimo_dec.v --slow-lib $(VIEWS_DIR)/mimo_dec_slow.lib --fast-lib $(VIEWS_DIR)/mimo_dec_fast.lib \
+  --shift-slow-lib $(VIEWS_DIR)/mimo_dec_shift_slow.lib --shift-fast-lib $(VIEWS_DIR)/mimo_dec_shift_fast.lib \
+  --reset-paths $(VIEWS_WORK)/slow/reset_paths.rpt --reset-paths $(VIEWS_WORK)/fast/reset_paths.rpt
 
 views:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(addprefix $(VIEWS_WORK)/,$(VIEWS_SESSIONS))
 	$(call run_pnr,flow/views.tcl,$(VIEWS_WORK)/abstract,DB=$(VIEWS_DB))
 	$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/func,DB=$(VIEWS_DB) MODE=func)
 	$(call run_pnr,flow/views_sdc.tcl,$(VIEWS_WORK)/shift,DB=$(VIEWS_DB) MODE=shift SDC_FILE=$(SHIFT_SDC))
-	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/slow,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=slow)
-	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/fast,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=fast)
+	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/slow,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=slow MODE=func)
+	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/fast,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=fast MODE=func)
+	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/shift_slow,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=slow MODE=shift SDC_FILE=$(SHIFT_SDC))
+	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/shift_fast,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=fast MODE=shift SDC_FILE=$(SHIFT_SDC))
 	cp $(VIEWS_WORK)/abstract/mimo_dec.lef $(VIEWS_WORK)/func/mimo_dec_func.sdc $(VIEWS_WORK)/shift/mimo_dec_shift.sdc \
-	  $(VIEWS_WORK)/slow/mimo_dec_slow.lib $(VIEWS_WORK)/fast/mimo_dec_fast.lib $(addprefix $(FINAL_DIR)/,$(VIEWS_COPIES)) $(VIEWS_DIR)
+	  $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/$(model).lib) $(addprefix $(FINAL_DIR)/,$(VIEWS_COPIES)) $(VIEWS_DIR)
 	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_slow,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_slow.lib)
 	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_fast,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_fast.lib)
-	python3 flow/check_views.py --lef $(VIEWS_DIR)/mimo_dec.lef --def $(FINAL_DIR)/final.def \
-	  --netlist $(SYNTH_DIR)/mimo_dec.v --slow-lib $(VIEWS_DIR)/mimo_dec_slow.lib --fast-lib $(VIEWS_DIR)/mimo_dec_fast.lib \
-	  > $(VIEWS_WORK)/check_views.rpt || { cat $(VIEWS_WORK)/check_views.rpt; exit 1; }
+	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_shift_slow,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_shift_slow.lib)
+	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_shift_fast,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_shift_fast.lib)
+	$(VIEWS_CHECK) > $(VIEWS_WORK)/check_views.rpt || { cat $(VIEWS_WORK)/check_views.rpt; exit 1; }
 	cat $(VIEWS_WORK)/check_views.rpt
-	{ cat flow/views_readme.txt; \
-	  printf '\nChecks\n------\n\n'; cat $(VIEWS_WORK)/read_*/liberty_read.rpt $(VIEWS_WORK)/check_views.rpt; \
-	  printf '\nChecksums\n---------\n\n'; cd $(VIEWS_DIR) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc; } > $(VIEWS_DIR)/README.txt.new
-	mv $(VIEWS_DIR)/README.txt.new $(VIEWS_DIR)/README.txt
+	$(VIEWS_CHECK) --probe > $(VIEWS_WORK)/check_views_probe.rpt || { cat $(VIEWS_WORK)/check_views_probe.rpt; exit 1; }
+	cat $(VIEWS_WORK)/check_views_probe.rpt
+	$(MAKE) --no-print-directory views-doc
+
+# the views' checks again on the views already built, without writing them
+# anew: the Liberty read-backs of the four models and the file checks
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_MODELS := mimo_dec_slow mimo_dec_fast mimo_dec_shift_slow mimo_dec_shift_fast
+
+.PHONY: views-check
+views-check:
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(addprefix $(VIEWS_CHECK_DIR)/,$(VIEWS_CHECK_MODELS))
+	@for model in $(VIEWS_CHECK_MODELS); do \
+	  $(call run_pnr,flow/check_views.tcl,$(VIEWS_CHECK_DIR)/$$model,LIBERTY_FILES=$(VIEWS_DIR)/$$model.lib) \
+	    || { cat $(VIEWS_CHECK_DIR)/$$model/check_views.log; echo "VIEWS FAIL: $(VIEWS_DIR)/$$model.lib does not read back"; exit 1; }; \
+	  cat $(VIEWS_CHECK_DIR)/$$model/liberty_read.rpt; \
+	done
+	$(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/check_views.rpt || { cat $(VIEWS_CHECK_DIR)/check_views.rpt; exit 1; }
+	cat $(VIEWS_CHECK_DIR)/check_views.rpt
+
+# the generated parts of doc/views.rst, and the views' README.txt
+.PHONY: views-doc
+views-doc:
+	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst \
+	  --readme $(VIEWS_DIR)/README.txt
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(EARLY_DIR) \
