@@ -61,3 +61,97 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# floorplan and scan targets
+[[fault]]
+name = "central_cell_moved"
+build = "python3 tests/faults/move_central_cell.py"
+command = "python3 flow/check_floorplan.py --def build/final/final.def --floorplan build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7"
+says = "every rotation and Hadamard cell inside the central region (1 outside"
+needs = ["build/final/final.def", "build/floorplan/floorplan.def"]
+
+# scan shift on the final netlist
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/cut_scan_enable.py"
+command = "make scan-shift"
+says = "SCAN FAIL"
+needs = ["build/final/mimo_dec.v"]
+
+# four-state reset
+[[fault]]
+name = "error_stop_without_reset"
+patch = "tests/faults/xprop_error_stop_reset.patch"
+command = "make xprop-rtl"
+says = "XPROP FAIL: a control output was unknown after reset"
+
+# read-to-egress latency
+[[fault]]
+name = "egress_stages"
+patch = "tests/faults/latency_egress_stages.patch"
+command = "make latency"
+says = "LATENCY FAIL: 9 cycles from read to egress, limit 8"
+
+# SRAM model
+[[fault]]
+name = "sram_or_write"
+patch = "tests/faults/sram_or_write.patch"
+command = "make sram-model"
+says = "word written twice"
+
+# hand-off views: the abstract against the netlist, and a model's read-back
+[[fault]]
+name = "abstract_pin_dropped"
+build = "python3 tests/faults/drop_lef_pin.py"
+command = "make views-check"
+says = "1 missing from the abstract ['ring_out_valid']"
+needs = ["build/views/mimo_dec.lef", "build/views/mimo_dec_slow.lib", "build/views/mimo_dec_fast.lib",
+  "build/views/mimo_dec_shift_slow.lib", "build/views/mimo_dec_shift_fast.lib",
+  "build/views/work/slow/reset_paths.rpt", "build/views/work/fast/reset_paths.rpt",
+  "build/final/final.def", "build/synth/mimo_dec.v"]
+
+[[fault]]
+name = "model_cell_renamed"
+build = "python3 tests/faults/rename_lib_cell.py"
+command = "make views-check"
+says = "VIEWS FAIL: build/views/mimo_dec_slow.lib does not read back"
+needs = ["build/views/mimo_dec.lef", "build/views/mimo_dec_slow.lib", "build/views/mimo_dec_fast.lib",
+  "build/views/mimo_dec_shift_slow.lib", "build/views/mimo_dec_shift_fast.lib",
+  "build/views/work/slow/reset_paths.rpt", "build/views/work/fast/reset_paths.rpt",
+  "build/final/final.def", "build/synth/mimo_dec.v"]
+
+# equivalence of the final netlist with the RTL
+[[fault]]
+name = "final_gate_changed"
+build = "python3 tests/faults/and_to_or.py"
+command = "make equiv-verdict"
+says = "EQUIV FAIL: build/final/mimo_dec.v differs from the RTL"
+needs = ["build/final/mimo_dec.v", "build/synth/mimo_dec.v",
+  "build/synth/stages/adders.v",
+  "build/synth/stages/cells.v",
+  "build/synth/stages/clean.v",
+  "build/synth/stages/filled.v",
+  "build/synth/stages/gathered.v",
+  "build/synth/stages/joined.v",
+  "build/synth/stages/mapped.v",
+  "build/synth/stages/merged.v",
+  "build/synth/stages/picked.v",
+  "build/synth/stages/sized.v",
+  "build/synth/stages/sums.v",
+  "build/synth/stages/tidied.v"]
+
+# design review R1, R3 and D1
+[[fault]]
+name = "natural_rows"
+patch = "tests/faults/r1_natural_rows.patch"
+fails = "bench:run/test=lags"
+
+[[fault]]
+name = "stall_without_reread"
+patch = "tests/faults/r3_stall_no_reread.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name = "tlast_resync"
+patch = "tests/faults/d1_tlast_resync.patch"
+fails = "bench:run/test=tlast"
