@@ -267,6 +267,25 @@ views-doc:
 	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst \
 	  --readme $(VIEWS_DIR)/README.txt
 
+# hold at FF on the final layout, with the fast corner alone and with both
+# corners as the layout stages load them, in each mode
+# Like the views, the sessions take no make prerequisite in build/final.
+HOLD_CHECK_DIR := $(BUILD)/hold_check
+HOLD_CHECK_DB ?= $(FINAL_DIR)/final.odb
+HOLD_CHECK_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
+HOLD_CHECK_RUN = $(call run_pnr,flow/hold_check.tcl,$(HOLD_CHECK_DIR)/$(1),DB=$(HOLD_CHECK_DB) SPEF=$(HOLD_CHECK_SPEF) $(2))
+
+.PHONY: hold-check
+hold-check: THREADS := 4
+hold-check:
+	rm -rf $(HOLD_CHECK_DIR) && mkdir -p $(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)
+	$(call HOLD_CHECK_RUN,fast_func,CORNER=fast)
+	$(call HOLD_CHECK_RUN,fast_shift,CORNER=fast SDC_FILE=$(SHIFT_SDC))
+	$(call HOLD_CHECK_RUN,both_func,REFERENCE=$(HOLD_CHECK_DIR)/fast_func)
+	$(call HOLD_CHECK_RUN,both_shift,REFERENCE=$(HOLD_CHECK_DIR)/fast_shift SDC_FILE=$(SHIFT_SDC))
+	md5sum $(FINAL_DIR)/final.def | tee $(HOLD_CHECK_DIR)/final_def.md5
+	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift))
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(EARLY_DIR) \
 	  $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SIGNOFF_DIR) $(VIEWS_DIR)
