@@ -4,6 +4,7 @@ mimo_dec,bench_search_cycles,274
 mimo_dec,cell_area_um2,7350.51
 mimo_dec,core_area_um2,62349
 mimo_dec,die_area_um2,63462.7
+mimo_dec,die_aspect,1.59837
 mimo_dec,excepted_endpoints,110
 mimo_dec,exceptions,16
 mimo_dec,hold_slack_ns,0.005733
