@@ -161,11 +161,13 @@ signoff-timing: $(FINAL_DIR)/mimo_dec.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_TIMING_CHECKS) --out $(SIGNOFF_DIR)/timing
 
 # Every part runs even after another has failed, and the target fails if
-# any of them did.
+# any of them did. The views are built first, since two of sign-off's faults
+# damage them and their check must pass on the clean copy.
 signoff: $(FINAL_DIR)/mimo_dec.gds
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	python3 flow/check_floorplan.py --def $(FINAL_DIR)/final.def --floorplan $(FLOORPLAN_DIR)/floorplan.def \
 	  --platform $(PLATFORM_DIR) > $(FINAL_DIR)/check_floorplan.rpt; \
 	cat $(FINAL_DIR)/check_floorplan.rpt; grep -q '^FLOORPLAN PASS' $(FINAL_DIR)/check_floorplan.rpt || status=1; \
