@@ -83,4 +83,4 @@ The plan was reviewed before design work, against the requirements alone, by wor
      - Frame start is defined at the decoder: the previous frame's last vector enters the egress register first, then the configuration copy is applied and the search or decode of range bin 0 starts.
      - Bench run ``config`` (a configuration write in mid-frame).
 
-Every test and check named above passed at RTL freeze. The model tests, testbench runs and the four-state, latency and SRAM model checks ran in ``make test``. The testbench runs ran again on the synthesized and final netlists, with the slack, clock and goal checks, in the whole sign-off run r05, and the floorplan check ran on its final layout. No finding is open.
+Every test and check named above passed at RTL freeze. The model tests, testbench runs and the four-state, latency and SRAM model checks ran in ``make test``. The testbench runs ran again on the synthesized and final netlists, with the slack, clock and goal checks, in the whole sign-off run r05, and the floorplan check ran on its final layout. From run r08 on, sign-off's faults check also shows that the tests of the high-severity findings can fail: it plants the bug of R1 (TX j on row j), of R3 (a stalled read register that takes the next address) and of D1 (ports resynchronized after a ``tlast`` error) one at a time in a copy of the project, and each was caught by its bench run (``lags``, ``backpressure`` and ``tlast``), as was the SRAM model's OR-ing write (R2) by the SRAM model check and a central-region cell moved out (R9) by the floorplan check. No finding is open.

@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
-"""Short excerpt of a sign-off run's report.json for the runs folder."""
+"""Short excerpt of a sign-off run's report.json for the runs folder.
+
+A tool's own coded message quoted in an item's text is left out and named
+only as such; the run's log holds it.
+"""
 
 import argparse
 import json
+import re
 import sys
+
+TOOL_MESSAGE = re.compile(r"\[(?:ERROR|WARNING|INFO) [A-Z]+-\d+\][^;]*")
 
 # figures quoted in every excerpt, when the run has them
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "clock_skew_ns", "port_skew_ns", "clock_latency_ns",
@@ -32,7 +39,7 @@ def main():
         print(f"{check['status'].upper():5} {name}")
         for item in check.get("items", []):
             if item["status"] != "pass":
-                print(f"      {item['status']}: {item['name']}: {item['text']}")
+                print(f"      {item['status']}: {item['name']}: {TOOL_MESSAGE.sub('(a coded message of the tool, in the log)', item['text'])}")
 
     figures = {}
     for check in checks.values():

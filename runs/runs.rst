@@ -76,11 +76,47 @@ Runs
      - 0
      - 0
      - 29,695
+   * - r08 frozen-outline goals, faults and the schedule tests, whole sign-off with --record: SIGNOFF PASS
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
+   * - r09 release bars (--release) at fbc5166: SIGNOFF PASS
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
+   * - r10 make signoff from a clean clone of fbc5166: SIGNOFF FAIL (faults 9 of 11, views not built)
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
+   * - r11 make signoff from a clean clone of d9c571a: SIGNOFF PASS
+     - GDS
+     - +56.2
+     - 0
+     - +5.7 (func and shift)
+     - 0
+     - 0
+     - 29,695
 
-Setup and hold of r02 to r07 are sign-off's figures, from extracted parasitics with 5% derates; r01's are the placer's. Figures that involve the SRAM read paths rest on the macro's typical-only Liberty view and are estimates.
+Setup and hold of r02 to r11 are sign-off's figures, from extracted parasitics with 5% derates; r01's are the placer's. Figures that involve the SRAM read paths rest on the macro's typical-only Liberty view and are estimates.
 
 Both layouts were built on the RTL of a3ef493. r04's came from the flow of 143e2a6; rebuilt with the flow of 1e87b4f (frozen outline, a corner switch in the setup script), it gave the same DEF and netlist checksums, and r05 ran on that rebuild. Records: ``r01_first_placement.rst``, ``r02_first_signoff.rst``, ``r04_rebuild_signoff.rst`` (r04 and r05). The excerpts of r04 and r05 were written by ``excerpt.py`` from each run's report.json; those of r02 and r03 predate it. ``signoff.csv`` holds the figures recorded by r04, against which r05's record check compared its own.
 
 r06 ran the whole sign-off with ``--release`` at 9e1fca2 on the r05 layout and passed (excerpt ``r06_signoff_excerpt.txt``). r07 is ``make signoff`` from a clean clone of b40fcb5 with an empty HOME: synthesis to GDS, the project's checks, the final netlist's equivalence and the whole sign-off, in 29 minutes (excerpt ``r07_signoff_excerpt.txt``). Its final DEF had the same checksum as r05's, and it passed with lock not applicable, since a clone outside the project tree has no locked files to compare.
 
 Sign-off's DRC checks 128 of the die's 640 windows in each run. On the r05 layout it was run again with ``--only drc`` and seeds 1 to 12, each a new draw. All 13 draws passed with no violation outside the stock rule classes. Together they checked 331 of the 640 windows (51.7%), as counted by ``drc_windows.py`` from the window clips, so about half of the die has never been checked by the deck.
+
+r08 ran the whole sign-off with ``--record`` at 4de2b29 on the r05 layout, with the frozen outline among the goals, eleven deliberate faults judged, and the testbench's checks of the search schedule; it passed with faults 11 of 11 and mutants 29 of 30 (control 20 of 20). Its figures are the ones now in ``signoff.csv``. Record: ``r08_closure_release.rst`` (r08 to r11); excerpt ``r08_signoff_excerpt.txt``. The hold measurement on the r05 layout, and experiment e01 (the layout rebuilt with the FF libraries read first, not taken), are in ``hold_r05.rst``.
+
+r09 ran the whole sign-off with ``--release`` at fbc5166 and passed with 30 checks, record included. r10, ``make signoff`` from a clean clone of fbc5166, rebuilt the same DEF but failed two faults, whose view check could not run on the clean copy because the recipe did not build the views; d9c571a builds them first, and r11 is the same procedure at d9c571a. Excerpts: ``r09_signoff_excerpt.txt``, ``r10_signoff_excerpt.txt``, ``r11_signoff_excerpt.txt``.
