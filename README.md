@@ -55,7 +55,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The hold slack at FF is 5.7 ps after 10 ps of hold uncertainty, on `s3_axis_tvalid` against a zero minimum input delay at the mean clock arrival. The parent must meet that minimum (integration notes, Hold at the ingress); flat timing in the parent has not been run.
 - The layout tool's timer and sign-off's differ by up to 41.5 ps of hold slack on one path (`u_search.energy[2]`, far from critical), and the flow's parasitics leave ten drivers unannotated; sign-off extracts its own.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
-- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. Thirteen draws on this layout all passed and together covered 331 windows (51.7%). The rest of the die has not been checked by the deck.
+- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. Thirteen draws on this layout all passed and together covered 331 windows (51.7%). The rest of the die has not been checked by the deck. A flat run of the flow's KLayout deck over the whole GDS (8 threads) was tried and stopped: in 11 minutes and 10 GB it had reached only the well rules, a few of its rules.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
 - The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics.
 - There are timing constraints for the functional and shift modes only, not for scan capture.
