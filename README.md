@@ -2,9 +2,9 @@
 
 `mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), about 50,000 cells. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
 
-![Routed layout of release 1.0, first signed off in run r05](doc/layout.png)
+![Routed layout of release 1.0, as written by the final stage (flow/image.tcl) in run r11 and scaled to 1280 pixels](doc/layout.png)
 
-**Status: signed off, release 1.0.** The whole sign-off run r08 ended SIGNOFF PASS on the routed layout of the RTL at a3ef493, at commit 4de2b29: 29 checks passed, among them the frozen outline's goals and eleven deliberate faults, and frozen, antenna, rebuilt, levels and record (which wrote runs/signoff.csv) had nothing to judge. The open-items list [signoff/pending](signoff/pending) is empty. The same layout passed the release bars (r09, fbc5166) and `make signoff` from a clean clone (r11, d9c571a); an earlier clean-clone run (r10) failed two faults and led to d9c571a. The figures below come from r08 unless the last column says otherwise; the layout is the one first signed off in r05, with DEF md5 eb0c52ab3103a6943a016bb74d7fea76.
+**Status: signed off, release 1.0.** The whole sign-off run r08 ended SIGNOFF PASS on the routed layout of the RTL at a3ef493, at commit 4de2b29: 29 checks passed, among them the frozen outline's goals and eleven deliberate faults, and frozen, antenna, rebuilt, levels and record (which wrote runs/signoff.csv) had nothing to judge. The open-items list [signoff/pending](signoff/pending) is empty. The same layout passed the release bars (r09, fbc5166) and `make signoff` from a clean clone (r11, d9c571a); an earlier clean-clone run (r10) failed two faults and led to d9c571a. The figures below come from r08 (commit 4de2b29) unless the last column names r11 (`make signoff` from a clean clone of d9c571a); the layout is the one first signed off in r05, with DEF md5 eb0c52ab3103a6943a016bb74d7fea76.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -15,12 +15,12 @@
 | Clock slew | 60 ps | 30.1 ps | r08 |
 | Range bin time | 512 cycles | 512 | r08 bench |
 | Search per frame | 512 cycles | 274, checked to the cycle in every frame | r08 bench |
-| SRAM read to egress beat | 8 cycles | 6 | latency check in make test, fbc5166 |
+| SRAM read to egress beat | 8 cycles | 6 | latency check in r11 |
 | Cells | about 50,000 | 49,323 placed (38,107 synthesized) | r08 |
-| SLVT share | at most 28% | 0% | floorplan check on the r05 layout |
+| SLVT share | at most 28% | 0% (0 of 49,323) | floorplan check in r11 |
 | Utilization, starting | 46% | 46.0% (47.8% placed) | floorplan, r08 |
 | Outline, frozen | 63,400 to 63,470 um2, aspect 1.59 to 1.61 | 318.492 x 199.260 um, 63,463 um2, 1.598 | r08 goals |
-| Static IR drop | 3% per rail | VDD 1.61%, VSS 1.56% | r08, r05 |
+| Static IR drop | 3% per rail | VDD 1.61%, VSS 1.56% | r08 |
 | Power, workload at TT | none set | 84.4 mW (SRAM 53.8 mW) | r08 |
 | DRC, LVS | stock classes only | DRC 0, LVS pass | r08 |
 | Coverage | 90% lines and branches | 100%, 99.0% | r08 |
