@@ -38,7 +38,7 @@ Release 1.0 is the design at commit d9c571a: RTL, constraints, layout scripts, s
 - r10, `make signoff` from a clean clone of fbc5166 with an empty HOME: SIGNOFF FAIL on two faults, because the recipe did not build the views that they damage. d9c571a builds them first.
 - r11, `make signoff` from a clean clone of d9c571a with an empty HOME: SIGNOFF PASS in 26 minutes, with the same DEF checksum.
 
-Records and excerpts are in runs/ (record "Runs r08 to r11"). CI ([.ci/run](.ci/run)) passed from a clean clone of 74487f4 with an empty HOME in 235 s.
+Records and excerpts are in runs/ (record "Runs r08 to r11"). CI ([.ci/run](.ci/run)) passed from a clean clone of efb2140 with an empty HOME in 252 s.
 
 Closed: every target of the table above; the frozen outline as a goal; one of the two mutants that survived r05 (the search's done flag) now fails the schedule check; sign-off's faults check plants a bug for each of the project's own checks and for review findings R1, R3 and D1, and catches all eleven; hand-off views with shift-mode timing models and reset-pin checks no looser than the block's constraints ([doc/views.rst](doc/views.rst)); integration notes complete for placement and connection ([doc/integration.rst](doc/integration.rst)); the model's vectors as `make vectors` ([doc/vectors.rst](doc/vectors.rst)).
 
