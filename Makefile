@@ -288,6 +288,35 @@ hold-check:
 	md5sum $(FINAL_DIR)/final.def | tee $(HOLD_CHECK_DIR)/final_def.md5
 	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift))
 
+# the clock trees stage by stage at SS on the final layout: each clock's
+# nearest and farthest sink traced back to its pin
+CLOCK_STAGES_DIR := $(BUILD)/clock_stages
+CLOCK_STAGES_DB ?= $(FINAL_DIR)/final.odb
+CLOCK_STAGES_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
+
+.PHONY: clock-stages
+clock-stages: THREADS := 4
+clock-stages:
+	rm -rf $(CLOCK_STAGES_DIR) && mkdir -p $(CLOCK_STAGES_DIR)
+	$(call run_pnr,flow/clock_stages.tcl,$(CLOCK_STAGES_DIR),DB=$(CLOCK_STAGES_DB) SPEF=$(CLOCK_STAGES_SPEF) CORNER=slow)
+	cat $(CLOCK_STAGES_DIR)/clock_stages.rpt
+
+# power at TT by group of cells, on a sign-off run's layout, parasitics and
+# workload; the first pass must agree with the run's own power by instance
+POWER_GROUPS_RUN ?= $(SIGNOFF_DIR)/full
+POWER_GROUPS_DIR := $(BUILD)/power_groups
+
+.PHONY: power-groups
+power-groups: THREADS := 4
+power-groups:
+	@test -d $(POWER_GROUPS_RUN) || { echo "POWER GROUPS FAIL: no sign-off run in $(POWER_GROUPS_RUN)"; exit 1; }
+	rm -rf $(POWER_GROUPS_DIR) && mkdir -p $(POWER_GROUPS_DIR)
+	$(call run_pnr,flow/power_groups.tcl,$(POWER_GROUPS_DIR),SIGNOFF_RUN=$(POWER_GROUPS_RUN)) \
+	  || { tail -5 $(POWER_GROUPS_DIR)/power_groups.log; echo "POWER GROUPS FAIL: power session"; exit 1; }
+	python3 runs/power_groups.py --run $(POWER_GROUPS_RUN) --tables $(POWER_GROUPS_DIR) \
+	  > $(POWER_GROUPS_DIR)/power_groups.rpt || { cat $(POWER_GROUPS_DIR)/power_groups.rpt; exit 1; }
+	cat $(POWER_GROUPS_DIR)/power_groups.rpt
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(EARLY_DIR) \
 	  $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SIGNOFF_DIR) $(VIEWS_DIR)

@@ -70,6 +70,8 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
     make views-check   # the views' checks again on the views already built
     make vectors       # the model's test vectors, in build/vectors
     make hold-check    # hold at FF on the final layout, FF alone and with both corners
+    make clock-stages  # the clock trees stage by stage at SS on the final layout
+    make power-groups  # power at TT by group of cells on a sign-off run's workload (POWER_GROUPS_RUN)
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
 
 Required tools: the sign-off command `signoff`, Verilator, Python 3 with numpy, OpenROAD and KLayout, and the team's synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). CI runs [.ci/run](.ci/run).
