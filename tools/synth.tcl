@@ -32,6 +32,13 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Clock gates from register enables
+# Every enable that loads 16 bits or more becomes a clock gate in front of
+# its registers, in place of the hold multiplexer. The configuration and ring
+# registers keep their multiplexers: the handshake crossings are read from
+# their enables.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -except {u_config_cdc.* u_ring_node.*}
+
 # build
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 

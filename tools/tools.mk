@@ -13,7 +13,7 @@ SYNTH_LIBS := $(foreach vt,RVT LVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DLL* DHL*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* DLL* DHL*
 
 # run_synth DIR: netlist, stages and reports of tools/synth.tcl in DIR
 define run_synth
