@@ -255,6 +255,8 @@ Clocks, resets and modes
      - 10.0 ns
      - register ring, asynchronous to ``clk``
 
+Beside the four gates of the RTL, synthesis turns each register enable of 16 bits or more into clock gates of the kit (about 16 registers behind each), in place of the multiplexer that would feed the register its own value: the ingress entries, the egress output and skid registers, the SRAM write registers, the search's best and energy registers and some sequencer words. The configuration and ring registers keep their multiplexers, because their crossings are qualified by those enables. Every gate's test enable is ``scan_en``, as for the RTL's gates. The gates change no cycle of the design: equivalence with the RTL is proved with the gates read as enables.
+
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in both modes. Every flop uses a synchronous reset or none, because the kit has no scan flop with an asynchronous reset. Each domain's reset pin passes through a two-stage synchronizer, on both edges, so the logic enters and leaves reset on a clock edge and every flop, the synchronizers included, can be scanned. The handshake outputs go low at the first edge of reset.
 
 A core reset clears the sequencer, the port buffers, the egress, the status and the core's copy of the configuration, and keeps the ring's registers. Every ``tready`` stays low after a core reset until the first complete configuration copy has arrived. A ring reset returns the ring registers to their reset values and drops ring frames until it ends. The core's copy is refreshed in the background by a request and acknowledge pair of synchronizers, and status returns the same way. Either side's reset returns its own handshake flop to 0, and the other side then finishes or restarts the exchange, so the handshake recovers from a reset of either side. The core's acknowledge of a status request stays low for at least 32 core cycles after a core reset, because the ring samples it two ring cycles late and could otherwise take a capture that the reset interrupted; this ties the ring clock's period to at most about 16 core cycles, which 100 MHz against 1 GHz meets. The hold register on each side has no reset and changes only when it captures, so a reset never changes the data that the other side may be sampling.

@@ -50,3 +50,43 @@ if {[llength $others]} {
   error "flops with no scan twin: [join $others {, }]"
 }
 puts "scan flops: $swapped DFFHQN swapped for SDFH"
+
+# Clock gates in shift mode
+# Synthesis turns register enables into clock gates and ties their test
+# enable low. Each gate's test enable goes to scan_en, as the gates of the
+# RTL have it, so that every gate is open while the chains shift. Tie cells
+# that are left without a load go.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "clock gates: $opened test enables moved to scan_en, $removed unloaded tie cells removed"
