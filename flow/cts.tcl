@@ -27,16 +27,22 @@ proc on_rows {x y} {
 }
 
 # clk trunk
-# clk enters on the west edge in the gap between the macro rows. Buffers
-# every 40 um along the gap carry it to the die centre, where the tree
-# starts. They are kept out of the tree build, which would otherwise take
-# them into the tree and move them to the centre.
-set trunk_master BUFx12f_ASAP7_75t_R
+# clk enters on the west edge in the gap between the macro rows. Three
+# buffers carry it along the gap to the die centre, where the tree starts:
+# one beside the pin, one half way and one at the centre, each driving
+# about 75 um of wire. A stage of the tree costs 40 to 50 ps at SS whatever
+# its wire, so the trunk has as few stages as the wire allows; with a buffer
+# every 40 um it took 172 ps to the centre, with three it takes about
+# 110 ps. The buffers are LVT, as is the whole tree: the clock is on every
+# path twice, and an LVT stage is some 10 ps faster. They are kept out of
+# the tree build, which would otherwise take them into the tree and move
+# them to the centre.
+set trunk_master BUFx24_ASAP7_75t_L
 set clock_pin [[$block findBTerm clk] getBBox]
 set trunk_y [lindex [on_rows 0 [expr {[$clock_pin yMin] / double($dbu)}]] 1]
 set trunk_net clk
 set index 0
-foreach x [list 10 50 90 130 [expr {$centre_x - 2}]] {
+foreach x [list 10 85 [expr {$centre_x - 2}]] {
   set buffer [insert_buffer -net $trunk_net -buffer_cell $trunk_master \
     -location [on_rows $x $trunk_y] -buffer_name clk_trunk_$index -net_name clk_trunk_out_$index]
   set trunk_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
@@ -73,7 +79,12 @@ detailed_placement
 # the ring tree in the west corner. Skew is bounded, because the port
 # budgets count from the mean arrival and the port registers must stay
 # close to it.
-clock_tree_synthesis -max_skew 20
+# The tree is built of LVT buffers alone (see the trunk above).
+set tree_buffers {}
+foreach drive {4 6f 8 10 12f 16f 24} {
+  lappend tree_buffers BUFx${drive}_ASAP7_75t_L
+}
+clock_tree_synthesis -max_skew 20 -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L
 report_cts -out_file $out/cts.rpt
 
 # The tree builder can leave a branch of ten sinks or fewer without a
@@ -91,7 +102,7 @@ foreach net_name $gate_nets {
   if {$bare} {
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
-    insert_buffer -net $net_name -buffer_cell BUFx12f_ASAP7_75t_R \
+    insert_buffer -net $net_name -buffer_cell BUFx12f_ASAP7_75t_L \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row_height}]] \
       -buffer_name ${net_name}_buffer -net_name ${net_name}_branch
   }
@@ -100,24 +111,43 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # ring tree against the core tree
-# In shift mode the tester drives both clocks in phase, and the crossings
-# and chain 0 pass from the ring tree to the core tree. The ring tree is
-# much shorter, so buffers at its root delay it to the core tree's mean
-# arrival at SS.
+# In shift mode the tester drives both clocks in phase, and the handshake
+# and configuration crossings pass between the trees with a hold check at
+# each capturing register: from the ring tree into the core tree's
+# synchronizers and configuration copy, and back into the ring's status
+# copy. The ring tree is much shorter, so buffers at its root delay it to
+# about the core tree's mean arrival. Its delay is all in cells and the
+# core tree's is partly in wire, so the two scale apart between corners:
+# the ring tree, matched at FF, ended 24 ps after the core tree at SS, and
+# matched at SS, 12 ps before it at FF. The aim is between the two: 10 ps
+# before the core tree at FF, which leaves the crossings' hold about 20 ps
+# either way (the flow's timer gave them 30 ps with the trees matched at
+# FF), and keeps the ring tree within some 10 ps of the core tree at SS.
+# The aim lies 16 ps further below the core tree's mean at this stage,
+# because extraction after routing takes about 16 ps more off the core
+# tree, with its long wires, than off the ring tree at FF (r05: 24 against
+# 10 ps; the first layouts of release 1.1: 25 against 7 ps). The delay
+# buffers are LVT like the rest of both trees. Scan chain 0 crosses through
+# a lockup latch, which holds its data for half a shift period and needs no
+# match.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set ring_pin [[$block findBTerm ring_clk] getBBox]
 set ring_location [on_rows 3 [expr {[$ring_pin yMin] / double($dbu)}]]
+set ring_aim [expr {[mean_clock_arrival clk fast] - 16 - 10}]
 set delays 0
-while {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow] > 10 && $delays < 24} {
-  insert_buffer -net ring_clk -buffer_cell BUFx4_ASAP7_75t_R -location $ring_location \
-    -buffer_name ring_clk_delay_$delays -net_name ring_clk_delay_out_$delays
-  estimate_parasitics -placement
-  incr delays
+foreach {cell step} {BUFx4_ASAP7_75t_L 14 BUFx2_ASAP7_75t_L 5} {
+  while {$ring_aim - [mean_clock_arrival ring_clk fast] > $step && $delays < 24} {
+    insert_buffer -net ring_clk -buffer_cell $cell -location $ring_location \
+      -buffer_name ring_clk_delay_$delays -net_name ring_clk_delay_out_$delays
+    estimate_parasitics -placement
+    incr delays
+  }
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "ring tree: %d delay buffers, mean arrival %.1f ps against %.1f ps of clk at SS" $delays \
+puts [format "ring tree: %d delay buffers, mean arrival %.1f ps against %.1f ps of clk at FF (aim %.1f ps), %.1f against %.1f ps at SS" \
+  $delays [mean_clock_arrival ring_clk fast] [mean_clock_arrival clk fast] $ring_aim \
   [mean_clock_arrival ring_clk slow] [mean_clock_arrival clk slow]]
 if {$delays} {
   set_dont_touch [get_cells ring_clk_delay_*]
