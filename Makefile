@@ -270,12 +270,16 @@ views-doc:
 	  --readme $(VIEWS_DIR)/README.txt
 
 # hold at FF on the final layout, with the fast corner alone and with both
-# corners as the layout stages load them, in each mode
+# corners as the layout stages load them, in each mode; the two-corner
+# sessions are held against the sign-off run in HOLD_CHECK_SIGNOFF
 # Like the views, the sessions take no make prerequisite in build/final.
 HOLD_CHECK_DIR := $(BUILD)/hold_check
 HOLD_CHECK_DB ?= $(FINAL_DIR)/final.odb
 HOLD_CHECK_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
+HOLD_CHECK_SIGNOFF ?= $(SIGNOFF_DIR)/full
 HOLD_CHECK_RUN = $(call run_pnr,flow/hold_check.tcl,$(HOLD_CHECK_DIR)/$(1),DB=$(HOLD_CHECK_DB) SPEF=$(HOLD_CHECK_SPEF) $(2))
+HOLD_CHECK_FAILED = { status=1; grep -qs '^HOLD-CHECK FAIL' $(HOLD_CHECK_DIR)/$(1)/summary.rpt || \
+  echo "HOLD-CHECK FAIL: session $(1) stopped, see $(HOLD_CHECK_DIR)/$(1)/hold_check.log"; }
 
 .PHONY: hold-check
 hold-check: THREADS := 4
@@ -283,10 +287,14 @@ hold-check:
 	rm -rf $(HOLD_CHECK_DIR) && mkdir -p $(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)
 	$(call HOLD_CHECK_RUN,fast_func,CORNER=fast)
 	$(call HOLD_CHECK_RUN,fast_shift,CORNER=fast SDC_FILE=$(SHIFT_SDC))
-	$(call HOLD_CHECK_RUN,both_func,REFERENCE=$(HOLD_CHECK_DIR)/fast_func)
-	$(call HOLD_CHECK_RUN,both_shift,REFERENCE=$(HOLD_CHECK_DIR)/fast_shift SDC_FILE=$(SHIFT_SDC))
-	md5sum $(FINAL_DIR)/final.def | tee $(HOLD_CHECK_DIR)/final_def.md5
-	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift))
+	@status=0; \
+	$(call HOLD_CHECK_RUN,both_func,REFERENCE=$(HOLD_CHECK_DIR)/fast_func SIGNOFF_RUN=$(HOLD_CHECK_SIGNOFF)) \
+	  || $(call HOLD_CHECK_FAILED,both_func); \
+	$(call HOLD_CHECK_RUN,both_shift,REFERENCE=$(HOLD_CHECK_DIR)/fast_shift SDC_FILE=$(SHIFT_SDC) SIGNOFF_RUN=$(HOLD_CHECK_SIGNOFF)) \
+	  || $(call HOLD_CHECK_FAILED,both_shift); \
+	md5sum $(FINAL_DIR)/final.def | tee $(HOLD_CHECK_DIR)/final_def.md5; \
+	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)); \
+	exit $$status
 
 # the clock trees stage by stage at SS on the final layout: each clock's
 # nearest and farthest sink traced back to its pin

@@ -281,4 +281,108 @@ foreach group [lsort [array names group_worst]] {
 }
 report_checks -path_delay min -corner $corner -from [get_ports $worst_port] -format full_clock -digits 2 \
   > $out/ingress.rpt
+
+# Returns sign-off's hold checks at FF in this mode, {slack endpoint} in ps,
+# worst first, from its timing facts (sta.tsv, in ns). Its report (hold.rpt)
+# must give the same worst endpoint and slack, so that a cut or foreign
+# table is caught.
+proc signoff_hold {folder} {
+  set facts $folder/sta.tsv
+  set report $folder/hold.rpt
+  foreach file [list $facts $report] {
+    if {![file readable $file]} {
+      error "$file not found"
+    }
+  }
+  set handle [open $facts]
+  set checks {}
+  set number 0
+  foreach line [split [read $handle] \n] {
+    incr number
+    set fields [split $line \t]
+    if {[lrange $fields 0 1] ne {slack min}} {
+      continue
+    }
+    lassign [lrange $fields 2 end] check flag slack endpoint
+    if {[llength $fields] != 7 || ![string is double -strict $slack] || $endpoint eq ""} {
+      close $handle
+      error "$facts line $number not understood: $line"
+    }
+    if {![string match *hold $check]} {
+      continue
+    }
+    lappend checks [list [expr {$slack * 1000.0}] $endpoint]
+  }
+  close $handle
+  if {[llength $checks] == 0} {
+    error "$facts holds no hold check"
+  }
+  set checks [lsort -real -index 0 $checks]
+
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^Endpoint:\s+(\S+)} $text -> reported]
+      || ![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> reported_slack]} {
+    error "$report gives no endpoint and slack"
+  }
+  lassign [lindex $checks 0] worst_slack worst_endpoint
+  if {($worst_endpoint ne $reported && ![string match $reported/* $worst_endpoint])
+      || abs($reported_slack * 1000.0 - $worst_slack) > 0.1} {
+    error [format "%s gives %s at %.2f ps, %s %s at %.2f ps" $report $reported [expr {$reported_slack * 1000.0}] \
+      $facts $worst_endpoint $worst_slack]
+  }
+  return $checks
+}
+
+# against sign-off
+# Sign-off's 20 worst hold endpoints at FF are looked up in this session.
+# The bound is the hold margin of the layout's repair, 10 ps.
+if {[info exists ::env(SIGNOFF_RUN)]} {
+  set count 20
+  set bound 10.0
+  set folder $::env(SIGNOFF_RUN)/timing/$mode/FF
+  set failure ""
+  if {[catch {signoff_hold $folder} checks]} {
+    set failure $checks
+  } else {
+    set handle [open $out/endpoints.tsv]
+    set here {}
+    foreach line [lrange [split [string trim [read $handle]] \n] 1 end] {
+      lassign [split $line \t] endpoint slack
+      dict set here $endpoint $slack
+    }
+    close $handle
+
+    set rows [open $out/signoff_compare.tsv w]
+    puts $rows "endpoint\tslack sign-off\tslack here\tdifference"
+    set largest {}
+    foreach check [lrange $checks 0 [expr {$count - 1}]] {
+      lassign $check slack endpoint
+      if {![dict exists $here $endpoint]} {
+        set failure "sign-off endpoint $endpoint has no hold path here"
+        break
+      }
+      set difference [expr {[dict get $here $endpoint] - $slack}]
+      puts $rows [format "%s\t%.2f\t%.2f\t%+.2f" $endpoint $slack [dict get $here $endpoint] $difference]
+      if {$largest eq "" || abs($difference) > abs([lindex $largest 0])} {
+        set largest [list $difference $endpoint]
+      }
+    }
+    close $rows
+  }
+  if {$failure eq ""} {
+    puts $summary [format "against sign-off %s: worst %d endpoints, largest difference %+.2f ps at %s, bound %.0f ps" \
+      $folder [expr {min($count, [llength $checks])}] {*}$largest $bound]
+    if {abs([lindex $largest 0]) > $bound} {
+      set failure [format "difference %+.2f ps at %s exceeds %.0f ps" {*}$largest $bound]
+    }
+  }
+  if {$failure ne ""} {
+    puts $summary "HOLD-CHECK FAIL: $mode: $failure"
+    close $summary
+    exit 1
+  }
+  puts $summary "HOLD-CHECK PASS: $mode"
+}
 close $summary

@@ -28,6 +28,24 @@ global_placement -timing_driven -density $density
 source $flow_dir/scan_stitch.tcl
 buffer_ports
 
+# The timing-driven placement below rebuilds the buffering of some input
+# port nets and can leave a port wired straight to logic, as it did to
+# ring_in_data[8] with the fast corner read first. Every net from an input
+# port to its one buffer is therefore kept untouched, so that the buffer
+# stays in front. The buffer itself can still be resized, and hold buffers
+# go behind it.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1
+      && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "port buffers: $kept input port nets kept"
+
 # timing-driven placement with the chains in
 global_placement -timing_driven -incremental -density $density
 

@@ -11,11 +11,17 @@ foreach vt {R L} {
 }
 read_lef $platform/lef/fakeram7_256x256.lef
 
-# timing views at SS (setup) and FF (hold)
+# timing views at FF (hold) and SS (setup)
+# FF is read first because the corner read first decides which arc groups a
+# cell keeps. The kit's RVT XOR2 and XNOR2 cells at FF have a third group
+# from each input that their SS views lack, and with SS read first hold
+# repair saw up to 9.6 ps more delay on those paths than they have at FF.
+# Read this way, SS times the extra group with the FF tables, which can only
+# understate its minimum delay at SS.
 # A stage that sets CORNER loads that corner alone. The Liberty models need
 # this, because with both corners loaded the fast model takes the slow
 # corner's minimum period.
-set corner_process {slow SS fast FF}
+set corner_process {fast FF slow SS}
 if {[info exists ::env(CORNER)]} {
   set corner_process [list $::env(CORNER) [dict get $corner_process $::env(CORNER)]]
 }
