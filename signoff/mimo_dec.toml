@@ -62,6 +62,24 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# release 1.1: clock insertion delay and power taken back in the frozen
+# outline (the specification's limits, in the included file, stand as they are)
+
+# the mean clock arrival at the port registers, worst clock and corner
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.330
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050
+
+# logic and clock power at TT on the workload, the SRAMs left out
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.5
+
 # floorplan and scan targets
 [[fault]]
 name = "central_cell_moved"
