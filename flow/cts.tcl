@@ -27,22 +27,24 @@ proc on_rows {x y} {
 }
 
 # clk trunk
-# clk enters on the west edge in the gap between the macro rows. Three
-# buffers carry it along the gap to the die centre, where the tree starts:
-# one beside the pin, one half way and one at the centre, each driving
-# about 75 um of wire. A stage of the tree costs 40 to 50 ps at SS whatever
-# its wire, so the trunk has as few stages as the wire allows; with a buffer
-# every 40 um it took 172 ps to the centre, with three it takes about
-# 110 ps. The buffers are LVT, as is the whole tree: the clock is on every
-# path twice, and an LVT stage is some 10 ps faster. They are kept out of
-# the tree build, which would otherwise take them into the tree and move
-# them to the centre.
+# clk enters on the west edge in the gap between the macro rows. The trunk
+# carries it along the gap to the die centre, where the tree starts, in
+# three stages of about 75 um each: the tree builder's root buffer beside
+# the pin, a buffer half way and one at the centre. A stage of the tree
+# costs 30 to 50 ps at SS whatever its wire, so the trunk has as few stages
+# as the wire allows; with a buffer every 40 um it took 172 ps to the
+# centre (r05), with three it takes about 105 ps. A trunk buffer of its own
+# beside the pin only stood behind the root buffer as a fourth stage. The
+# buffers are LVT, as is the whole tree: the clock is on every path twice,
+# and an LVT stage is some 10 ps faster. The two are kept out of the tree
+# build, which would otherwise take them into the tree and move them to
+# the centre.
 set trunk_master BUFx24_ASAP7_75t_L
 set clock_pin [[$block findBTerm clk] getBBox]
 set trunk_y [lindex [on_rows 0 [expr {[$clock_pin yMin] / double($dbu)}]] 1]
 set trunk_net clk
 set index 0
-foreach x [list 10 85 [expr {$centre_x - 2}]] {
+foreach x [list 85 [expr {$centre_x - 2}]] {
   set buffer [insert_buffer -net $trunk_net -buffer_cell $trunk_master \
     -location [on_rows $x $trunk_y] -buffer_name clk_trunk_$index -net_name clk_trunk_out_$index]
   set trunk_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
