@@ -10,8 +10,9 @@ from collections import defaultdict
 from pathlib import Path
 
 ASPECT = 1.6
-UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.005
+# The outline was sized at RTL freeze for 46% start utilization and is frozen
+# since (specification, Floorplan); the utilization now follows the netlist.
+FROZEN_DIE_UM = (318.492, 199.26)
 SLVT_SHARE = 0.28
 CHAINS = 8
 CHAIN_SPREAD = 4
@@ -138,6 +139,8 @@ def check_outline(design, sizes, floorplan, failures):
     x1, y1, x2, y2 = design["die"]
     aspect = (x2 - x1) / (y2 - y1)
     failures.check(abs(aspect / ASPECT - 1) <= 0.01, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.3f} (target {ASPECT})")
+    failures.check(all(abs(size - frozen) < 0.001 for size, frozen in zip((x2 - x1, y2 - y1), FROZEN_DIE_UM)),
+                   f"die equals the frozen outline, {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um")
     cx1, cy1, cx2, cy2 = core_box(design)
     core = (cx2 - cx1) * (cy2 - cy1)
 
@@ -156,8 +159,8 @@ def check_outline(design, sizes, floorplan, failures):
             if flop:
                 growth += area_of(sizes, f"SDFH{flop.group(1)}{flop.group(2)}") - area_of(sizes, master)
         start = (cells + growth + macros) / core
-        failures.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                       f"start utilization {100 * start:.2f}% of the core, scan flops counted (target {100 * UTILIZATION:.0f}%)")
+        print(f"info  start utilization {100 * start:.2f}% of the core, scan flops counted "
+              f"(46% when the outline was frozen)")
 
     placed = sum(area_of(sizes, c["master"]) for c in design["components"].values())
     print(f"info  placed utilization {100 * placed / core:.2f}% (cells, taps and macros over the core)")
@@ -292,7 +295,7 @@ def check_chains(design, directions, failures):
             if port in port_of_net[current]:
                 return True
             for inst, pin in loads[current]:
-                if re.match(r"(BUF|HB|INV)", components[inst]["master"]) and pin == "A":
+                if re.match(r"(BUF|HB|INV|CKINV)", components[inst]["master"]) and pin == "A":
                     queue.append(output_net.get((inst, "Y")))
         return False
 
@@ -313,7 +316,7 @@ def check_chains(design, directions, failures):
                     return inst, output_net.get((inst, "Q")), False
             for inst, pin in loads[current]:
                 master = components[inst]["master"]
-                if re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                if re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
                     queue.append(output_net.get((inst, "Y")))
         return None
 
