@@ -327,7 +327,8 @@ proc signoff_hold {folder} {
     error "$report gives no endpoint and slack"
   }
   lassign [lindex $checks 0] worst_slack worst_endpoint
-  if {($worst_endpoint ne $reported && ![string match $reported/* $worst_endpoint])
+  # The names hold brackets, so the endpoint is compared as a literal prefix.
+  if {($worst_endpoint ne $reported && [string first "$reported/" $worst_endpoint] != 0)
       || abs($reported_slack * 1000.0 - $worst_slack) > 0.1} {
     error [format "%s gives %s at %.2f ps, %s %s at %.2f ps" $report $reported [expr {$reported_slack * 1000.0}] \
       $facts $worst_endpoint $worst_slack]

@@ -13,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_views  # noqa: E402
 
 # final DEF checksums of the recorded layouts
-LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05"}
+LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05", "32850633dccf3291d95a70f0c82c3216": "r15"}
 SOURCES = ("flow", "constraints", "tools", "Makefile")
 MODELS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 FILES = (
