@@ -3,14 +3,14 @@ Integration notes
 
 ``mimo_dec`` goes into the radar processor as one hard block, with the Doppler engine on its south edge and the angle engine on its north edge. The parent takes everything from this repository. ``make views`` writes the abstract, the timing models at SS and FF, the netlists, the parasitics and the constraints of the final layout into ``build/views``, and ``make vectors`` writes the model's test vectors (see Model vectors of mimo_dec). The ports and registers are defined in Interface of mimo_dec and are not repeated here.
 
-Every figure on this page comes from the signed-off layout of run r05 (RTL of a3ef493) unless its table or sentence names the file it was read from. The files under ``build/final`` were written by the final stage from that layout, and ``final.def`` has the checksum that r05 signed off.
+This page describes release 1.1, a new layout of the RTL of a3ef493 in the outline of release 1.0. Its ``final.def`` has the md5 32850633dccf3291d95a70f0c82c3216, and sign-off run r15 passed it. Figures marked r15 are sign-off's. The others were read from the files that the final stage wrote for that layout under ``build/final``, or from a report made on them, and each table or sentence names its file. A figure of release 1.0 (the layout of run r05) is given only for comparison and is marked as such.
 
 Outline
 -------
 
 The outline was frozen with the RTL, as derived in the specification's Floorplan section.
 
-.. list-table:: Outline (build/final/final.def, r05)
+.. list-table:: Outline (build/final/final.def and r15)
    :header-rows: 1
 
    * - Item
@@ -22,18 +22,18 @@ The outline was frozen with the RTL, as derived in the specification's Floorplan
    * - rows
      - ``asap7sc7p5t`` site, 0.27 um rows, 0.054 um sites
    * - contents
-     - 49,323 placed cells and eight ``fakeram7_256x256`` macros
+     - 44,358 placed cells and eight ``fakeram7_256x256`` macros
    * - utilization
-     - 47.8% of the core, cells and macros
+     - 46.8% of the core, cells and macros
 
-The pin plan assumes orientation R0, with the ingress edge facing the Doppler engine and the egress edge facing the angle engine. The block's routing tracks have the kit's offsets and pitches, so with its origin on a multiple of 0.192 um in x and in y (the least common multiple of the 0.048 and 0.064 um pitches) every signal pin lies on one of the parent's tracks, as long as the parent uses the kit's track offsets too.
+The outline, the signal pins and the supply pins are the same as in release 1.0, so a parent floorplan made for it still fits. The pin plan assumes orientation R0, with the ingress edge facing the Doppler engine and the egress edge facing the angle engine. The block's routing tracks have the kit's offsets and pitches, so with its origin on a multiple of 0.192 um in x and in y (the least common multiple of the 0.048 and 0.064 um pitches) every signal pin lies on one of the parent's tracks, as long as the parent uses the kit's track offsets too.
 
 Pins
 ----
 
-Every signal pin sits on the die edge. The block's own signal wiring uses M2 to M7 (r05 routed no wire on M8 or M9), and the abstract blocks M1 to M7 over the whole die, so the parent reaches each pin from outside the boundary. Pins alternate between two layers along each edge.
+Every signal pin sits on the die edge. The block's own signal wiring uses M2 to M7 (r15 measured no wire on M8 or M9), and the abstract blocks M1 to M7 over the whole die, so the parent reaches each pin from outside the boundary. Pins alternate between two layers along each edge.
 
-.. list-table:: Signal pins (build/final/final.def, r05)
+.. list-table:: Signal pins (build/final/final.def)
    :header-rows: 1
    :widths: 10 44 26 20
 
@@ -66,7 +66,7 @@ Power
 
 VDD and VSS are pins on the top mesh of the block's grid, on M8 and M9. The straps carry nothing else, and the abstract has no obstruction on M8 or M9, so the parent's grid lands on them directly.
 
-.. list-table:: Supply pins (build/final/final.def, r05; centres in block coordinates)
+.. list-table:: Supply pins (build/final/final.def, centres in block coordinates)
    :header-rows: 1
 
    * - Rail
@@ -97,14 +97,14 @@ VDD and VSS are pins on the top mesh of the block's grid, on M8 and M9. The stra
 
 Each rail has a strap every 20 um in both directions, and the two rails are 10 um apart. The parent's M8 and M9 mesh should continue this pattern across the block, with 1.6 um straps on a 20 um pitch lined up with the block's, and must connect every one of the 16 M9 straps of each rail. Below M8 the block's grid has M7 straps on a 20 um pitch, M5 and M6 straps on 10.8 um, and cell rails on M1 and M2, as the specification's Power grid section describes.
 
-The block drew 84.4 mW in r05's workload run at TT (0.70 V), of which the SRAMs drew 53.8 mW, so about 121 mA flows through each rail. Both figures are estimates, since the SRAM's power comes from its Liberty view.
+The block drew 79.9 mW in r15's workload run at TT (0.70 V), of which the SRAMs drew 53.8 mW, so about 114 mA flows through each rail. Both figures are estimates, since the SRAM's power comes from its Liberty view. Release 1.0 drew 84.4 mW (r08) with the same SRAM power, and the difference lies in the logic and the clock tree.
 
 IR drop
 ~~~~~~~
 
-The specification's limit is a static drop of 3% per rail (21 mV at 0.70 V). It covers the whole way from the supply to the cells, and the drops of the parent's grid and of the block's grid add. The block's share was measured in r05 with the 16 M9 pins of each rail held at the ideal supply, so the parent may spend only the rest between its supply and those pins, at the same workload.
+The specification's limit is a static drop of 3% per rail (21 mV at 0.70 V). It covers the whole way from the supply to the cells, and the drops of the parent's grid and of the block's grid add. The block's share was measured in r15 with the 16 M9 pins of each rail held at the ideal supply, so the parent may spend only the rest between its supply and those pins, at the same workload.
 
-.. list-table:: Static IR drop, r05 workload at TT
+.. list-table:: Static IR drop, r15 workload at TT
    :header-rows: 1
 
    * - Rail
@@ -112,13 +112,13 @@ The specification's limit is a static drop of 3% per rail (21 mV at 0.70 V). It 
      - Worst point (um)
      - Left to the parent
    * - VDD
-     - 1.61% (11.3 mV)
-     - clock buffer ``clkbuf_leaf_36_clk_trunk_out_07977`` at (129.7, 3.0), by the south edge
-     - 1.39% (9.7 mV)
+     - 1.53% (10.7 mV)
+     - logic cell ``_38786_`` (AO32x1) at (230.2, 89.4), beside the SRAM ``u_cube.h0_a_e``
+     - 1.47% (10.3 mV)
    * - VSS
-     - 1.56% (10.9 mV)
-     - clock buffer ``clkbuf_3_4_0_clk_trunk_out_07977`` at (225.4, 94.5), east of the centre
-     - 1.44% (10.1 mV)
+     - 1.40% (9.8 mV)
+     - clock buffer ``clkbuf_leaf_51__08724_`` at (158.8, 113.4), in the decoder gate's branch near the centre
+     - 1.60% (11.2 mV)
 
 If the parent lands on fewer M9 straps, or on M8 alone, the block's own drop is larger than these figures and has to be measured again.
 
@@ -148,7 +148,7 @@ Insertion delay and the port reference
 
 The block has its own clock trees, rooted at the ``clk`` and ``ring_clk`` pins. The port budgets count from the mean clock arrival at the block's port registers (the registers that capture an input or drive an output), not from the clock pin, so the tree's insertion delay cancels.
 
-.. list-table:: Clock arrival after the pin, rising edges (build/final/clocks.rpt, r05 layout)
+.. list-table:: Clock arrival after the pin, rising edges (build/final/clocks.rpt)
    :header-rows: 1
 
    * - Clock, corner
@@ -156,25 +156,52 @@ The block has its own clock trees, rooted at the ``clk`` and ``ring_clk`` pins. 
      - Mean at the port registers (ps)
      - Farthest port register from the mean (ps)
    * - ``clk``, SS
-     - 343.9 to 428.0
-     - 385.2 (1,055 registers)
-     - 10.2
+     - 271.8 to 346.6
+     - 308.2 (1,055 registers)
+     - 12.7
    * - ``clk``, FF
-     - 189.0 to 238.3
-     - 213.2
-     - 9.7
+     - 168.5 to 218.2
+     - 191.0
+     - 9.8
    * - ``ring_clk``, SS
-     - 376.4 to 439.9
-     - 412.6 (78 registers)
-     - 1.1
+     - 288.4 to 333.7
+     - 312.3 (78 registers)
+     - 0.7
    * - ``ring_clk``, FF
-     - 198.9 to 232.9
+     - 169.4 to 195.9
+     - 183.7
+     - 0.7
+
+The least latency is taken with the early derate and the greatest with the late one. Sign-off's own measurement in r15, over its set of 1,070 ``clk`` port registers, gave a mean of 313.2 ps at SS and a spread of 12.2 ps against its limit of 50 ps. For ``ring_clk`` it gave 312.6 ps over 78 registers.
+
+The parent must therefore clock the block's ``clk`` pin about 308 ps (SS) or 191 ps (FF) ahead of the Doppler and angle engines' registers, so that the block's port registers are clocked together with theirs. In the parent's clock tree the ``clk`` pin is a sink with that insertion delay, and the same holds for ``ring_clk`` against the ring's neighbours (about 312 ps and 184 ps).
+
+.. list-table:: Insertion delay for the parent's clock tree, mean at the port registers (ps, build/final/clocks.rpt of each layout)
+   :header-rows: 1
+
+   * - Clock
+     - SS, release 1.0 (r05)
+     - SS, release 1.1
+     - FF, release 1.0 (r05)
+     - FF, release 1.1
+   * - ``clk``
+     - 385.2
+     - 308.2
+     - 213.2
+     - 191.0
+   * - ``ring_clk``
+     - 412.6
+     - 312.3
      - 218.0
-     - 1.6
+     - 183.7
 
-The least latency is taken with the early derate and the greatest with the late one. Sign-off's own measurement in r05, over its set of 1,070 ``clk`` port registers, gave a mean of 388.3 ps at SS and a spread of 9.9 ps against its limit of 50 ps.
+Release 1.1 has a shorter tree, with a ``clk`` trunk of three LVT BUFx24 buffers from the pin to the centre and LVT buffers below it (build/clock_stages/clock_stages.rpt). For the parent this changes three things:
 
-The parent must therefore clock the block's ``clk`` pin about 385 ps (SS) or 213 ps (FF) ahead of the Doppler and angle engines' registers, so that the block's port registers are clocked together with theirs. In the parent's clock tree the ``clk`` pin is a sink with that insertion delay, and the same holds for ``ring_clk`` against the ring's neighbours (about 413 ps and 218 ps). The timing models in ``build/views`` already include the tree latency in their arcs, so the parent's timing sees it without further settings. The models time ``rst_n`` and ``ring_rst_n`` with setup and hold checks against their own clocks; their setup is no looser than the block's one-period bound, and the views note (section Reset pins) says what the parent applies to them.
+- Its tree must be balanced again. A tree balanced for release 1.0 would clock the block's port registers about 77 ps early at SS and 22 ps early at FF, and the ingress would lose that much of its setup budget and the angle engine's inputs that much hold margin.
+- The insertion delay differs less between the corners, so a parent tree built from other cells follows it with a smaller error.
+- The two pins need nearly the same insertion delay. ``ring_clk`` now arrives 4 ps after ``clk`` at SS and 7 ps before it at FF, where release 1.0 had it 27 ps after ``clk`` at SS. In the shift mode both pins are clocked in phase, and a parent tree that balances each pin against its neighbours now comes close to that as well.
+
+The timing models in ``build/views`` already include the tree latency in their arcs, so the parent's timing sees it without further settings. The models time ``rst_n`` and ``ring_rst_n`` with setup and hold checks against their own clocks; their setup is no looser than the block's one-period bound, and the views note (section Reset pins) says what the parent applies to them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -209,7 +236,7 @@ These are the delays outside the block that its constraints allow, counted from 
      - own clock
      - none, asynchronous (inside the block one period of the pin's own clock reaches the first synchronizer stage)
 
-The budgets hold at SS with 5% on-chip variation. In r05 the worst setup slack of the whole block was +56.2 ps at SS, and hold was met at every corner.
+The budgets hold at SS with 5% on-chip variation. In r15 the worst setup slack of the whole block was +41.9 ps at SS, and hold was met at every corner (+9.7 ps at FF, +17.5 ps at TT and +30.2 ps at SS, the worst in each case at a register's scan input).
 
 Ring clock bound
 ~~~~~~~~~~~~~~~~
@@ -219,14 +246,47 @@ The status crossing keeps its acknowledge low for at least 32 core cycles after 
 Shift mode
 ~~~~~~~~~~
 
-In the shift mode both clocks run at 100 MHz from one tester clock and must reach their pins in phase, because chain 0 passes from ``ring_clk`` to ``clk`` (see Scan) and the shift constraints time the two as one clock. ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable and the reset synchronizers are bypassed. The tester drives ``scan_in`` and strobes ``scan_out`` within the first 4 ns (40%) of the shift cycle, and the functional ports have the same bound so that nothing is left untimed (constraints/shift.sdc). r05 met the shift mode with 4.58 ns of setup slack at SS.
+In the shift mode both clocks run at 100 MHz from one tester clock and must reach their pins in phase, because chain 0 passes from ``ring_clk`` to ``clk`` (see Scan) and the shift constraints time the two as one clock. ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable and the reset synchronizers are bypassed. The tester drives ``scan_in`` and strobes ``scan_out`` within the first 4 ns (40%) of the shift cycle, and the functional ports have the same bound so that nothing is left untimed (constraints/shift.sdc). r15 met the shift mode with 4.59 ns of setup slack at SS, on the path from the lockup latch to the first ``clk`` flop of chain 0.
 
 Hold at the ingress
 -------------------
 
-The block checks hold on every ``s{t}_axis_tdata``, ``s{t}_axis_tvalid`` and ``s{t}_axis_tlast`` input against a minimum input delay of 0 ps, counted from the block's mean ``clk`` arrival at its port registers, at every corner and in both the functional and the shift mode. The parent must guarantee that minimum: no ingress input may change before the block's mean ``clk`` arrival at the port registers, timed with the same derates (0.95 on early cell and wire delays). Sign-off puts that mean at 215.8 ps after the ``clk`` pin's edge at FF, 278.5 ps at TT and 388.3 ps at SS (r05).
+The block checks hold on every ``s{t}_axis_tdata``, ``s{t}_axis_tvalid`` and ``s{t}_axis_tlast`` input against a minimum input delay of 0 ps, counted from the block's mean ``clk`` arrival at its port registers, at every corner and in both the functional and the shift mode. The parent must guarantee that minimum: no ingress input may change before the block's mean ``clk`` arrival at the port registers, timed with the same derates (0.95 on early cell and wire delays). Sign-off puts that mean at 195.0 ps after the ``clk`` pin's edge at FF, 237.8 ps at TT and 313.2 ps at SS (r15).
 
-With a minimum of 0 ps, r05 measured +5.7 ps of hold slack at FF on ``s3_axis_tvalid`` after 10 ps of hold uncertainty, and at least +15.3 ps on every other ingress input. The same input is the block's worst hold path at SS (+20.2 ps) and TT (+12.2 ps). The 20 worst hold endpoints at FF are the same in both modes (run record "Hold at FF on the r05 layout: XOR2 and XNOR2 arcs, and the ingress", section Hold at the ingress, made by ``make hold-check``). This slack belongs to the block and is not handed to the parent: data that changes earlier than the mean arrival is outside what was signed off, and nothing beyond 0 ps is asked of the parent. These figures come from the block timed alone; flat timing of the parent, with the block's netlist and parasitics, was not run here and may read these paths differently, so the parent should time the ingress flat as well as from the models.
+With a minimum of 0 ps and 10 ps of hold uncertainty, r15 measured the worst ingress hold slack at FF on ``s3_axis_tdata[87]``, +18.3 ps, and at least +18.8 ps on every other ingress input. ``s3_axis_tvalid``, the worst ingress input of release 1.0 with +5.7 ps at FF (r08), now has +23.2 ps. The ingress is no longer where the block's hold is thinnest. At SS and TT its worst input is ``s3_axis_tdata[126]`` (+54.4 ps and +27.2 ps), well above the block's worst hold paths given under Port budgets. Both modes give the same figures, and sign-off's 20 worst hold endpoints at FF are the same in both.
+
+.. list-table:: Worst hold slack at FF of each ingress port, functional and shift mode (ps)
+   :header-rows: 1
+
+   * - Port
+     - ``tdata``, r15
+     - ``tdata``, layout
+     - ``tvalid``, r15 / layout
+     - ``tlast``, r15 / layout
+   * - ``s0_axis``
+     - 21.4 (bit 44)
+     - 22.0 (bit 44)
+     - 23.5 / 24.6
+     - 26.7 / 26.7
+   * - ``s1_axis``
+     - 22.2 (bit 116)
+     - 22.6 (bit 116)
+     - 23.1 / 24.3
+     - 24.1 / 24.0
+   * - ``s2_axis``
+     - 22.1 (bit 8)
+     - 22.0 (bit 125)
+     - 20.0 / 19.7
+     - 25.0 / 25.2
+   * - ``s3_axis``
+     - 18.3 (bit 87)
+     - 18.7 (bit 55)
+     - 23.2 / 23.3
+     - 26.8 / 26.9
+
+The layout columns come from ``make hold-check`` on the release 1.1 layout, which times the flow's database and parasitics with the FF libraries alone (build/hold_check, sessions ``fast_func`` and ``fast_shift``). Its two sessions with both corners loaded read the ingress 0.2 ps higher. Their comparison with sign-off's 20 worst hold endpoints of r15 (``make hold-check HOLD_CHECK_SIGNOFF=build/signoff/r15``) passed in both modes: the layout's timing and sign-off's differ by at most 1.21 ps on those endpoints, against a bound of 10 ps.
+
+The ingress hold slack belongs to the block and is not handed to the parent: data that changes earlier than the mean arrival is outside what was signed off, and nothing beyond 0 ps is asked of the parent. These figures come from the block timed alone; flat timing of the parent, with the block's netlist and parasitics, was not run here and may read these paths differently, so the parent should time the ingress flat as well as from the models.
 
 Resets
 ------
@@ -266,7 +326,7 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched in layout, so they exist only in the final netlist, and the RTL ties ``scan_out`` low. In functional use ``scan_mode`` and ``scan_en`` must be held at 0.
 
-.. list-table:: Scan chains of build/final/mimo_dec.v (r05 layout), traced by tests/scan/scan_chains.py
+.. list-table:: Scan chains of build/final/mimo_dec.v, traced by tests/scan/scan_chains.py
    :header-rows: 1
 
    * - Chain
@@ -294,7 +354,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched in la
      - inverted
      -
 
-All 8,402 scan flops are on a chain. A bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` as many shift cycles later as the chain has flops, inverted on chains 3 and 7. The scan shift check (``make scan-shift``) passed on this netlist, with more than 3,300 bits shifted through every chain in the simulator and all of them matched.
+All 8,402 scan flops are on a chain, and the chains have the same lengths, polarities and lockup latch as in release 1.0. A bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` as many shift cycles later as the chain has flops, inverted on chains 3 and 7. The scan shift check (``make scan-shift``) passed on this netlist, with more than 3,300 bits shifted through every chain in the simulator and all of them matched.
 
 The lockup latch is a ``DLLx1`` latch clocked by ``ring_clk``. It holds the last ring flop's bit through the high phase of ``ring_clk``, so the first ``clk`` flop after it cannot lose that bit to skew between the two trees. This relies on both clocks being in phase at their pins in the shift mode.
 
