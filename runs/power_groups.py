@@ -28,6 +28,8 @@ REPAIR_KINDS = (
     ("hold", re.compile(r"hold\d+$")),
     ("rebuffer", re.compile(r"rebuffer\d+$")),
     ("load_slew", re.compile(r"load_slew\d+$")),
+    # gates that timing repair rebuilt in other cells
+    ("remap", re.compile(r"remap\d+$")),
     ("wire", re.compile(r"wire\d+$")),
     ("input", re.compile(r"input\d+$")),
     ("output", re.compile(r"output\d+$")),
