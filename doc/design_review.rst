@@ -84,3 +84,43 @@ The plan was reviewed before design work, against the requirements alone, by wor
      - Bench run ``config`` (a configuration write in mid-frame).
 
 Every test and check named above passed at RTL freeze. The model tests, testbench runs and the four-state, latency and SRAM model checks ran in ``make test``. The testbench runs ran again on the synthesized and final netlists, with the slack, clock and goal checks, in the whole sign-off run r05, and the floorplan check ran on its final layout. From run r08 on, sign-off's faults check also shows that the tests of the high-severity findings can fail: it plants the bug of R1 (TX j on row j), of R3 (a stalled read register that takes the next address) and of D1 (ports resynchronized after a ``tlast`` error) one at a time in a copy of the project, and each was caught by its bench run (``lags``, ``backpressure`` and ``tlast``), as was the SRAM model's OR-ing write (R2) by the SRAM model check and a central-region cell moved out (R9) by the floorplan check. No finding is open.
+
+Release 1.1
+-----------
+
+Release 1.1 changed the clock structure (clock gates from register enables, a shorter LVT tree, the ring tree's match) and the layout sessions' corner order, not the RTL. The cases below were worked through against these changes and their runs (record "Runs r13 to r17"); each was found by a run or by working the case, not by a separate reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Synthesis ties the test enable of its 294 new gates low. In shift mode a gate whose register enable is low passes no clock, so its 16 registers hold and every chain through them shifts wrong data.
+     - high
+     - The scan swap moves each gate's test enable to ``scan_en``, as the RTL's four gates have it.
+     - Scan shift check on the final netlist (all eight chains, every bit matched in r15's layout); fault ``scan_enable_cut``; equivalence with ``scan_en`` at 0.
+   * - E2
+     - Ring tree delayed to the core tree's mean at SS with RVT buffers: at FF the ring tree runs 25 ps ahead, and in shift mode ``hold_frame_last[0]`` to ``cfg_frame_last[0]`` misses hold by 0.6 ps (r13).
+     - medium
+     - LVT delay buffers, aimed 10 ps before the core tree at FF, so that both crossing directions keep hold margin and the ring tree stays close to the core tree at SS (r15: 312.6 against 313.2 ps).
+     - Sign-off's slack check, hold in shift mode at FF: the crossings' data pins have at least +26.0 ps in r15 (``hold_frame_last[6]`` to ``cfg_frame_last[6]``; ``config_ack`` into the ring's synchronizer +26.5 ps).
+   * - E3
+     - FF libraries read first: the incremental timing-driven placement rebuilds the buffering of ten input ports and leaves ``ring_in_data[8]`` wired straight to logic, which breaks the port buffer rule (experiment e01).
+     - medium
+     - Each input port's net to its one buffer is kept untouched after port buffering; the buffer may still be sized.
+     - Sign-off's electrical check (r14, r15).
+   * - E4
+     - The gates replace 4,313 multiplexers, so the netlist no longer fills the frozen outline to the 46% that sized it, and the floorplan check's utilization target fails although the outline is right.
+     - low
+     - The outline stays frozen; the check holds the die to it and reports the utilization (45.16%).
+     - Floorplan check on the final layout; sign-off's outline goals.
+   * - E5
+     - The egress output registers and the ingress entries now sit behind synthesized gates, which add a gate's delay to their clock path, so the port registers could spread away from the mean arrival that the port budgets count from.
+     - none as raised
+     - The tree builder balances the gated branches against the rest; sign-off measured a spread of 13.0 ps against 50 ps (r15).
+     - Sign-off's clocks check, port register spread at every corner.
