@@ -68,7 +68,7 @@ Egress TX j carries X[c(j)]. The four butterfly stages (over lane bits 0, 1, 2 a
 Alignment search
 ----------------
 
-After range bin 0 of a frame is in the buffer, the search reads the Doppler 0 vector of each of the 16 RX once for every offset, 256 reads, through the decoder's rotation and butterflies. For transceiver t and offset o it sums I^2 + Q^2 of the unscaled 20-bit rows X[c(j)] of its four TX over its four RX. The sum is exact in 44 bits: |X| is at most 2^19, so each square is at most 2^38 and the 32 terms stay below 2^43. The largest sum wins and the lowest offset wins a tie, so the result lies in 0 to 7. The reads go offset by offset, and within an offset transceiver by transceiver, so one accumulator and one comparison per transceiver suffice.
+After range bin 0 of a frame is in the buffer, the search reads the Doppler 0 vector of each of the 16 RX once for every offset, 256 reads, through the decoder's rotation and butterflies. For transceiver t and offset o it sums I^2 + Q^2 of the unscaled 20-bit rows X[c(j)] of its four TX over its four RX. The sum is exact in 44 bits: ``|X|`` is at most 2^19, so each square is at most 2^38 and the 32 terms stay below 2^43. The largest sum wins and the lowest offset wins a tie, so the result lies in 0 to 7. The reads go offset by offset, and within an offset transceiver by transceiver, so one accumulator and one comparison per transceiver suffice.
 
 When CONTROL.search_enable is 0 the search is skipped and the offsets come whole from OFFSETS.
 

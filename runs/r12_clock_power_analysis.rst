@@ -1,5 +1,5 @@
 Analysis r12: where the clock insertion delay and the power of release 1.0 go
-============================================================================
+=============================================================================
 
 Release 1.0 is the layout of run r05 (final DEF md5 eb0c52ab3103a6943a016bb74d7fea76), signed off by runs r08 to r11. Its sign-off (r08) measured ``clock_latency_ns`` 0.412 at SS, ``clock_skew_ns`` 0.059 and ``power_mw`` 84.4 at TT, of which 53.8 mW are the SRAMs (``macro_power_mw``) and 1.05 mW leakage, almost all of it in the SRAMs. Logic and clock power is therefore 30.6 mW. ``clock_latency_ns`` is the larger of the two clocks' mean arrivals at their port registers: ``ring_clk`` at 412.2 ps, ``clk`` at 388.3 ps.
 

@@ -120,3 +120,75 @@ Sign-off's DRC checks 128 of the die's 640 windows in each run. On the r05 layou
 r08 ran the whole sign-off with ``--record`` at 4de2b29 on the r05 layout, with the frozen outline among the goals, eleven deliberate faults judged, and the testbench's checks of the search schedule; it passed with faults 11 of 11 and mutants 29 of 30 (control 20 of 20). Its figures are the ones now in ``signoff.csv``. Record: ``r08_closure_release.rst`` (r08 to r11); excerpt ``r08_signoff_excerpt.txt``. The hold measurement on the r05 layout, and experiment e01 (the layout rebuilt with the FF libraries read first, not taken), are in ``hold_r05.rst``.
 
 r09 ran the whole sign-off with ``--release`` at fbc5166 and passed with 30 checks, record included. r10, ``make signoff`` from a clean clone of fbc5166, rebuilt the same DEF but failed two faults, whose view check could not run on the clean copy because the recipe did not build the views; d9c571a builds them first, and r11 is the same procedure at d9c571a. Excerpts: ``r09_signoff_excerpt.txt``, ``r10_signoff_excerpt.txt``, ``r11_signoff_excerpt.txt``.
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - clock_latency_ns
+     - clock_skew_ns
+     - Logic and clock power, TT (mW)
+     - WNS setup, SS (ps)
+     - Hold, worst corner (ps)
+     - Area (um2, cells and macros)
+     - Verdict
+   * - r12 analysis of r05/r08 (clock stages, power by group)
+     - r05
+     - 0.412
+     - 0.059
+     - 30.62
+     - +56.2
+     - +5.7 (FF)
+     - 29,695
+     - (analysis)
+   * - r13 power, slack, electrical, clocks
+     - L1: gates, LVT tree, ring matched at SS
+     - 0.311
+     - 0.044
+     - 26.12
+     - +42.7
+     - -0.6 (FF, shift)
+     - 
+     - slack failed; not taken
+   * - r14 power, slack, electrical, clocks
+     - L5: FF read first, port nets kept, ring 10 ps before clk at FF
+     - 0.324
+     - 0.045
+     - 26.01
+     - +35.3
+     - +9.6 (FF)
+     - 
+     - four checks passed; not taken
+   * - r15 whole sign-off with --record at 620fee2
+     - L6: trunk behind the root buffer (release 1.1)
+     - 0.313
+     - 0.042
+     - 26.06
+     - +41.9
+     - +9.7 (FF)
+     - 29,043
+     - SIGNOFF PASS
+   * - r16 release bars (--release) at 2f001c3
+     - L6
+     - 0.313
+     - 0.042
+     - 26.06
+     - +41.9
+     - +9.7 (FF)
+     - 29,043
+     - SIGNOFF PASS
+   * - r17 make signoff from a clean clone
+     - L6, rebuilt
+     - R17_LAT
+     - R17_SKEW
+     - R17_POW
+     - R17_SETUP
+     - R17_HOLD
+     - R17_AREA
+     - R17_VERDICT
+
+Record: ``r13_release_1_1.rst`` (r13 to r17, with the layouts L1 to L6 and the trials at the tree stage); analysis ``r12_clock_power_analysis.rst``. Layouts L2 to L4 were judged by the flow's own timer only, and are in the record. Excerpts ``r15_signoff_excerpt.txt``, ``r16_signoff_excerpt.txt`` and ``r17_signoff_excerpt.txt``.
