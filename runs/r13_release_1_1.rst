@@ -190,7 +190,7 @@ Sign-off of release 1.1
 
 - r15: ``signoff run signoff/mimo_dec.toml --record`` at 620fee2 on layout L6: SIGNOFF PASS, 29 checks passed, goals 9 of 9 (the frozen outline's and the three of release 1.1), faults 11 of 11, mutants 29 of 30 (control 20 of 20, the same survivor as release 1.0). It wrote ``signoff.csv``. Excerpt ``r15_signoff_excerpt.txt``.
 - r16: ``signoff run signoff/mimo_dec.toml --release`` at 2f001c3: SIGNOFF PASS, 30 checks passed, record 19 of 19, nothing open. Excerpt ``r16_signoff_excerpt.txt``.
-- r17: ``make signoff`` from a clean clone, with an empty HOME: see the end of this record.
+- r17: ``make signoff`` from a clean clone of 11b08ef, with an empty HOME: synthesis to GDS, the project's checks (scan shift, four-state reset, latency, equivalence of the final netlist, views, floorplan) and the whole sign-off in 19 min 45 s. The final DEF had the same md5 as r15's (32850633dccf3291d95a70f0c82c3216), and sign-off passed with the same figures: SIGNOFF PASS, 29 checks passed, record 19 of 19; lock was not applicable, since a clone outside the project tree has no locked files to compare. The floorplan check found 0 SLVT cells of 44,358, and the latency check 6 cycles from read to egress. Excerpt ``r17_signoff_excerpt.txt``.
 
 .. list-table:: Targets, release 1.0 (r08) against release 1.1 (r15)
    :header-rows: 1

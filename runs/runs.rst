@@ -181,14 +181,14 @@ Release 1.1
      - +9.7 (FF)
      - 29,043
      - SIGNOFF PASS
-   * - r17 make signoff from a clean clone
+   * - r17 make signoff from a clean clone of 11b08ef
      - L6, rebuilt
-     - R17_LAT
-     - R17_SKEW
-     - R17_POW
-     - R17_SETUP
-     - R17_HOLD
-     - R17_AREA
-     - R17_VERDICT
+     - 0.313
+     - 0.042
+     - 26.06
+     - +41.9
+     - +9.7 (FF)
+     - 29,043
+     - SIGNOFF PASS (lock not applicable outside the project tree)
 
 Record: ``r13_release_1_1.rst`` (r13 to r17, with the layouts L1 to L6 and the trials at the tree stage); analysis ``r12_clock_power_analysis.rst``. Layouts L2 to L4 were judged by the flow's own timer only, and are in the record. Excerpts ``r15_signoff_excerpt.txt``, ``r16_signoff_excerpt.txt`` and ``r17_signoff_excerpt.txt``.

@@ -1,48 +1,59 @@
 # mimo_dec
 
-`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), about 50,000 cells. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), about 50,000 cells planned. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
 
-![Routed layout of release 1.0, as written by the final stage (flow/image.tcl) in run r11 and scaled to 1280 pixels](doc/layout.png)
+![Routed layout of release 1.1, as written by the final stage (flow/image.tcl) for the layout of run r15 and scaled to 1280 pixels](doc/layout.png)
 
-**Status: signed off, release 1.0.** The whole sign-off run r08 ended SIGNOFF PASS on the routed layout of the RTL at a3ef493, at commit 4de2b29: 29 checks passed, among them the frozen outline's goals and eleven deliberate faults, and frozen, antenna, rebuilt, levels and record (which wrote runs/signoff.csv) had nothing to judge. The open-items list [signoff/pending](signoff/pending) is empty. The same layout passed the release bars (r09, fbc5166) and `make signoff` from a clean clone (r11, d9c571a); an earlier clean-clone run (r10) failed two faults and led to d9c571a. The figures below come from r08 (commit 4de2b29) unless the last column names r11 (`make signoff` from a clean clone of d9c571a); the layout is the one first signed off in r05, with DEF md5 eb0c52ab3103a6943a016bb74d7fea76.
+**Status: signed off, release 1.1.** The whole sign-off run r15 ended SIGNOFF PASS at commit 620fee2 on a new layout of the same RTL (a3ef493) in the frozen outline, DEF md5 32850633dccf3291d95a70f0c82c3216: 29 checks passed, among them nine goals (the frozen outline's and the three of release 1.1) and eleven deliberate faults; frozen, antenna, rebuilt and levels had nothing to judge, and record wrote runs/signoff.csv. The release bars passed in r16 (2f001c3, 30 checks, nothing open), and `make signoff` from a clean clone of 11b08ef in r17 (19 min 45 s, the same DEF, SIGNOFF PASS). The open-items list [signoff/pending](signoff/pending) is empty. Release 1.0 figures are those of r08 (commit 4de2b29, layout of r05).
 
-| Target | Limit | Measured | Run |
+| Target | Limit or goal | Release 1.0 (r08) | Release 1.1 (r15) |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +56.2 ps | r08 |
-| Hold at SS, TT and FF, 5% OCV | >= 0 | +5.7 ps at FF (func and shift) | r08 |
-| Port register arrival against the mean | 50 ps | 9.9 ps | r08 |
-| Clock skew, clk | none set | 59.2 ps | r08 |
-| Clock slew | 60 ps | 30.1 ps | r08 |
-| Range bin time | 512 cycles | 512 | r08 bench |
-| Search per frame | 512 cycles | 274, checked to the cycle in every frame | r08 bench |
-| SRAM read to egress beat | 8 cycles | 6 | latency check in r11 |
-| Cells | about 50,000 | 49,323 placed (38,107 synthesized) | r08 |
-| SLVT share | at most 28% | 0% (0 of 49,323) | floorplan check in r11 |
-| Utilization, starting | 46% | 46.0% (47.8% placed) | floorplan, r08 |
-| Outline, frozen | 63,400 to 63,470 um2, aspect 1.59 to 1.61 | 318.492 x 199.260 um, 63,463 um2, 1.598 | r08 goals |
-| Static IR drop | 3% per rail | VDD 1.61%, VSS 1.56% | r08 |
-| Power, workload at TT | none set | 84.4 mW (SRAM 53.8 mW) | r08 |
-| DRC, LVS | stock classes only | DRC 0, LVS pass | r08 |
-| Coverage | 90% lines and branches | 100%, 99.0% | r08 |
-| Mutants caught | 85% (control 70%) | 96.7% (100%) | r08 |
-| Faults caught | every listed fault | 11 of 11 | r08 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +56.2 ps | setup slack +41.9 ps |
+| Hold at SS, TT and FF, 5% OCV | >= 0 | +5.7 ps at FF (func and shift) | +9.7 ps at FF (func and shift) |
+| Clock insertion delay, `clock_latency_ns` | at most 0.330 (release 1.1) | 0.412 (ring_clk) | 0.313 (clk; ring_clk 0.3126) |
+| Clock skew, `clock_skew_ns` | at most 0.050 (release 1.1) | 0.059 | 0.042 |
+| Logic and clock power, workload at TT | at most 27.5 mW (release 1.1) | 30.62 mW | 26.06 mW |
+| Power, workload at TT | none set | 84.4 mW (SRAM 53.8 mW) | 79.9 mW (SRAM 53.8 mW) |
+| Port register arrival against the mean | 50 ps | 9.9 ps | 13.0 ps |
+| Clock slew | 60 ps | 30.1 ps | 30.9 ps |
+| Range bin time | 512 cycles | 512 | 512 |
+| Search per frame | 512 cycles | 274, checked to the cycle in every frame | 274 |
+| SRAM read to egress beat | 8 cycles | 6 | 6 (latency check, r17) |
+| Cells | about 50,000 | 49,323 placed (38,107 synthesized) | 44,358 placed (35,050 synthesized) |
+| SLVT share | at most 28% | 0% | 0% (floorplan check, r17) |
+| Outline, frozen | 63,400 to 63,470 um2, aspect 1.59 to 1.61 | 318.492 x 199.260 um, 63,463 um2, 1.598 | the same |
+| Utilization, start / placed | 46% when the outline was frozen | 46.0% / 47.8% | 45.16% / 46.8% |
+| Static IR drop | 3% per rail | VDD 1.61%, VSS 1.56% | VDD 1.53%, VSS 1.40% |
+| DRC, LVS | stock classes only | DRC 0, LVS pass | DRC 0, LVS pass |
+| Coverage | 90% lines and branches | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught | 85% (control 70%) | 96.7% (100%) | 96.7% (100%) |
+| Faults caught | every listed fault | 11 of 11 | 11 of 11 |
+| Layout's FF hold against sign-off's, 20 worst endpoints | 10 ps (make hold-check) | not compared; up to 9.6 ps optimistic on XOR2/XNOR2 paths | within 1.21 ps (func and shift) |
 
-Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r11.
+Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r17.
+
+## Release 1.1
+
+Release 1.1 takes back clock insertion delay and power in the frozen outline, with the RTL, the testbench, the cases, the constraints and the limits unchanged. The analysis of release 1.0 ([runs/r12_clock_power_analysis.rst](runs/r12_clock_power_analysis.rst)) found that every tree stage costs 30 to 50 ps at SS, that the trunk took five stages and 172 ps to the die centre, that the ring tree was delayed to the core tree on purpose, and that 8.4 of the 30.6 mW of logic and clock power went to the clock pins of registers that have an enable in the RTL but no clock gate, and to the tree that feeds them. The changes ([runs/r13_release_1_1.rst](runs/r13_release_1_1.rst)):
+
+- Synthesis turns every register enable of 16 bits or more into clock gates of the kit (294 gates), whose test enable the scan swap puts on `scan_en`; equivalence reads the gates as enables. The RTL's four gates stay.
+- The clock trunk has three LVT stages (the tree builder's root buffer beside the pin, two buffers of its own) in place of five RVT, and the tree is LVT throughout.
+- The ring tree's delay buffers are LVT and aimed 10 ps before the core tree at FF, so that the shift-mode crossings keep their hold at FF (r15: at least +26.0 ps) and the ring tree ends level with the core tree at SS.
+- The layout sessions read FF before SS, so that hold repair sees the arc groups that sign-off sees; each input port's net to its buffer is kept untouched, which mends the port that experiment e01 left without a buffer. `make hold-check` holds the layout's 20 worst FF hold endpoints against a sign-off run's.
+- The floorplan check holds the die to the frozen outline and reports start utilization, which the smaller netlist now sets at 45.16%.
+
+Runs: r13 and r14 judged earlier layouts with sign-off's power, slack, electrical and clocks checks and were not taken (r13 missed hold by 0.6 ps in shift mode); r15 (`--record`, 620fee2), r16 (`--release`, 2f001c3) and r17 (`make signoff` from a clean clone of 11b08ef with an empty HOME, which rebuilt the same DEF) judged the release layout. Release 1.1 is commit 2f001c3 for the design and its recorded figures; later commits change documents and the power grouping script only.
+
+Closed by release 1.1: the three goals; the layout's hold at FF with every arc group, checked against sign-off; the ingress hold (+5.7 ps in r08, +18.3 ps now); the integration notes' clock arrival table, insertion delays and ingress hold, and the views, are brought to the new layout.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit d9c571a: RTL, constraints, layout scripts, sign-off configuration and the recorded figures. Later commits change documents only. The runs behind it, all on the same layout:
+Release 1.0 is the design at commit d9c571a, signed off by r08 (`--record`, 4de2b29), r09 (`--release`, fbc5166) and r11 (`make signoff` from a clean clone of d9c571a, 26 minutes, SIGNOFF PASS); r10 failed two faults and led to d9c571a. Its records and excerpts stay in runs/ (record "Runs r08 to r11"). To rebuild and sign it off:
 
-- r08, `signoff run signoff/mimo_dec.toml --record` at 4de2b29: SIGNOFF PASS.
-- r09, `signoff run signoff/mimo_dec.toml --release` at fbc5166, which differs from d9c571a only in the `make signoff` recipe: SIGNOFF PASS, 30 checks passed, nothing open.
-- r10, `make signoff` from a clean clone of fbc5166 with an empty HOME: SIGNOFF FAIL on two faults, because the recipe did not build the views that they damage. d9c571a builds them first.
-- r11, `make signoff` from a clean clone of d9c571a with an empty HOME: SIGNOFF PASS in 26 minutes, with the same DEF checksum.
+    git clone <this repository> mimo_dec-1.0 && cd mimo_dec-1.0 && git checkout d9c571a
+    make signoff       # synthesis to GDS, the project's checks and the whole sign-off
 
-Records and excerpts are in runs/ (record "Runs r08 to r11"). CI ([.ci/run](.ci/run)) passed from a clean clone of efb2140 with an empty HOME in 252 s.
-
-Closed: every target of the table above; the frozen outline as a goal; one of the two mutants that survived r05 (the search's done flag) now fails the schedule check; sign-off's faults check plants a bug for each of the project's own checks and for review findings R1, R3 and D1, and catches all eleven; hand-off views with shift-mode timing models and reset-pin checks no looser than the block's constraints ([doc/views.rst](doc/views.rst)); integration notes complete for placement and connection ([doc/integration.rst](doc/integration.rst)); the model's vectors as `make vectors` ([doc/vectors.rst](doc/vectors.rst)).
-
-Open: the weaknesses listed below. No item is pending, and no check stands in for sign-off.
+That procedure is r11's. It was not run again for release 1.1; its runs/signoff.csv holds the figures of r08, against which its record check compares.
 
 ## RTL freeze
 
@@ -51,13 +62,15 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 ## Known weaknesses
 
 - One mutant survives the testbench: the search's clock gate held open. It shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, where it changes FRAME_OFFSETS; the ports give the bench no way to place a stop to the edge, and the bench may not reach inside the design. The search run's FRAME_OFFSETS check was the test tried (run record of r08 to r11, section The survivor).
-- The layout sessions load SS before FF, and the timer then drops the FF-only arc group of the RVT XOR2 and XNOR2 cells: the flow reads hold through them up to 9.6 ps optimistic. On this layout no endpoint concerned has less than 50.5 ps, and sign-off, which times FF alone, found hold met. Experiment e01 read FF first, which keeps every group, but its new layout failed sign-off's port buffer item and was not taken; a later layout should take that order or repair hold in an FF-alone session (run record "Hold at FF on the r05 layout").
-- The hold slack at FF is 5.7 ps after 10 ps of hold uncertainty, on `s3_axis_tvalid` against a zero minimum input delay at the mean clock arrival. The parent must meet that minimum (integration notes, Hold at the ingress); flat timing in the parent has not been run.
-- The layout tool's timer and sign-off's differ by up to 41.5 ps of hold slack on one path (`u_search.energy[2]`, far from critical), and the flow's parasitics leave ten drivers unannotated; sign-off extracts its own.
+- The goals of release 1.1 pass with thin margins: 17 ps on `clock_latency_ns` and 8 ps on `clock_skew_ns`. The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
+- The ring tree's match rests on two measured figures: extraction takes about 16 ps more off the core tree than off the ring tree at FF, and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). Both were measured on the layouts of r05 and release 1.1; a changed floorplan or tree needs them measured again.
+- Hold at FF is +9.7 ps after 10 ps of hold uncertainty, on scan inputs; the ingress has at least +18.3 ps. The parent must still meet the zero minimum input delay (integration notes, Hold at the ingress); flat timing in the parent has not been run.
+- The worst setup path (`u_search.own` to `u_search.power`) has +41.9 ps against +56.2 ps in release 1.0: the shorter tree gave it nothing, because its two leaf branches now differ more.
+- The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
-- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. Thirteen draws on this layout all passed and together covered 331 windows (51.7%). The rest of the die has not been checked by the deck. A flat run of the flow's KLayout deck over the whole GDS (8 threads) was tried and stopped: in 11 minutes and 10 GB it had reached only the well rules, a few of its rules.
+- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); release 1.1's layout was checked by the single draws of r15 to r17. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
-- The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics.
+- The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.1 were built before commit 2f001c3, from the same layout and view scripts; the views note names the commit at which it was generated.
 - There are timing constraints for the functional and shift modes only, not for scan capture.
 - The scan chain tracer follows scan inputs only; a flop whose scan enable is cut is found by the shift simulation alone.
 
@@ -69,7 +82,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
     make views         # abstract, timing models (func and shift, SS and FF), netlists, parasitics, constraints, views note
     make views-check   # the views' checks again on the views already built
     make vectors       # the model's test vectors, in build/vectors
-    make hold-check    # hold at FF on the final layout, FF alone and with both corners
+    make hold-check    # hold at FF on the final layout, FF alone and with both corners, held against a sign-off run (HOLD_CHECK_SIGNOFF)
     make clock-stages  # the clock trees stage by stage at SS on the final layout
     make power-groups  # power at TT by group of cells on a sign-off run's workload (POWER_GROUPS_RUN)
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
