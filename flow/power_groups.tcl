@@ -19,7 +19,7 @@ read_liberty $run/power/macro0.lib
 
 # final layout
 # The run's database is written in an older schema than the router reads,
-# so we read the DEF that the run wrote from that same database.
+# so the session reads the DEF that the run wrote from that same database.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -38,7 +38,7 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # workload activity
 # The file's own loop calls two internal timer commands that are missing
-# here, so we evaluate its assignments alone and apply them below. Every line
+# here, so its assignments alone are evaluated and applied below. Every line
 # above the loop must be one assignment.
 set handle [open $run/activity/activity.tcl]
 set text [read $handle]
