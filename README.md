@@ -6,7 +6,7 @@
 
 **Status: signed off, release 1.1.** The whole sign-off run r15 ended SIGNOFF PASS at commit 620fee2 on a new layout of the same RTL (a3ef493) in the frozen outline, DEF md5 32850633dccf3291d95a70f0c82c3216: 29 checks passed, among them nine goals (the frozen outline's and the three of release 1.1) and eleven deliberate faults; frozen, antenna, rebuilt and levels had nothing to judge, and record wrote runs/signoff.csv. The release bars passed in r16 (2f001c3, 30 checks, nothing open), and `make signoff` from a clean clone of 11b08ef in r17 (19 min 45 s, the same DEF, SIGNOFF PASS). The open-items list [signoff/pending](signoff/pending) is empty. Release 1.0 figures are those of r08 (commit 4de2b29, layout of r05).
 
-| Target | Limit or goal | Release 1.0 (r08) | Release 1.1 (r15) |
+| Target | Limit or goal | Release 1.0 (r08 at 4de2b29) | Release 1.1 (r15 at 620fee2) |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +56.2 ps | setup slack +41.9 ps |
 | Hold at SS, TT and FF, 5% OCV | >= 0 | +5.7 ps at FF (func and shift) | +9.7 ps at FF (func and shift) |
@@ -28,7 +28,7 @@
 | Coverage | 90% lines and branches | 100%, 99.0% | 100%, 99.0% |
 | Mutants caught | 85% (control 70%) | 96.7% (100%) | 96.7% (100%) |
 | Faults caught | every listed fault | 11 of 11 | 11 of 11 |
-| Layout's FF hold against sign-off's, 20 worst endpoints | 10 ps (make hold-check) | not compared; up to 9.6 ps optimistic on XOR2/XNOR2 paths | within 1.21 ps (func and shift) |
+| Layout's FF hold against sign-off's, 20 worst endpoints | 10 ps (make hold-check, against r15) | not compared; up to 9.6 ps optimistic on XOR2/XNOR2 paths | within 1.21 ps (func and shift) |
 
 Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r17.
 
