@@ -44,7 +44,7 @@ Release 1.1 takes back clock insertion delay and power in the frozen outline, wi
 
 Runs: r13 and r14 judged earlier layouts with sign-off's power, slack, electrical and clocks checks and were not taken (r13 missed hold by 0.6 ps in shift mode); r15 (`--record`, 620fee2), r16 (`--release`, 2f001c3) and r17 (`make signoff` from a clean clone of 11b08ef with an empty HOME, which rebuilt the same DEF) judged the release layout. Release 1.1 is commit 2f001c3 for the design and its recorded figures; later commits change documents and the power grouping script only.
 
-CI ([.ci/run](.ci/run)) passed from a clean clone of 6cb50c7 with an empty HOME and no FLOW_HOME in 187 s.
+CI ([.ci/run](.ci/run)) passed from a clean clone of e886323 with an empty HOME and no FLOW_HOME in 176 s (6cb50c7: 187 s).
 
 Closed by release 1.1: the three goals; the layout's hold at FF with every arc group, checked against sign-off; the ingress hold (+5.7 ps in r08, +18.3 ps now); the integration notes' clock arrival table, insertion delays and ingress hold, and the views, are brought to the new layout.
 
