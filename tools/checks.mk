@@ -1,6 +1,6 @@
 # Project checks in the simulator: scan shift, four-state reset, read-to-egress latency
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIM_TOOL := poppy sim
@@ -36,7 +36,7 @@ RTL_SOURCES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(ope
 RTL_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x256.sv
 
 # scan shift on the latest scan-inserted netlist
-SCAN_NETLIST ?= $(firstword $(wildcard build/final/mimo_dec.v) build/place/placed.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/mimo_dec.v) $(BUILD)/place/placed.v)
 SCAN_DIR := $(CHECKS_DIR)/scan
 
 scan-shift: $(CELL_COPIES)
@@ -52,7 +52,7 @@ scan-shift: $(CELL_COPIES)
 
 # four-state run after reset, on the RTL and on the synthesized netlist
 XPROP_RTL_SOURCES = $(RTL_SOURCES)
-XPROP_NETLIST ?= build/synth/mimo_dec.v
+XPROP_NETLIST ?= $(BUILD)/synth/mimo_dec.v
 XPROP_DIR := $(CHECKS_DIR)/xprop
 
 xprop: xprop-rtl xprop-synth
