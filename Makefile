@@ -1,6 +1,18 @@
 # mimo_dec implementation flow: synthesis, floorplan, placement and checks
 
-BUILD := build
+# speed grade: 1g0 (1.0 GHz, the default) or 1g1 (1.1 GHz)
+# Both grades share the RTL and the flow. The functional constraints take
+# the core period from GRADE, and flow/grades.tcl holds what else differs.
+# Each grade builds in a folder of its own and has its own configuration.
+GRADES := 1g0 1g1
+GRADE ?= 1g0
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE); known grades: $(GRADES))
+endif
+export GRADE
+BUILD := $(if $(filter 1g0,$(GRADE)),build,build/$(GRADE))
+SIGNOFF_CONFIG ?= $(if $(filter 1g0,$(GRADE)),signoff/mimo_dec.toml,signoff/mimo_dec_$(GRADE).toml)
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 PYTHON_EXE ?= python3
@@ -8,7 +20,6 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SIGNOFF_CONFIG ?= signoff/mimo_dec.toml
 
 include tools/tools.mk
 include tools/checks.mk
@@ -58,7 +69,7 @@ ci-flow: place equiv early check-floorplan
 # depends on its stamp alone, so a touched but unchanged file redoes nothing.
 define stamp
 @mkdir -p $(@D)
-@{ md5sum $(1); printf '%s\n' '$(subst ','\'',$(2))'; } > $@.new
+@{ md5sum $(1); printf '%s\n' 'GRADE=$(GRADE)' '$(subst ','\'',$(2))'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 

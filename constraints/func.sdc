@@ -1,7 +1,19 @@
 # mimo_dec functional mode (times in ps, loads in fF)
 
+# speed grade
+# One RTL and one layout flow serve two speed grades, which differ in the
+# core period alone: 1g0 at 1.0 GHz (the default) and 1g1 at 1.1 GHz. The
+# environment's GRADE picks one, and every bound of one core period below
+# follows core_period.
+set grade_periods {1g0 1000 1g1 909}
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1g0"}]
+if {![dict exists $grade_periods $grade]} {
+  error "unknown speed grade '$grade' (known: [dict keys $grade_periods])"
+}
+set core_period [dict get $grade_periods $grade]
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -54,8 +66,8 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # scan ports
 # The chains do not shift in this mode, but the scan flops' SI pins are
-# still timed. The scan ports get a tenth of a core period each way, so the
-# chain ends are timed without steering the layout.
+# still timed. The scan ports get 100 ps each way (a tenth of the 1.0 GHz
+# period), so the chain ends are timed without steering the layout.
 set_input_delay {*}$core_edge -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 100 [get_ports {scan_out[*]}]
@@ -65,7 +77,7 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 # Both reset pins are asynchronous and reach only the first stage of their
 # reset synchronizer. One period of the synchronizer's own clock keeps the
 # pin-to-flop wire short, and hold does not apply to a two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk] ;# bound of one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk] ;# bound of one core period
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk] ;# no hold from an asynchronous pin
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk] ;# bound of one ring period
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks ring_clk] ;# no hold from an asynchronous pin
@@ -81,12 +93,13 @@ set ring_hold [get_cells {*hold_search_enable* *hold_shift* *hold_frame_last* *h
 set core_to_ring [get_pins {*u_config_req_sync.meta*/D *u_status_ack_sync.meta*/D}]
 set core_hold [get_cells {*hold_tlast_error* *hold_frame_offsets*}]
 
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core ;# bound of one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core ;# bound of one core period
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core ;# no hold across asynchronous clocks
-set_max_delay 1000 -ignore_clock_latency -from $ring_hold -to [get_clocks clk] ;# bound of one core period
+set_max_delay $core_period -ignore_clock_latency -from $ring_hold -to [get_clocks clk] ;# bound of one core period
 set_false_path -hold -from $ring_hold -to [get_clocks clk] ;# no hold across asynchronous clocks
 
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring ;# bound of one ring period
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring ;# no hold across asynchronous clocks
 set_max_delay 10000 -ignore_clock_latency -from $core_hold -to [get_clocks ring_clk] ;# bound of one ring period
 set_false_path -hold -from $core_hold -to [get_clocks ring_clk] ;# no hold across asynchronous clocks
+
