@@ -103,3 +103,21 @@ set_false_path -hold -from [get_clocks clk] -to $core_to_ring ;# no hold across 
 set_max_delay 10000 -ignore_clock_latency -from $core_hold -to [get_clocks ring_clk] ;# bound of one ring period
 set_false_path -hold -from $core_hold -to [get_clocks ring_clk] ;# no hold across asynchronous clocks
 
+# scan chain 0 between the clocks
+# Chain 0 starts in the ring domain and passes into the core domain through
+# the lockup latch. In this mode scan_en holds every flop on its data input,
+# but the timer still times the scan inputs, and these are the only paths
+# between clk and ring_clk outside the crossings above. At 1.0 GHz the two
+# clocks share edges and these paths had a whole core period; at other core
+# periods the nearest edges can lie 1 ps apart. They take the crossing
+# bounds of the other crossings: one period of the receiving clock, and no
+# hold across asynchronous clocks. The lockup latch exists only from scan
+# stitching on, so its lines wait for it.
+set scan_in_ports [get_ports {scan_in[*]}]
+set_max_delay 10000 -ignore_clock_latency -from $scan_in_ports -to [get_clocks ring_clk] ;# bound of one ring period
+set_false_path -hold -from $scan_in_ports -to [get_clocks ring_clk] ;# no hold across asynchronous clocks
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay $core_period -ignore_clock_latency -from $lockup_latches -to [get_clocks clk] ;# bound of one core period
+  set_false_path -hold -from $lockup_latches -to [get_clocks clk] ;# no hold across asynchronous clocks
+}

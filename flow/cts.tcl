@@ -189,6 +189,38 @@ foreach {stage count} {
   }
 }
 
+# Chain 0 starts in the ring domain, so its first flop's scan input is a
+# crossing from scan_in[0] in functional mode, with no hold check there,
+# while shift mode checks hold on it like any chain input. It gets three
+# buffers of delay (about 30 ps at FF) behind the port's buffer.
+set scan_port_net [[$block findBTerm {scan_in[0]}] getNet]
+set chain_heads {}
+foreach port_load [$scan_port_net getITerms] {
+  set port_buffer [$port_load getInst]
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach head [[$iterm getNet] getITerms] {
+        if {[[$head getMTerm] getName] eq "SI" && [string match u_ring_node.* [[$head getInst] getName]]} {
+          lappend chain_heads "[[$head getInst] getName]/SI"
+        }
+      }
+    }
+  }
+}
+if {[llength $chain_heads] != 1} {
+  error "chain 0: [llength $chain_heads] ring flops behind scan_in\[0\]'s buffer ($chain_heads), one expected"
+}
+set data_pin [get_pins [lindex $chain_heads 0]]
+set inst [$block findInst [get_full_name [get_cells -of_objects $data_pin]]]
+lassign [$inst getLocation] x y
+for {set index 0} {$index < 3} {incr index} {
+  set buffer [insert_buffer -load_pins $data_pin -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [on_rows [expr {$x / double($dbu) - 2}] [expr {$y / double($dbu)}]] \
+    -buffer_name shift_hold -net_name shift_hold_out]
+  set_dont_touch $buffer
+}
+puts "chain 0: 3 shift-mode hold buffers in front of [lindex $chain_heads 0]"
+
 # repair at SS and FF
 # A hold margin of 10 ps covers the move from estimated to extracted wires
 # on the short paths.
