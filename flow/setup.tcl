@@ -18,10 +18,18 @@ read_lef $platform/lef/fakeram7_256x256.lef
 # repair saw up to 9.6 ps more delay on those paths than they have at FF.
 # Read this way, SS times the extra group with the FF tables, which can only
 # understate its minimum delay at SS.
+set corner_process {fast FF slow SS}
+
+# FIRST_CORNER=slow reads SS first, as release 1.0's sessions did. Only the
+# hold check's probe sets it, to time the optimistic reading on purpose.
+if {[info exists ::env(FIRST_CORNER)]} {
+  set corner_process [dict merge [list $::env(FIRST_CORNER) [dict get $corner_process $::env(FIRST_CORNER)]] \
+    $corner_process]
+}
+
 # A stage that sets CORNER loads that corner alone. The Liberty models need
 # this, because with both corners loaded the fast model takes the slow
 # corner's minimum period.
-set corner_process {fast FF slow SS}
 if {[info exists ::env(CORNER)]} {
   set corner_process [list $::env(CORNER) [dict get $corner_process $::env(CORNER)]]
 }
