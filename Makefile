@@ -292,9 +292,31 @@ hold-check:
 	  || $(call HOLD_CHECK_FAILED,both_func); \
 	$(call HOLD_CHECK_RUN,both_shift,REFERENCE=$(HOLD_CHECK_DIR)/fast_shift SDC_FILE=$(SHIFT_SDC) SIGNOFF_RUN=$(HOLD_CHECK_SIGNOFF)) \
 	  || $(call HOLD_CHECK_FAILED,both_shift); \
-	md5sum $(FINAL_DIR)/final.def | tee $(HOLD_CHECK_DIR)/final_def.md5; \
+	md5sum $(HOLD_CHECK_DB:.odb=.def) | tee $(HOLD_CHECK_DIR)/final_def.md5; \
 	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)); \
 	exit $$status
+
+# probe: release 1.0's layout with SS read first, against its sign-off run
+# r08, where both two-corner sessions must fail on a register-to-register
+# endpoint that reads more slack than with FF alone
+HOLD_PROBE_DIR := $(BUILD)/hold_check_probe
+
+.PHONY: hold-check-probe
+hold-check-probe:
+	@test -n "$(HOLD_PROBE_DB)" && test -n "$(HOLD_PROBE_SPEF)" && test -n "$(HOLD_PROBE_SIGNOFF)" || \
+	  { echo "probe: set HOLD_PROBE_DB, HOLD_PROBE_SPEF and HOLD_PROBE_SIGNOFF to the final database, parasitics and sign-off run r08 of release 1.0"; exit 1; }
+	@test -f $(HOLD_PROBE_DB) && test -f $(HOLD_PROBE_SPEF) && test -d $(HOLD_PROBE_SIGNOFF)/timing || \
+	  { echo "probe: $(HOLD_PROBE_DB), $(HOLD_PROBE_SPEF) or $(HOLD_PROBE_SIGNOFF)/timing not found"; exit 1; }
+	! $(MAKE) --no-print-directory hold-check FIRST_CORNER=slow HOLD_CHECK_DIR=$(HOLD_PROBE_DIR) \
+	  HOLD_CHECK_DB=$(HOLD_PROBE_DB) HOLD_CHECK_SPEF=$(HOLD_PROBE_SPEF) HOLD_CHECK_SIGNOFF=$(HOLD_PROBE_SIGNOFF)
+	@for mode in func shift; do \
+	  summary=$(HOLD_PROBE_DIR)/both_$$mode/summary.rpt; \
+	  grep -qx "mode $$mode, corners loaded: slow fast, timed at fast" $$summary && \
+	  grep -q '^against sign-off .*, bound [0-9]* ps$$' $$summary && \
+	  grep -q "^HOLD-CHECK FAIL: $$mode: register-to-register endpoint .* against FF alone, over 1 ps$$" $$summary || \
+	  { echo "probe: session both_$$mode did not fail on SS read first"; exit 1; }; \
+	done
+	@echo "probe caught: SS read first, $$(grep -ho 'endpoint .* against FF alone' $(HOLD_PROBE_DIR)/both_func/summary.rpt)"
 
 # the clock trees stage by stage at SS on the final layout: each clock's
 # nearest and farthest sink traced back to its pin

@@ -19,6 +19,7 @@ read_spef $::env(SPEF)
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 set summary [open $out/summary.rpt w]
+set failures {}
 puts $summary "mode $mode, corners loaded: [dict keys $corner_process], timed at $corner"
 puts $summary "database $::env(DB), parasitics $::env(SPEF)"
 puts $summary [format "hold WNS (%s) %.2f ps" $corner [worst_slack -min -corner $corner]]
@@ -241,6 +242,29 @@ if {[info exists ::env(REFERENCE)]} {
         $label [llength $group] [lindex $low 0] [lindex $high 0] [lindex $high 1] [lindex $least 2] [lindex $least 1]]
     }
   }
+
+  # Register-to-register endpoints must read here as with FF alone, because
+  # only the loading of the corners differs. Run r19 measured at most 0.23 ps
+  # with FF read first and up to 8.48 ps with SS read first, on release 1.0.
+  # Port paths are left out: their budgets count from a reference register
+  # that the loaded corners choose, and they moved by up to 8 ps on release
+  # 1.1 with FF read first.
+  set register_bound 1.0
+  set furthest {}
+  foreach row [lsearch -all -inline -index 4 $differences register] {
+    if {$furthest eq "" || abs([lindex $row 0]) > abs([lindex $furthest 0])} {
+      set furthest $row
+    }
+  }
+  if {$furthest eq ""} {
+    puts $summary [format "  register to register within %.0f ps of FF alone: none differ by 0.01 ps" $register_bound]
+  } elseif {abs([lindex $furthest 0]) > $register_bound} {
+    lappend failures [format "register-to-register endpoint %s reads %+.2f ps against FF alone, over %.0f ps" \
+      [lindex $furthest 1] [lindex $furthest 0] $register_bound]
+  } else {
+    puts $summary [format "  register to register within %.0f ps of FF alone: largest %+.2f ps" \
+      $register_bound [lindex $furthest 0]]
+  }
 }
 
 # worst hold endpoints
@@ -338,10 +362,15 @@ proc signoff_hold {folder} {
 
 # against sign-off
 # Sign-off's 20 worst hold endpoints at FF are looked up in this session.
-# The bound is the hold margin of the layout's repair, 10 ps.
+# With FF read first they differed by at most 2.21 ps (release 1.0 against
+# r08, run r19). The bound allows as much again and rounds up to 5 ps, so a
+# pass keeps half of the repair's 10 ps hold margin. With SS read first
+# they read exactly the same, because the XOR2 and XNOR2 paths that it
+# changes lie 50 ps or more above them, so that order is caught by the
+# comparison with FF alone above.
 if {[info exists ::env(SIGNOFF_RUN)]} {
   set count 20
-  set bound 10.0
+  set bound 5.0
   set folder $::env(SIGNOFF_RUN)/timing/$mode/FF
   set failure ""
   if {[catch {signoff_hold $folder} checks]} {
@@ -380,10 +409,19 @@ if {[info exists ::env(SIGNOFF_RUN)]} {
     }
   }
   if {$failure ne ""} {
-    puts $summary "HOLD-CHECK FAIL: $mode: $failure"
-    close $summary
-    exit 1
+    lappend failures $failure
   }
+}
+
+# verdict
+foreach failure $failures {
+  puts $summary "HOLD-CHECK FAIL: $mode: $failure"
+}
+if {[llength $failures]} {
+  close $summary
+  exit 1
+}
+if {[info exists ::env(REFERENCE)] || [info exists ::env(SIGNOFF_RUN)]} {
   puts $summary "HOLD-CHECK PASS: $mode"
 }
 close $summary
