@@ -284,7 +284,7 @@ With a minimum of 0 ps and 10 ps of hold uncertainty, r15 measured the worst ing
      - 23.2 / 23.3
      - 26.8 / 26.9
 
-The layout columns come from ``make hold-check`` on the release 1.1 layout, which times the flow's database and parasitics with the FF libraries alone (build/hold_check, sessions ``fast_func`` and ``fast_shift``). Its two sessions with both corners loaded read the ingress 0.2 ps higher. Their comparison with sign-off's 20 worst hold endpoints of r15 (``make hold-check HOLD_CHECK_SIGNOFF=build/signoff/r15``) passed in both modes: the layout's timing and sign-off's differ by at most 1.21 ps on those endpoints, against a bound of 10 ps.
+The layout columns come from ``make hold-check`` on the release 1.1 layout, which times the flow's database and parasitics with the FF libraries alone (build/hold_check, sessions ``fast_func`` and ``fast_shift``). Its two sessions with both corners loaded read the ingress 0.2 ps higher. Their comparison with sign-off's 20 worst hold endpoints of r15 (``make hold-check HOLD_CHECK_SIGNOFF=build/signoff/r15``) passed in both modes: the layout's timing and sign-off's differ by at most 1.21 ps on those endpoints, against a bound of 5 ps (run r19).
 
 The ingress hold slack belongs to the block and is not handed to the parent: data that changes earlier than the mean arrival is outside what was signed off, and nothing beyond 0 ps is asked of the parent. These figures come from the block timed alone; flat timing of the parent, with the block's netlist and parasitics, was not run here and may read these paths differently, so the parent should time the ingress flat as well as from the models.
 

@@ -28,7 +28,8 @@
 | Coverage | 90% lines and branches | 100%, 99.0% | 100%, 99.0% |
 | Mutants caught | 85% (control 70%) | 96.7% (100%) | 96.7% (100%) |
 | Faults caught | every listed fault | 11 of 11 | 11 of 11 |
-| Layout's FF hold against sign-off's, 20 worst endpoints | 10 ps (make hold-check, against r15) | not compared; up to 9.6 ps optimistic on XOR2/XNOR2 paths | within 1.21 ps (func and shift) |
+| Layout's FF hold against sign-off's, 20 worst endpoints | 5 ps (make hold-check, against r15) | within 2.21 ps against r08, with SS or FF read first (r19) | within 1.21 ps (func and shift) |
+| Layout's two-corner FF hold against FF alone, register-to-register endpoints | 1 ps (make hold-check) | +8.48 ps with SS read first as released, +0.23 ps with FF first (r19) | none differ by 0.01 ps (r19) |
 
 Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r17.
 
@@ -69,6 +70,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - Hold at FF is +9.7 ps after 10 ps of hold uncertainty, on scan inputs; the ingress has at least +18.3 ps. The parent must still meet the zero minimum input delay (integration notes, Hold at the ingress); flat timing in the parent has not been run.
 - The worst setup path (`u_search.own` to `u_search.power`) has +41.9 ps against +56.2 ps in release 1.0: the shorter tree gave it nothing, because its two leaf branches now differ more.
 - The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
+- The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
 - Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); release 1.1's layout was checked by the single draws of r15 to r17. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
@@ -84,7 +86,8 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
     make views         # abstract, timing models (func and shift, SS and FF), netlists, parasitics, constraints, views note
     make views-check   # the views' checks again on the views already built
     make vectors       # the model's test vectors, in build/vectors
-    make hold-check    # hold at FF on the final layout, FF alone and with both corners, held against a sign-off run (HOLD_CHECK_SIGNOFF)
+    make hold-check    # hold at FF on the final layout, FF alone and with both corners, held against FF alone and a sign-off run (HOLD_CHECK_SIGNOFF)
+    make hold-check-probe  # hold-check on release 1.0's layout read SS first, which must fail (HOLD_PROBE_DB, HOLD_PROBE_SPEF, HOLD_PROBE_SIGNOFF)
     make clock-stages  # the clock trees stage by stage at SS on the final layout
     make power-groups  # power at TT by group of cells on a sign-off run's workload (POWER_GROUPS_RUN)
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
