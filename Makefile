@@ -361,3 +361,18 @@ power-groups:
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(EARLY_DIR) \
 	  $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(SIGNOFF_DIR) $(VIEWS_DIR)
+
+# setup paths at SS on the final layout, for the endpoints listed one a line
+# in PATHS_ENDPOINTS: clocks, cells with their Vt and place, and wires
+PATHS_DIR := $(BUILD)/paths
+PATHS_DB ?= $(FINAL_DIR)/final.odb
+PATHS_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
+
+.PHONY: setup-paths
+setup-paths: THREADS := 4
+setup-paths:
+	@test -f "$(PATHS_ENDPOINTS)" || { echo "SETUP PATHS FAIL: PATHS_ENDPOINTS names no file"; exit 1; }
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	$(call run_pnr,flow/path_report.tcl,$(PATHS_DIR),DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) ENDPOINTS=$(realpath $(PATHS_ENDPOINTS))) \
+	  || { tail -5 $(PATHS_DIR)/path_report.log; echo "SETUP PATHS FAIL: timing session"; exit 1; }
+	grep '^endpoint' $(PATHS_DIR)/paths.rpt
