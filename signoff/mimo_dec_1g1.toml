@@ -21,6 +21,16 @@ vars = { GRADE = "1g1" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the workload at the grade's core period
+# The bench rounds its range-bin figure up from a mean of gaps in cycles,
+# each a time divided by period_ns, so at some periods the floating-point
+# error of that division reads a range bin of 512 cycles as 513: at 0.909
+# and 0.908 ns it does, at 0.904 ns it does not (simulated on the RTL). The
+# workload therefore runs at 0.904 ns, 0.55% under the signed-off period,
+# which counts 0.55% more clock and switching power, not less.
+[power]
+workload = "test=workload +period_ns=0.904"
+
 # the goals of release 1.1, with logic and clock power scaled with the clock
 
 # the mean clock arrival at the port registers, worst clock and corner
