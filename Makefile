@@ -277,7 +277,7 @@ views-check:
 # the generated parts of doc/views.rst, and the views' README.txt
 .PHONY: views-doc
 views-doc:
-	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst \
+	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst --grade $(GRADE) \
 	  --readme $(VIEWS_DIR)/README.txt
 
 # hold at FF on the final layout, with the fast corner alone and with both
