@@ -12,6 +12,7 @@
     "rtl/mdec_rotate.sv",
     "rtl/mdec_fwht.sv",
     "rtl/mdec_scale.sv",
+    "rtl/mdec_square_sum.sv",
     "rtl/mdec_search.sv",
     "rtl/mdec_egress.sv",
     "rtl/mdec_ring_node.sv",

@@ -181,6 +181,9 @@ Units
    * - ``mdec_search``
      - energy of the own four TX, argmax
      - search gate
+   * - ``mdec_square_sum`` (x4, in ``mdec_search``)
+     - I^2 + Q^2 of one TX, partial products and carry-save tree written in gates, one adder
+     - search gate
    * - ``mdec_egress``
      - output register with a skid entry
      - clk

@@ -55,14 +55,16 @@ module mdec_search (
 
   // I^2 + Q^2 per TX
   for (genvar m = 0; m < 4; m++) begin : g_power
-    logic signed [39:0] square_i;
-    logic signed [39:0] square_q;
+    logic [39:0] square_sum;
 
-    assign square_i = $signed(own[m][19:0]) * $signed(own[m][19:0]);
-    assign square_q = $signed(own[m][39:20]) * $signed(own[m][39:20]);
+    mdec_square_sum u_square_sum (
+      .in_i (own[m][19:0]),
+      .in_q (own[m][39:20]),
+      .sum  (square_sum)
+    );
 
     always_ff @(posedge clk) begin
-      power[m] <= square_i + square_q;
+      power[m] <= square_sum;
     end
   end
 
