@@ -192,3 +192,5 @@ Release 1.1
      - SIGNOFF PASS (lock not applicable outside the project tree)
 
 Record: ``r13_release_1_1.rst`` (r13 to r17, with the layouts L1 to L6 and the trials at the tree stage); analysis ``r12_clock_power_analysis.rst``. Layouts L2 to L4 were judged by the flow's own timer only, and are in the record. Excerpts ``r15_signoff_excerpt.txt``, ``r16_signoff_excerpt.txt`` and ``r17_signoff_excerpt.txt``.
+
+r20 ran sign-off's RTL comparison, with power and the function checks at 1g0, on layouts of d42254d and of f9d8dd2 at both speed grades. With the search's squarers written in gates the comparison proves all 8,428 registers, and at 1g1 the layout misses setup by 2.2 ps at the ingress ports. Record: "Run r20: a full proof of the RTL comparison at the search's squarers".

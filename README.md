@@ -60,11 +60,13 @@ That procedure is r11's. It was not run again for release 1.1; its runs/signoff.
 
 ## RTL freeze
 
-The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list). From here on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. The outline is frozen with it at a 318.492 x 199.260 um die and a 316.332 x 197.100 um core, as derived in the specification's Floorplan section. The floorplan script holds these figures and reports the outline that the current netlist would give.
+The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list). From here on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. Commit f9d8dd2 is such a change: the search's squarers are written as a carry-save tree in gates, so that sign-off's comparison of the final netlist with the RTL proves all 8,428 registers, where release 1.1 left 140 bits of `u_search.power` on random cycles ([runs/r20_rtl_proof.rst](runs/r20_rtl_proof.rst)). The release 1.1 figures above are those of a3ef493. The outline is frozen with it at a 318.492 x 199.260 um die and a 316.332 x 197.100 um core, as derived in the specification's Floorplan section. The floorplan script holds these figures and reports the outline that the current netlist would give.
 
 ## Known weaknesses
 
 - One mutant survives the testbench: the search's clock gate held open. It shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, where it changes FRAME_OFFSETS; the ports give the bench no way to place a stop to the edge, and the bench may not reach inside the design. The search run's FRAME_OFFSETS check was the test tried (run record of r08 to r11, section The survivor).
+- Since f9d8dd2 a second mutant survives: Q bit 9 of TX 3 stuck at 1 at the input of the search's squarers (run r20, 28 of 30 caught). The same fault planted in the RTL of d42254d passed all 11 bench runs, so the bench's search cases cannot see it. The testbench and its cases are held by sign-off's lock.
+- The 1g1 layout of f9d8dd2 misses setup by 2.2 ps on five ingress port paths, which had +1.0 ps before the change (run r20). The whole sign-off has not been run on f9d8dd2 at either grade.
 - The goals of release 1.1 pass with thin margins: 17 ps on `clock_latency_ns` and 8 ps on `clock_skew_ns`. The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
 - The ring tree's match rests on two measured figures: extraction takes about 16 ps more off the core tree than off the ring tree at FF, and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). Both were measured on the layouts of r05 and release 1.1; a changed floorplan or tree needs them measured again.
 - Hold at FF is +9.7 ps after 10 ps of hold uncertainty, on scan inputs; the ingress has at least +18.3 ps. The parent must still meet the zero minimum input delay (integration notes, Hold at the ingress); flat timing in the parent has not been run.
