@@ -171,6 +171,11 @@ SIGNOFF_TIMING_CHECKS := slack,electrical,clocks,sdc,constrained,exceptions
 signoff-timing: $(FINAL_DIR)/mimo_dec.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_TIMING_CHECKS) --out $(SIGNOFF_DIR)/timing
 
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off
+# command, whose run lands in $(SIGNOFF_DIR)/$(SIGNOFF_RUN).
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN ?= full
+
 # Every part runs even after another has failed, and the target fails if
 # any of them did. The views are built first, since two of sign-off's faults
 # damage them and their check must pass on the clean copy.
@@ -183,7 +188,7 @@ signoff: $(FINAL_DIR)/mimo_dec.gds
 	  --platform $(PLATFORM_DIR) > $(FINAL_DIR)/check_floorplan.rpt; \
 	cat $(FINAL_DIR)/check_floorplan.rpt; grep -q '^FLOORPLAN PASS' $(FINAL_DIR)/check_floorplan.rpt || status=1; \
 	grep '^port registers within' $(FINAL_DIR)/clocks.rpt || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
 # equivalence of the placed netlist (scan held off) with the RTL

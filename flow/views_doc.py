@@ -13,7 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_views  # noqa: E402
 
 # final DEF checksums of the recorded layouts
-LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05", "32850633dccf3291d95a70f0c82c3216": "r15"}
+LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05", "32850633dccf3291d95a70f0c82c3216": "r15",
+           "a490eb47d3fdc3b346ba240d43bce9f9": "r21", "6ac0625af46ea2db42418cb9d4a210e6": "r22"}
 SOURCES = ("flow", "constraints", "tools", "Makefile")
 MODELS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 FILES = (
