@@ -124,3 +124,43 @@ Release 1.1 changed the clock structure (clock gates from register enables, a sh
      - none as raised
      - The tree builder balances the gated branches against the rest; sign-off measured a spread of 13.0 ps against 50 ps (r15).
      - Sign-off's clocks check, port register spread at every corner.
+
+Release 1.2
+-----------
+
+Release 1.2 adds speed grade 1g1, the same block at a core period of 0.909 ns, and lays out grade 1g0 again with the same RTL and flow. The cases below were found by the analysis of release 1.1's layout at the new period (record "Run r18"), by the runs that followed, and by two findings of the release 1.1 review (H1 and H2), which ask about the project's own checks rather than the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Scan chain 0 starts in the ring domain and passes to the core domain through the lockup latch. In functional mode its two scan inputs between ``clk`` and ``ring_clk`` had no crossing bound; at 1.0 GHz the clocks share edges, but at 0.909 ns the nearest edges lie 1 ps apart and the timer gives those paths about 1 ps (r18: -301.5 and -50.2 ps).
+     - medium
+     - Each path takes the crossing bounds of the other crossings: one period of the receiving clock and no hold across the clocks. Shift mode still checks hold on chain 0's first scan input, so the tree stage puts three delay buffers in front of it.
+     - Sign-off's slack, exceptions and constrained checks in both grades (r21, r22), hold in shift mode at FF included.
+   * - F2
+     - At 0.909 ns the ingress keeps 259 ps of the period, and the hold buffers that repair places at the tree stage, in whole steps and on estimated wires, leave some ports with over 25 ps of FF hold and negative setup at SS (r20's 1g1 layout: -2.5 ps on ``s3_axis_tdata[97]``).
+     - medium
+     - After detailed routing the route stage extracts the wires and takes out the hold buffer nearest the register on each ingress path under 10 ps of setup slack, where 5 ps of hold slack remain.
+     - Sign-off's slack check at 1g1 (r22); ``make hold-check`` on the 1g1 layout.
+   * - F3
+     - The bench's range-bin figure is a ceiling of a mean of times divided by the period. At 0.909 and 0.908 ns floating-point error reads a range bin of 512 cycles as 513, and the workload fails on the final netlist, so sign-off's power and IR checks could not run for 1g1.
+     - low
+     - 1g1's workload runs at 0.904 ns, 0.55% under the signed-off period, which counts more power, not less. The bench is unchanged.
+     - Sign-off's power and IR checks at 1g1 (r22).
+   * - H1
+     - ``make hold-check`` bounded the layout's FF hold against sign-off's 20 worst endpoints by 10 ps, which would pass the SS-first sessions of release 1.0 (up to 9.6 ps optimistic); no run had shown it failing.
+     - medium
+     - The sign-off bound is 5 ps, from the measured agreement, and the two-corner session is held against FF alone within 1 ps on every register-to-register endpoint, which is what an SS-first session breaks (record "Run r19").
+     - ``make hold-check-probe``: release 1.0's layout read SS first against r08 fails it.
+   * - H2
+     - Sign-off's comparison of the final netlist with the RTL left 140 of 8,428 registers (``u_search.power[*][5..39]``) on 64 random runs of 20,000 cycles: its proof engine could not match synthesis's radix-4 products with the RTL's multiply.
+     - medium
+     - The squarers are written as a carry-save tree in gates (``mdec_square_sum``), which synthesis keeps, so the comparison is a full proof (record "Run r20"), at 7% more cells.
+     - Sign-off's rtl check in both grades (r21, r22): 8,428 of 8,428 registers proved.
