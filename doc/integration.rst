@@ -1,16 +1,16 @@
 Integration notes
 =================
 
-``mimo_dec`` goes into the radar processor as one hard block, with the Doppler engine on its south edge and the angle engine on its north edge. The parent takes everything from this repository. ``make views`` writes the abstract, the timing models at SS and FF, the netlists, the parasitics and the constraints of the final layout into ``build/views``, and ``make vectors`` writes the model's test vectors (see Model vectors of mimo_dec). The ports and registers are defined in Interface of mimo_dec and are not repeated here.
+``mimo_dec`` goes into the radar processor as one hard block, with the Doppler engine on its south edge and the angle engine on its north edge. The parent takes everything from this repository. ``make views`` writes the abstract, the timing models at SS and FF, the netlists, the parasitics and the constraints of a grade's final layout into that grade's views folder, and ``make vectors`` writes the model's test vectors (see Model vectors of mimo_dec). The ports and registers are defined in Interface of mimo_dec and are not repeated here.
 
-This page describes release 1.1, a new layout of the RTL of a3ef493 in the outline of release 1.0. Its ``final.def`` has the md5 32850633dccf3291d95a70f0c82c3216, and sign-off run r15 passed it. Figures marked r15 are sign-off's. The others were read from the files that the final stage wrote for that layout under ``build/final``, or from a report made on them, and each table or sentence names its file. A figure of release 1.0 (the layout of run r05) is given only for comparison and is marked as such.
+This page describes release 1.2, which comes in two speed grades with the same RTL (that of f9d8dd2), the same pins and the outline frozen in release 1.0. In grade 1g0 ``clk`` runs at 1.0 GHz, and in grade 1g1 at 1.1 GHz (0.909 ns). Both grades were laid out anew for release 1.2. The text holds for both grades, and its figures are grade 1g0's, whose ``final.def`` has the md5 a490eb47d3fdc3b346ba240d43bce9f9 and was passed by sign-off run r21. Section Speed grade 1g1 gives the figures of grade 1g1, whose ``final.def`` has the md5 6ac0625af46ea2db42418cb9d4a210e6 and was passed by sign-off run r22. Figures marked r21 or r22 are sign-off's. The others were read from the files that the final stage wrote for each layout under ``build/final`` and ``build/1g1/final``, or from a report made on them, and each table or sentence names its file. A figure of release 1.1 (the layout of run r15) is given only for comparison and is marked as such.
 
 Outline
 -------
 
 The outline was frozen with the RTL, as derived in the specification's Floorplan section.
 
-.. list-table:: Outline (build/final/final.def and r15)
+.. list-table:: Outline (build/final/final.def and r21)
    :header-rows: 1
 
    * - Item
@@ -22,16 +22,16 @@ The outline was frozen with the RTL, as derived in the specification's Floorplan
    * - rows
      - ``asap7sc7p5t`` site, 0.27 um rows, 0.054 um sites
    * - contents
-     - 44,358 placed cells and eight ``fakeram7_256x256`` macros
+     - 46,738 placed cells and eight ``fakeram7_256x256`` macros
    * - utilization
-     - 46.8% of the core, cells and macros
+     - 47.2% of the core, cells and macros
 
-The outline, the signal pins and the supply pins are the same as in release 1.0, so a parent floorplan made for it still fits. The pin plan assumes orientation R0, with the ingress edge facing the Doppler engine and the egress edge facing the angle engine. The block's routing tracks have the kit's offsets and pitches, so with its origin on a multiple of 0.192 um in x and in y (the least common multiple of the 0.048 and 0.064 um pitches) every signal pin lies on one of the parent's tracks, as long as the parent uses the kit's track offsets too.
+The PINS and SPECIALNETS sections of both release 1.2 DEFs are identical to those of release 1.1. The outline, the signal pins and the supply pins are therefore the same in both grades and as in releases 1.0 and 1.1, so a parent floorplan made for release 1.0 still fits. The pin plan assumes orientation R0, with the ingress edge facing the Doppler engine and the egress edge facing the angle engine. The block's routing tracks have the kit's offsets and pitches, so with its origin on a multiple of 0.192 um in x and in y (the least common multiple of the 0.048 and 0.064 um pitches) every signal pin lies on one of the parent's tracks, as long as the parent uses the kit's track offsets too.
 
 Pins
 ----
 
-Every signal pin sits on the die edge. The block's own signal wiring uses M2 to M7 (r15 measured no wire on M8 or M9), and the abstract blocks M1 to M7 over the whole die, so the parent reaches each pin from outside the boundary. Pins alternate between two layers along each edge.
+Every signal pin sits on the die edge. The block's own signal wiring uses M2 to M7 (r21 and r22 measured no wire on M8 or M9), and the abstract blocks M1 to M7 over the whole die, so the parent reaches each pin from outside the boundary. Pins alternate between two layers along each edge.
 
 .. list-table:: Signal pins (build/final/final.def)
    :header-rows: 1
@@ -97,14 +97,14 @@ VDD and VSS are pins on the top mesh of the block's grid, on M8 and M9. The stra
 
 Each rail has a strap every 20 um in both directions, and the two rails are 10 um apart. The parent's M8 and M9 mesh should continue this pattern across the block, with 1.6 um straps on a 20 um pitch lined up with the block's, and must connect every one of the 16 M9 straps of each rail. Below M8 the block's grid has M7 straps on a 20 um pitch, M5 and M6 straps on 10.8 um, and cell rails on M1 and M2, as the specification's Power grid section describes.
 
-The block drew 79.9 mW in r15's workload run at TT (0.70 V), of which the SRAMs drew 53.8 mW, so about 114 mA flows through each rail. Both figures are estimates, since the SRAM's power comes from its Liberty view. Release 1.0 drew 84.4 mW (r08) with the same SRAM power, and the difference lies in the logic and the clock tree.
+The block drew 80.1 mW in r21's workload run at TT (0.70 V), of which the SRAMs drew 53.8 mW, so about 114 mA flows through each rail. Both figures are estimates, since the SRAM's power comes from its Liberty view and from the 5 mW per SRAM at full rate that sign-off's configuration counts. Release 1.1 drew 79.9 mW (r15) with the same SRAM power. The logic and the clock tree draw 26.2 mW (26.1 mW in r15), with 0.3 mW more in the combinational logic and 0.2 mW less in the clock tree.
 
 IR drop
 ~~~~~~~
 
-The specification's limit is a static drop of 3% per rail (21 mV at 0.70 V). It covers the whole way from the supply to the cells, and the drops of the parent's grid and of the block's grid add. The block's share was measured in r15 with the 16 M9 pins of each rail held at the ideal supply, so the parent may spend only the rest between its supply and those pins, at the same workload.
+The specification's limit is a static drop of 3% per rail (21 mV at 0.70 V). It covers the whole way from the supply to the cells, and the drops of the parent's grid and of the block's grid add. The block's share was measured in r21 with the 16 M9 pins of each rail held at the ideal supply, so the parent may spend only the rest between its supply and those pins, at the same workload.
 
-.. list-table:: Static IR drop, r15 workload at TT
+.. list-table:: Static IR drop, r21 workload at TT
    :header-rows: 1
 
    * - Rail
@@ -112,13 +112,15 @@ The specification's limit is a static drop of 3% per rail (21 mV at 0.70 V). It 
      - Worst point (um)
      - Left to the parent
    * - VDD
-     - 1.53% (10.7 mV)
-     - logic cell ``_38786_`` (AO32x1) at (230.2, 89.4), beside the SRAM ``u_cube.h0_a_e``
-     - 1.47% (10.3 mV)
+     - 1.46% (10.2 mV)
+     - clock buffer ``clkbuf_3_3__f__08724_`` (BUFx24) at (160.5, 85.1), in the decoder gate's branch near the centre
+     - 1.54% (10.8 mV)
    * - VSS
-     - 1.40% (9.8 mV)
-     - clock buffer ``clkbuf_leaf_51__08724_`` at (158.8, 113.4), in the decoder gate's branch near the centre
-     - 1.60% (11.2 mV)
+     - 1.52% (10.7 mV)
+     - the same clock buffer, at (160.5, 85.3)
+     - 1.48% (10.3 mV)
+
+Release 1.1 had 1.53% on VDD and 1.40% on VSS (r15), so the parent now has 0.12% (0.9 mV) less to spend on VSS and 0.07% (0.5 mV) more on VDD.
 
 If the parent lands on fewer M9 straps, or on M8 alone, the block's own drop is larger than these figures and has to be measured again.
 
@@ -136,7 +138,7 @@ The two clocks are asynchronous to each other. Every crossing between them is in
      - Shift mode
    * - ``clk``
      - ``clk``
-     - 1.0 GHz, core
+     - 1.0 GHz at 1g0, 1.1 GHz at 1g1, core
      - 100 MHz from the tester, in phase with ``ring_clk``
    * - ``ring_clk``
      - ``ring_clk``
@@ -156,50 +158,49 @@ The block has its own clock trees, rooted at the ``clk`` and ``ring_clk`` pins. 
      - Mean at the port registers (ps)
      - Farthest port register from the mean (ps)
    * - ``clk``, SS
-     - 271.8 to 346.6
-     - 308.2 (1,055 registers)
-     - 12.7
+     - 261.2 to 334.4
+     - 295.8 (1,055 registers)
+     - 11.4
    * - ``clk``, FF
-     - 168.5 to 218.2
-     - 191.0
-     - 9.8
+     - 164.3 to 214.5
+     - 186.5
+     - 7.0
    * - ``ring_clk``, SS
-     - 288.4 to 333.7
-     - 312.3 (78 registers)
+     - 290.4 to 332.8
+     - 312.4 (78 registers)
      - 0.7
    * - ``ring_clk``, FF
-     - 169.4 to 195.9
-     - 183.7
-     - 0.7
+     - 170.7 to 196.0
+     - 183.8
+     - 0.8
 
-The least latency is taken with the early derate and the greatest with the late one. Sign-off's own measurement in r15, over its set of 1,070 ``clk`` port registers, gave a mean of 313.2 ps at SS and a spread of 12.2 ps against its limit of 50 ps. For ``ring_clk`` it gave 312.6 ps over 78 registers.
+The least latency is taken with the early derate and the greatest with the late one. Sign-off's own measurement in r21, over its set of 1,068 ``clk`` port registers, gave a mean of 302.0 ps at SS and a spread of 11.8 ps against its limit of 50 ps. For ``ring_clk`` it gave 314.2 ps over 78 registers. Its ``clock_latency_ns``, the greatest of these means over both clocks and the three corners, is 0.314 (``ring_clk`` at SS).
 
-The parent must therefore clock the block's ``clk`` pin about 308 ps (SS) or 191 ps (FF) ahead of the Doppler and angle engines' registers, so that the block's port registers are clocked together with theirs. In the parent's clock tree the ``clk`` pin is a sink with that insertion delay, and the same holds for ``ring_clk`` against the ring's neighbours (about 312 ps and 184 ps).
+The parent must therefore clock the block's ``clk`` pin about 296 ps (SS) or 187 ps (FF) ahead of the Doppler and angle engines' registers, so that the block's port registers are clocked together with theirs. In the parent's clock tree the ``clk`` pin is a sink with that insertion delay, and the same holds for ``ring_clk`` against the ring's neighbours (about 312 ps and 184 ps).
 
 .. list-table:: Insertion delay for the parent's clock tree, mean at the port registers (ps, build/final/clocks.rpt of each layout)
    :header-rows: 1
 
    * - Clock
-     - SS, release 1.0 (r05)
-     - SS, release 1.1
-     - FF, release 1.0 (r05)
-     - FF, release 1.1
+     - SS, release 1.1 (r15)
+     - SS, release 1.2
+     - FF, release 1.1 (r15)
+     - FF, release 1.2
    * - ``clk``
-     - 385.2
      - 308.2
-     - 213.2
+     - 295.8
      - 191.0
+     - 186.5
    * - ``ring_clk``
-     - 412.6
      - 312.3
-     - 218.0
+     - 312.4
      - 183.7
+     - 183.8
 
-Release 1.1 has a shorter tree, with a ``clk`` trunk of three LVT BUFx24 buffers from the pin to the centre and LVT buffers below it (build/clock_stages/clock_stages.rpt). For the parent this changes three things:
+For a parent built for release 1.1 this changes two things:
 
-- Its tree must be balanced again. A tree balanced for release 1.0 would clock the block's port registers about 77 ps early at SS and 22 ps early at FF, and the ingress would lose that much of its setup budget and the angle engine's inputs that much hold margin.
-- The insertion delay differs less between the corners, so a parent tree built from other cells follows it with a smaller error.
-- The two pins need nearly the same insertion delay. ``ring_clk`` now arrives 4 ps after ``clk`` at SS and 7 ps before it at FF, where release 1.0 had it 27 ps after ``clk`` at SS. In the shift mode both pins are clocked in phase, and a parent tree that balances each pin against its neighbours now comes close to that as well.
+- Its ``clk`` tree must be balanced again. A tree balanced for release 1.1 would clock the block's ``clk`` port registers about 12 ps early at SS and 5 ps early at FF, and the ingress would lose that much of its setup budget and the angle engine's inputs that much hold margin. ``ring_clk`` needs the insertion delay of release 1.1 to within 0.1 ps.
+- The two pins now need different insertion delays. ``ring_clk`` arrives 17 ps after ``clk`` at SS and 3 ps before it at FF, where release 1.1 had it 4 ps after and 7 ps before. A parent tree that balances each pin against its neighbours therefore clocks the ``ring_clk`` pin about 17 ps ahead of the ``clk`` pin at SS, while the shift mode asks for the two in phase at the pins.
 
 The timing models in ``build/views`` already include the tree latency in their arcs, so the parent's timing sees it without further settings. The models time ``rst_n`` and ``ring_rst_n`` with setup and hold checks against their own clocks; their setup is no looser than the block's one-period bound, and the views note (section Reset pins) says what the parent applies to them.
 
@@ -236,55 +237,55 @@ These are the delays outside the block that its constraints allow, counted from 
      - own clock
      - none, asynchronous (inside the block one period of the pin's own clock reaches the first synchronizer stage)
 
-The budgets hold at SS with 5% on-chip variation. In r15 the worst setup slack of the whole block was +41.9 ps at SS, and hold was met at every corner (+9.7 ps at FF, +17.5 ps at TT and +30.2 ps at SS, the worst in each case at a register's scan input).
+The budgets are the same in time at both grades and hold at SS with 5% on-chip variation. In r21 the worst setup slack of the whole block was +47.3 ps at SS, on the search's squarer path from ``u_search.own`` into ``u_search.power``, and hold was met at every corner (+8.1 ps at FF, +13.0 ps at TT and +21.6 ps at SS, the worst in each case at a register's scan input). Release 1.1 had +41.9 ps of setup, also on the squarer path, and +9.7 ps of hold at FF (r15).
 
 Ring clock bound
 ~~~~~~~~~~~~~~~~
 
-The status crossing keeps its acknowledge low for at least 32 core cycles after a core reset, because the ring side samples it two ring cycles late and could otherwise load a capture that the reset interrupted (specification, section Clocks, resets and modes). Two ring periods must therefore fit in those 32 core cycles, so the ring clock's period may be at most about 16 core periods (16 ns with the core at 1 GHz). The 100 MHz ring clock is 10 core periods. The 200-cycle configuration latency of Interface of mimo_dec, section Configuration latency, holds for that ring clock, and a slower ring clock lengthens it.
+The status crossing keeps its acknowledge low for at least 32 core cycles after a core reset, because the ring side samples it two ring cycles late and could otherwise load a capture that the reset interrupted (specification, section Clocks, resets and modes). Two ring periods must therefore fit in those 32 core cycles, so the ring clock's period may be at most about 16 core periods (16 ns with the core at 1 GHz, about 14.5 ns at 1g1). The 100 MHz ring clock is 10 core periods. The 200-cycle configuration latency of Interface of mimo_dec, section Configuration latency, holds for that ring clock, and a slower ring clock lengthens it.
 
 Shift mode
 ~~~~~~~~~~
 
-In the shift mode both clocks run at 100 MHz from one tester clock and must reach their pins in phase, because chain 0 passes from ``ring_clk`` to ``clk`` (see Scan) and the shift constraints time the two as one clock. ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable and the reset synchronizers are bypassed. The tester drives ``scan_in`` and strobes ``scan_out`` within the first 4 ns (40%) of the shift cycle, and the functional ports have the same bound so that nothing is left untimed (constraints/shift.sdc). r15 met the shift mode with 4.59 ns of setup slack at SS, on the path from the lockup latch to the first ``clk`` flop of chain 0.
+In the shift mode both clocks run at 100 MHz from one tester clock and must reach their pins in phase, because chain 0 passes from ``ring_clk`` to ``clk`` (see Scan) and the shift constraints time the two as one clock. ``scan_mode`` and ``scan_en`` are 1, the clock gates are held open through their test enable and the reset synchronizers are bypassed. The tester drives ``scan_in`` and strobes ``scan_out`` within the first 4 ns (40%) of the shift cycle, and the functional ports have the same bound so that nothing is left untimed (constraints/shift.sdc). r21 met the shift mode with 4.79 ns of setup slack at SS, on the path from the lockup latch to the first ``clk`` flop of chain 0.
 
 Hold at the ingress
 -------------------
 
-The block checks hold on every ``s{t}_axis_tdata``, ``s{t}_axis_tvalid`` and ``s{t}_axis_tlast`` input against a minimum input delay of 0 ps, counted from the block's mean ``clk`` arrival at its port registers, at every corner and in both the functional and the shift mode. The parent must guarantee that minimum: no ingress input may change before the block's mean ``clk`` arrival at the port registers, timed with the same derates (0.95 on early cell and wire delays). Sign-off puts that mean at 195.0 ps after the ``clk`` pin's edge at FF, 237.8 ps at TT and 313.2 ps at SS (r15).
+The block checks hold on every ``s{t}_axis_tdata``, ``s{t}_axis_tvalid`` and ``s{t}_axis_tlast`` input against a minimum input delay of 0 ps, counted from the block's mean ``clk`` arrival at its port registers, at every corner and in both the functional and the shift mode. The parent must guarantee that minimum: no ingress input may change before the block's mean ``clk`` arrival at the port registers, timed with the same derates (0.95 on early cell and wire delays). Sign-off puts that mean at 192.0 ps after the ``clk`` pin's edge at FF, 232.1 ps at TT and 302.0 ps at SS (r21).
 
-With a minimum of 0 ps and 10 ps of hold uncertainty, r15 measured the worst ingress hold slack at FF on ``s3_axis_tdata[87]``, +18.3 ps, and at least +18.8 ps on every other ingress input. ``s3_axis_tvalid``, the worst ingress input of release 1.0 with +5.7 ps at FF (r08), now has +23.2 ps. The ingress is no longer where the block's hold is thinnest. At SS and TT its worst input is ``s3_axis_tdata[126]`` (+54.4 ps and +27.2 ps), well above the block's worst hold paths given under Port budgets. Both modes give the same figures, and sign-off's 20 worst hold endpoints at FF are the same in both.
+With a minimum of 0 ps and 10 ps of hold uncertainty, r21 measured the worst ingress hold slack at FF on ``s1_axis_tvalid``, +10.1 ps, and at least +11.5 ps on every other ingress input. Release 1.1 had +18.3 ps at worst (r15, ``s3_axis_tdata[87]``). The block's thinnest hold is still elsewhere, at a register's scan input (under Port budgets), but the ingress now comes within 2 ps of it. At SS and TT its worst input is ``s2_axis_tdata[4]`` (+45.4 ps and +21.4 ps). Both modes give the same figures, and sign-off's 20 worst hold endpoints at FF are the same in both.
 
 .. list-table:: Worst hold slack at FF of each ingress port, functional and shift mode (ps)
    :header-rows: 1
 
    * - Port
-     - ``tdata``, r15
+     - ``tdata``, r21
      - ``tdata``, layout
-     - ``tvalid``, r15 / layout
-     - ``tlast``, r15 / layout
+     - ``tvalid``, r21 / layout
+     - ``tlast``, r21 / layout
    * - ``s0_axis``
-     - 21.4 (bit 44)
-     - 22.0 (bit 44)
-     - 23.5 / 24.6
-     - 26.7 / 26.7
+     - 15.0 (bit 54)
+     - 16.9 (bit 6)
+     - 15.7 / 18.5
+     - 16.6 / 18.5
    * - ``s1_axis``
-     - 22.2 (bit 116)
-     - 22.6 (bit 116)
-     - 23.1 / 24.3
-     - 24.1 / 24.0
+     - 12.7 (bit 100)
+     - 15.0 (bit 100)
+     - 10.1 / 12.4
+     - 18.8 / 21.0
    * - ``s2_axis``
-     - 22.1 (bit 8)
-     - 22.0 (bit 125)
-     - 20.0 / 19.7
-     - 25.0 / 25.2
+     - 11.5 (bit 4)
+     - 14.1 (bit 4)
+     - 19.0 / 20.8
+     - 14.3 / 17.1
    * - ``s3_axis``
-     - 18.3 (bit 87)
-     - 18.7 (bit 55)
-     - 23.2 / 23.3
-     - 26.8 / 26.9
+     - 13.4 (bit 84)
+     - 16.1 (bit 84)
+     - 13.0 / 14.3
+     - 20.0 / 21.6
 
-The layout columns come from ``make hold-check`` on the release 1.1 layout, which times the flow's database and parasitics with the FF libraries alone (build/hold_check, sessions ``fast_func`` and ``fast_shift``). Its two sessions with both corners loaded read the ingress 0.2 ps higher. Their comparison with sign-off's 20 worst hold endpoints of r15 (``make hold-check HOLD_CHECK_SIGNOFF=build/signoff/r15``) passed in both modes: the layout's timing and sign-off's differ by at most 1.21 ps on those endpoints, against a bound of 5 ps (run r19).
+The r21 columns were read from sign-off's endpoint tables (``timing/func/FF/sta.tsv`` and ``timing/shift/FF/sta.tsv`` of r21). The layout columns come from ``make hold-check`` on the release 1.2 layout, which times the flow's database and parasitics with the FF libraries alone (build/hold_check, sessions ``fast_func`` and ``fast_shift``, whose ``final_def.md5`` names the DEF above). The layout reads each port 1.3 to 2.8 ps higher than sign-off, and its two sessions with both corners loaded read the ingress 0.7 ps lower than the layout columns. Their comparison with sign-off's 20 worst hold endpoints of r21 passed in both modes: the layout's timing and sign-off's differ by at most 1.60 ps on those endpoints (at ``u_ingress1.port_valid``), against a bound of 5 ps, and no register-to-register endpoint moved by 0.01 ps against the FF-alone sessions (record "Run r19: the hold check's bounds, and the check seen to fail").
 
 The ingress hold slack belongs to the block and is not handed to the parent: data that changes earlier than the mean arrival is outside what was signed off, and nothing beyond 0 ps is asked of the parent. These figures come from the block timed alone; flat timing of the parent, with the block's netlist and parasitics, was not run here and may read these paths differently, so the parent should time the ingress flat as well as from the models.
 
@@ -310,7 +311,7 @@ Each reset pin is active low, may change at any time, and passes through a two-s
      - every ``s{t}_axis_tready`` and ``m_axis_tvalid`` low from the edge at which the reset takes effect
      - ``ring_out_valid`` low, every arriving frame dropped
    * - First cycles after it
-     - ``tready`` stays low until the first configuration copy arrives, 3 to 200 ``clk`` cycles after the reset ends (35 in the testbench's core_reset run, build/bench/core_reset.log). ``m_axis_tvalid`` stays low until the first decoded vector.
+     - ``tready`` stays low until the first configuration copy arrives, 3 to 200 ``clk`` cycles after the reset ends (34 in the testbench's core_reset run in r21 and in r22). ``m_axis_tvalid`` stays low until the first decoded vector.
      - A frame arriving at the first ``ring_clk`` edge after the reset is answered. STATUS and FRAME_OFFSETS read 0 until the core's first status copy returns.
 
 After a core reset the block takes the first range bin it receives as range bin 0 of a new frame, so the Doppler engine must restart every port at beat 0 of range bin 0, and the angle engine must expect range bin 0 of a new frame. Beats in flight at the reset are lost, and a range bin that was partly sent on the egress stays incomplete (its ``tlast`` never comes). The Doppler engine may offer beats in the first cycle after the reset, and they wait for ``tready``. For up to 200 ``clk`` cycles after a core reset the ring still reads STATUS and FRAME_OFFSETS from before it.
@@ -354,7 +355,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched in la
      - inverted
      -
 
-All 8,402 scan flops are on a chain, and the chains have the same lengths, polarities and lockup latch as in release 1.0. A bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` as many shift cycles later as the chain has flops, inverted on chains 3 and 7. The scan shift check (``make scan-shift``) passed on this netlist, with more than 3,300 bits shifted through every chain in the simulator and all of them matched.
+All 8,402 scan flops are on a chain, and the chains have the same lengths, polarities and lockup latch as in releases 1.0 and 1.1. Grade 1g1's netlist (build/1g1/final/mimo_dec.v) has the same chains. A bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` as many shift cycles later as the chain has flops, inverted on chains 3 and 7. The scan shift check (``make scan-shift``) passed on the netlists of both grades in the ``make signoff`` runs that made r21 and r22, with more than 3,300 bits shifted through every chain in the simulator and all of them matched.
 
 The lockup latch is a ``DLLx1`` latch clocked by ``ring_clk``. It holds the last ring flop's bit through the high phase of ``ring_clk``, so the first ``clk`` flop after it cannot lose that bit to skew between the two trees. This relies on both clocks being in phase at their pins in the shift mode.
 
@@ -363,7 +364,7 @@ There is no constraint set for capture cycles (``scan_mode`` at 1 and ``scan_en`
 Software
 --------
 
-The block's node number on the ring is the parameter ``NODE_ID``. The layout was built with its default of 1, so the block answers frames for node 1, and another node number needs a new synthesis and layout.
+The block's node number on the ring is the parameter ``NODE_ID``. The layouts of both grades were built with its default of 1, so the block answers frames for node 1, and another node number needs a new synthesis and layout.
 
 Transceivers' code setup
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,3 +438,184 @@ Model vectors
 -------------
 
 The bit-exact model's vectors, and the way the testbench checks the RTL and netlists against them, are described in Model vectors of mimo_dec.
+
+Speed grade 1g1
+---------------
+
+Grade 1g1 is the block of this page with ``clk`` at 1.1 GHz (909 ps). Everything above holds for it, with the figures of this section in place of grade 1g0's. Its layout is in ``build/1g1/final``, and ``make views GRADE=1g1`` writes its views into ``build/1g1/views``, while grade 1g0's are in ``build/views``. The parent takes every file from the views folder of the grade it integrates. The views note covers both grades and gives 1g1's tables in its own section Speed grade 1g1. At 1g1 the parent's reset exception for ``rst_n`` (views note, section Reset pins) takes 909 in place of 1000, since the block bounds that path by one core period. ``ring_rst_n`` keeps 10000.
+
+The layout has 49,147 placed cells, 47.6% of the core with the macros (r22), in the outline, pins and supply pins of grade 1g0. Neither grade uses SLVT cells, where the specification (section Size) allows up to 28%. The floorplan check counts 0 of 46,738 cells at 1g0 (build/final/check_floorplan.rpt) and 0 of 49,147 at 1g1 (build/1g1/final/check_floorplan.rpt).
+
+Clock arrival
+~~~~~~~~~~~~~
+
+.. list-table:: Clock arrival after the pin at 1g1, rising edges (build/1g1/final/clocks.rpt)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Tree latency, least to greatest (ps)
+     - Mean at the port registers (ps)
+     - Farthest port register from the mean (ps)
+   * - ``clk``, SS
+     - 251.2 to 322.8
+     - 284.6 (1,055 registers)
+     - 10.0
+   * - ``clk``, FF
+     - 159.1 to 203.1
+     - 179.1
+     - 6.6
+   * - ``ring_clk``, SS
+     - 269.2 to 314.6
+     - 294.6 (78 registers)
+     - 1.6
+   * - ``ring_clk``, FF
+     - 160.0 to 186.1
+     - 174.6
+     - 1.0
+
+Sign-off's own measurement in r22, over its 1,070 ``clk`` port registers, gave a mean of 288.9 ps at SS and a spread of 9.7 ps against its limit of 45.5 ps (5% of the period). For ``ring_clk`` it gave 295.0 ps over 78 registers. Its ``clock_latency_ns`` is 0.295, the ``ring_clk`` mean at SS.
+
+.. list-table:: Insertion delay for the parent's clock tree by grade, mean at the port registers (ps, build/final/clocks.rpt and build/1g1/final/clocks.rpt)
+   :header-rows: 1
+
+   * - Clock
+     - SS, 1g0
+     - SS, 1g1
+     - FF, 1g0
+     - FF, 1g1
+   * - ``clk``
+     - 295.8
+     - 284.6
+     - 186.5
+     - 179.1
+   * - ``ring_clk``
+     - 312.4
+     - 294.6
+     - 183.8
+     - 174.6
+
+The parent of a 1g1 block therefore clocks its ``clk`` pin about 285 ps (SS) or 179 ps (FF) ahead of the neighbours' registers, and its ``ring_clk`` pin about 295 ps and 175 ps ahead. These are 11 ps and 7 ps less than at 1g0 for ``clk``, and 18 ps and 9 ps less for ``ring_clk``, so a tree balanced for one grade does not fit the other. At 1g1 ``ring_clk`` arrives 10 ps after ``clk`` at SS and 4.5 ps before it at FF.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets outside the block are those of grade 1g0 in time, so the shorter period comes out of what stays inside. The worst setup slack of each class was read from ``timing/func/SS/sta.tsv`` of r22, and of r21 for comparison.
+
+.. list-table:: Port budgets at SS (constraints/func.sdc, r22 and r21)
+   :header-rows: 1
+
+   * - Ports
+     - Outside, at most
+     - Inside, 1g1 (1g0)
+     - Worst setup slack, r22 (ps)
+     - Worst setup slack, r21 (ps)
+   * - ``s{t}_axis_tdata``, ``s{t}_axis_tvalid``, ``s{t}_axis_tlast`` in
+     - 650 ps
+     - 259 ps (350 ps)
+     - +8.4 (``s3_axis_tdata[87]``)
+     - +87.6
+   * - ``s{t}_axis_tready`` out
+     - 650 ps
+     - 259 ps (350 ps)
+     - +70.4 (``s3_axis_tready``)
+     - +143.5
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tlast`` out
+     - 400 ps
+     - 509 ps (600 ps)
+     - +229.9 (``m_axis_tuser[14]``)
+     - +292.6
+   * - ``m_axis_tready`` in
+     - 400 ps
+     - 509 ps (600 ps)
+     - +150.7
+     - +207.0
+   * - ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - 4 ns
+     - 6 ns (6 ns)
+     - +5,264.7
+     - +5,299.2
+   * - ``scan_in`` in, ``scan_out`` out (functional mode)
+     - 100 ps
+     - 809 ps (900 ps)
+     - +356.4 (``scan_out[5]``)
+     - +483.3
+   * - ``rst_n`` to the first synchronizer stage
+     - none
+     - 909 ps (1000 ps)
+     - +680.2
+     - +771.4
+   * - ``ring_rst_n`` to the first synchronizer stage
+     - none
+     - 10 ns (10 ns)
+     - +9,822.1
+     - +9,828.7
+
+The ingress inputs hold the worst setup slack of the whole block in r22. Hold was met at every corner (+3.9 ps at FF, +15.1 ps at TT and +24.8 ps at SS), and the shift mode had 4.80 ns of setup slack at SS, on the path from the lockup latch to the first ``clk`` flop of chain 0.
+
+Hold at the ingress
+~~~~~~~~~~~~~~~~~~~
+
+The ingress asks the same of the parent as at 1g0. No ingress input may change before the block's mean ``clk`` arrival at the port registers (a minimum input delay of 0 ps). Sign-off puts that mean at 183.1 ps after the ``clk`` pin's edge at FF, 221.6 ps at TT and 288.9 ps at SS (r22).
+
+With only 259 ps left for setup, the route stage takes out an ingress hold buffer where setup is short, as long as 5 ps of hold slack remain in the layout's own timing. The ingress is therefore where the block's hold is thinnest at 1g1. r22 measured +3.9 ps at FF on ``s3_axis_tdata[84]``, the worst hold endpoint of the block, and +4.7 ps on ``s3_axis_tdata[85]``, while the median ingress input has +18.8 ps. At TT the same input is again the block's worst (+15.1 ps), and at SS it has +36.6 ps. Both modes give the same figures, and sign-off's 20 worst hold endpoints at FF, all of them ingress inputs, are the same in both.
+
+.. list-table:: Worst hold slack at FF of each ingress port at 1g1, functional and shift mode (ps)
+   :header-rows: 1
+
+   * - Port
+     - ``tdata``, r22
+     - ``tdata``, layout
+     - ``tvalid``, r22 / layout
+     - ``tlast``, r22 / layout
+   * - ``s0_axis``
+     - 6.7 (bit 114)
+     - 7.4 (bit 114)
+     - 13.6 / 14.5
+     - 13.0 / 13.7
+   * - ``s1_axis``
+     - 5.0 (bit 40)
+     - 5.7 (bit 40)
+     - 14.2 / 14.8
+     - 21.5 / 22.3
+   * - ``s2_axis``
+     - 10.5 (bit 73)
+     - 10.8 (bit 73)
+     - 20.2 / 20.5
+     - 19.3 / 19.6
+   * - ``s3_axis``
+     - 3.9 (bit 84)
+     - 5.2 (bit 84)
+     - 11.8 / 12.2
+     - 21.0 / 21.3
+
+The r22 columns were read from ``timing/func/FF/sta.tsv`` and ``timing/shift/FF/sta.tsv`` of r22, and the layout columns from ``make hold-check GRADE=1g1`` (build/1g1/hold_check, sessions ``fast_func`` and ``fast_shift``, whose ``final_def.md5`` names the 1g1 DEF). The layout reads each port 0.3 to 1.3 ps higher than sign-off, and its sessions with both corners loaded read within 0.01 ps of the layout columns. Their comparison with the 20 worst hold endpoints of r22 passed in both modes, with at most 1.71 ps of difference (at ``u_ingress3.port_data[31]``) against the bound of 5 ps, and no register-to-register endpoint moved against the FF-alone sessions.
+
+Nothing beyond 0 ps is asked of the parent here either. With under 4 ps of margin in the block timed alone, though, a small difference in the parent's flat timing can use it up, so at 1g1 the parent should time the ingress flat, with the netlist and parasitics of ``build/1g1/views``, and not only from the models.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The block drew 88.8 mW in r22's workload run at TT (0.70 V), of which the SRAMs drew 59.1 mW, so about 127 mA flows through each rail. The logic and the clock tree draw 29.7 mW, against the goal of 30.3 mW (the 27.5 mW of release 1.1 at 1.0 GHz times 1.1). Sign-off's 1g1 configuration counts 5.5 mW for each SRAM at full rate, the 5 mW of 1g0 scaled with the access rate. The workload ran with ``clk`` at 0.904 ns, 0.55% under the signed-off period, because the bench rounds its range-bin count up from a mean of gaps, each a time divided by the period, and at 0.909 ns the floating-point error of that division reads a range bin of 512 cycles as 513. The power figures therefore count about 0.55% more clock and switching power than the block draws at 0.909 ns, not less.
+
+.. list-table:: Static IR drop at 1g1, r22 workload at TT
+   :header-rows: 1
+
+   * - Rail
+     - Inside the block
+     - Worst point (um)
+     - Left to the parent
+   * - VDD
+     - 1.56% (10.9 mV)
+     - clock buffer ``clkbuf_2_3_0__08724_`` (BUFx12f) at (196.4, 85.1), in the decoder gate's branch east of the centre
+     - 1.44% (10.1 mV)
+   * - VSS
+     - 1.78% (12.5 mV)
+     - clock buffer ``clkbuf_leaf_40__08724_`` (BUFx6f) at (159.6, 84.8), in the decoder gate's branch near the centre
+     - 1.22% (8.5 mV)
+
+The parent of a 1g1 block has 0.10% (0.7 mV) less to spend on VDD and 0.26% (1.8 mV) less on VSS than at 1g0, at the same 16 M9 pins of each rail.
+
+Ring clock bound
+~~~~~~~~~~~~~~~~
+
+At 1g1 the status crossing's 32 core cycles last 29.1 ns, so two ring periods fit in them if the ring clock's period is at most about 14.5 ns (16 core periods of 0.909 ns). The 100 MHz ring clock is 11 core periods. By the rule under Ring clock bound above, a ring clock that is slower against the core lengthens the 200-cycle configuration latency of Interface of mimo_dec, section Configuration latency. Its figure at 1g1 was not derived, and the bench cases of r22 ran with ``clk`` at 1.0 ns, so none of them checked it.
