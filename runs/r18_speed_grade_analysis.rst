@@ -114,6 +114,11 @@ t2 came out worse in the flow's own timer (-2.3 ps) with 7.4% SLVT cells and the
 
 The 1g0 grade was laid out again too, since the constraints gained the crossing bounds: its layout t1 has +41.3 ps of setup, +8.7 ps of hold, ``clock_latency_ns`` 0.292 and ``clock_skew_ns`` 0.037 (release 1.1, r15: +41.9, +9.7, 0.313, 0.042).
 
+Afterwards
+----------
+
+The layouts of release 1.2 are not t1. The RTL changed afterwards for a full proof of sign-off's RTL comparison (record "Run r20"), which added 2,500 cells, and the 1g1 layout of that RTL missed setup by 2.5 ps at SS on six ingress ports, each with over 25 ps of FF hold: the same over-padding, now on paths that had no setup to spare. Against sign-off, the route stage's estimate had put those ports' hold 5.0 to 11.9 ps lower than extraction did, over all 520 ingress ports, because it placed the port registers' clock later against the mean arrival. The route stage therefore trims the padding on extracted wires after detailed routing: an ingress path under 10 ps of setup slack loses the hold buffer nearest its register where 5 ps of hold slack remain (195 buffers at 1g1, none at 1g0). The release layouts are those of runs r21 (1g0) and r22 (1g1).
+
 Not checked here
 ----------------
 

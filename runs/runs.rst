@@ -193,4 +193,115 @@ Release 1.1
 
 Record: ``r13_release_1_1.rst`` (r13 to r17, with the layouts L1 to L6 and the trials at the tree stage); analysis ``r12_clock_power_analysis.rst``. Layouts L2 to L4 were judged by the flow's own timer only, and are in the record. Excerpts ``r15_signoff_excerpt.txt``, ``r16_signoff_excerpt.txt`` and ``r17_signoff_excerpt.txt``.
 
+
+Release 1.2
+-----------
+
+Grade 1g0 runs at 1.0 GHz (``signoff/mimo_dec.toml``), grade 1g1 at 1.1 GHz (``signoff/mimo_dec_1g1.toml``, logic and clock power goal 30.3 mW). Area is the final stage's design area (``build/final/summary.rpt``, ``build/1g1/final/summary.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade, layout
+     - clock_latency_ns
+     - clock_skew_ns
+     - Logic and clock power, TT (mW)
+     - WNS setup, SS (ps)
+     - Hold, worst corner (ps)
+     - Area (um2, cells and macros)
+     - Verdict
+   * - r18 release 1.1's layout at 0.909 ns: slack, clocks, electrical, constrained, exceptions, sdc
+     - 1g1, release 1.1 (L6)
+     - 
+     - 
+     - 
+     - -301.5
+     - +9.7 (FF)
+     - 
+     - slack failed (analysis)
+   * - r18 t1: timing checks
+     - 1g1, flow unchanged, RTL a3ef493
+     - 0.297
+     - 0.035
+     - 29.03 (workload at 0.904 ns)
+     - +8.7
+     - +8.9 (FF)
+     - 29,360
+     - timing passed; not taken (RTL changed since)
+   * - r18 t1: slack, clocks, electrical
+     - 1g0, with the crossing bounds, RTL a3ef493
+     - 0.292
+     - 0.037
+     - 25.77
+     - +41.3
+     - +8.7 (FF)
+     - 29,108
+     - passed (a whole run failed only record); not taken
+   * - r20 rtl, function and power checks
+     - 1g0 and 1g1, squarers in gates
+     - 
+     - 
+     - 26.23 (1g0)
+     - -2.2 at 1g1 (flow's timer)
+     - 
+     - 29,443 (1g0), 29,684 (1g1)
+     - rtl: full proof at both grades
+   * - r21 whole sign-off with --record at 2a71291
+     - 1g0, release 1.2
+     - 0.314
+     - 0.045
+     - 26.23
+     - +47.3
+     - +8.1 (FF)
+     - 29,443
+     - SIGNOFF PASS
+   * - r22 whole sign-off with --record at 2a71291
+     - 1g1, release 1.2 (195 ingress hold buffers trimmed)
+     - 0.295
+     - 0.037
+     - 29.71 (workload at 0.904 ns)
+     - +8.4
+     - +3.9 (FF)
+     - 29,667
+     - SIGNOFF PASS
+   * - r23 release bars (--release) at 5701e89
+     - 1g0, release 1.2
+     - 0.314
+     - 0.045
+     - 26.23
+     - +47.3
+     - +8.1 (FF)
+     - 29,443
+     - SIGNOFF PASS (30 checks, record 19 of 19)
+   * - r24 release bars (--release) at 5701e89
+     - 1g1, release 1.2
+     - 0.295
+     - 0.037
+     - 29.71 (workload at 0.904 ns)
+     - +8.4
+     - +3.9 (FF)
+     - 29,667
+     - SIGNOFF PASS (30 checks, record 19 of 19)
+   * - r25 make signoff from a clean clone of 5701e89
+     - 1g0, rebuilt
+     - 0.314
+     - 0.045
+     - 26.23
+     - +47.3
+     - +8.1 (FF)
+     - 29,443
+     - SIGNOFF PASS, the same DEF, 25 min 30 s (lock not applicable outside the project tree)
+   * - r26 make signoff GRADE=1g1 from a clean clone of 5701e89
+     - 1g1, rebuilt
+     - R26LAT
+     - R26SKEW
+     - R26POW
+     - R26SETUP
+     - R26HOLD
+     - 29,667
+     - R26VERDICT
+
+Records: ``r18_speed_grade_analysis.rst`` (r18 and the first layouts t1 and t2), ``r19_hold_check_bound.rst``, ``r20_rtl_proof.rst``. Excerpts ``r21_signoff_excerpt.txt`` to ``r26_signoff_excerpt.txt``. The 1g1 power figures of r18 t1 come from a power run on that layout with the 0.904 ns workload (the whole run on it, before the workload was set, failed power, IR, goals and record).
+
 r20 ran sign-off's RTL comparison, with power and the function checks at 1g0, on layouts of d42254d and of f9d8dd2 at both speed grades. With the search's squarers written in gates the comparison proves all 8,428 registers, and at 1g1 the layout misses setup by 2.2 ps at the ingress ports. Record: "Run r20: a full proof of the RTL comparison at the search's squarers".

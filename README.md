@@ -1,37 +1,63 @@
 # mimo_dec
 
-`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), about 50,000 cells planned. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
 
-![Routed layout of release 1.1, as written by the final stage (flow/image.tcl) for the layout of run r15 and scaled to 1280 pixels](doc/layout.png)
+![Routed layout of grade 1g0, release 1.2, as written by the final stage (flow/image.tcl) for the layout of run r21 and scaled to 1280 pixels](doc/layout.png)
 
-**Status: signed off, release 1.1.** The whole sign-off run r15 ended SIGNOFF PASS at commit 620fee2 on a new layout of the same RTL (a3ef493) in the frozen outline, DEF md5 32850633dccf3291d95a70f0c82c3216: 29 checks passed, among them nine goals (the frozen outline's and the three of release 1.1) and eleven deliberate faults; frozen, antenna, rebuilt and levels had nothing to judge, and record wrote runs/signoff.csv. The release bars passed in r16 (2f001c3, 30 checks, nothing open), and `make signoff` from a clean clone of 11b08ef in r17 (19 min 45 s, the same DEF, SIGNOFF PASS). The open-items list [signoff/pending](signoff/pending) is empty. Release 1.0 figures are those of r08 (commit 4de2b29, layout of r05).
+![Routed layout of grade 1g1, release 1.2, as written by the final stage for the layout of run r22 and scaled to 1280 pixels](doc/layout_1g1.png)
 
-| Target | Limit or goal | Release 1.0 (r08 at 4de2b29) | Release 1.1 (r15 at 620fee2) |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | setup slack +56.2 ps | setup slack +41.9 ps |
-| Hold at SS, TT and FF, 5% OCV | >= 0 | +5.7 ps at FF (func and shift) | +9.7 ps at FF (func and shift) |
-| Clock insertion delay, `clock_latency_ns` | at most 0.330 (release 1.1) | 0.412 (ring_clk) | 0.313 (clk; ring_clk 0.3126) |
-| Clock skew, `clock_skew_ns` | at most 0.050 (release 1.1) | 0.059 | 0.042 |
-| Logic and clock power, workload at TT | at most 27.5 mW (release 1.1) | 30.62 mW | 26.06 mW |
-| Power, workload at TT | none set | 84.4 mW (SRAM 53.8 mW) | 79.9 mW (SRAM 53.8 mW) |
-| Port register arrival against the mean | 50 ps | 9.9 ps | 13.0 ps |
-| Clock slew | 60 ps | 30.1 ps | 30.9 ps |
-| Range bin time | 512 cycles | 512 | 512 |
-| Search per frame | 512 cycles | 274, checked to the cycle in every frame | 274 |
-| SRAM read to egress beat | 8 cycles | 6 | 6 (latency check, r17) |
-| Cells | about 50,000 | 49,323 placed (38,107 synthesized) | 44,358 placed (35,050 synthesized) |
-| SLVT share | at most 28% | 0% | 0% (floorplan check, r17) |
-| Outline, frozen | 63,400 to 63,470 um2, aspect 1.59 to 1.61 | 318.492 x 199.260 um, 63,463 um2, 1.598 | the same |
-| Utilization, start / placed | 46% when the outline was frozen | 46.0% / 47.8% | 45.16% / 46.8% |
-| Static IR drop | 3% per rail | VDD 1.61%, VSS 1.56% | VDD 1.53%, VSS 1.40% |
-| DRC, LVS | stock classes only | DRC 0, LVS pass | DRC 0, LVS pass |
-| Coverage | 90% lines and branches | 100%, 99.0% | 100%, 99.0% |
-| Mutants caught | 85% (control 70%) | 96.7% (100%) | 96.7% (100%) |
-| Faults caught | every listed fault | 11 of 11 | 11 of 11 |
-| Layout's FF hold against sign-off's, 20 worst endpoints | 5 ps (make hold-check, against r15) | within 2.21 ps against r08, with SS or FF read first (r19) | within 1.21 ps (func and shift) |
-| Layout's two-corner FF hold against FF alone, register-to-register endpoints | 1 ps (make hold-check) | +8.48 ps with SS read first as released, +0.23 ps with FF first (r19) | none differ by 0.01 ps (r19) |
+**Status: signed off, release 1.2, both grades.** The whole sign-off runs with `--record` ended SIGNOFF PASS at commit 2a71291: r21 for grade 1g0 (`signoff/mimo_dec.toml`, final DEF md5 a490eb47d3fdc3b346ba240d43bce9f9) and r22 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 6ac0625af46ea2db42418cb9d4a210e6), each with 29 checks passed, among them nine goals and eleven deliberate faults; frozen, antenna, rebuilt and levels had nothing to judge, and record wrote runs/signoff.csv. The release bars and `make signoff` from a clean clone are runs r23 to r26 (section Release 1.2). The open-items list [signoff/pending](signoff/pending) is empty.
 
-Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's 5 mW a macro. Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The run table and records are in [runs/](runs/), with report excerpts of r02 to r17.
+| Target | Limit or goal | 1g0, release 1.1 (r15 at 620fee2) | 1g0, release 1.2 (r21 at 2a71291) | 1g1, release 1.2 (r22 at 2a71291) |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.0 GHz (1g0), 1.1 GHz (1g1) | setup slack +41.9 ps | setup slack +47.3 ps | setup slack +8.4 ps |
+| Hold at SS, TT and FF, 5% OCV | >= 0 | +9.7 ps at FF (func and shift) | +8.1 ps at FF (func and shift) | +3.9 ps at FF (func and shift) |
+| Clock insertion delay, `clock_latency_ns` | at most 0.330 | 0.313 (17 ps to spare) | 0.314 (16 ps to spare) | 0.295 (35 ps to spare) |
+| Clock skew, `clock_skew_ns` | at most 0.050 | 0.042 (8 ps to spare) | 0.045 (5 ps to spare) | 0.037 (13 ps to spare) |
+| Logic and clock power, workload at TT | at most 27.5 mW (1g0), 30.3 mW (1g1) | 26.06 mW | 26.23 mW | 29.71 mW (workload at 0.904 ns) |
+| Power, workload at TT | none set | 79.9 mW (SRAM 53.8 mW) | 80.1 mW (SRAM 53.8 mW) | 88.8 mW (SRAM 59.1 mW, 5.5 mW each) |
+| Port register arrival against the mean | 50 ps (1g0), 45.5 ps (1g1) | 13.0 ps | 11.8 ps | 10.3 ps |
+| Clock slew | 60 ps | 30.9 ps | 31.0 ps | 31.7 ps |
+| Range bin time | 512 cycles | 512 | 512 | 512 |
+| Search per frame | 512 cycles | 274 | 274 | 274 |
+| SRAM read to egress beat | 8 cycles | 6 | 6 (latency check, r21) | 6 (latency check, r22) |
+| Cells | about 50,000 | 44,358 placed (35,050 synthesized) | 46,738 placed (37,656 synthesized) | 49,147 placed (39,209 synthesized) |
+| SLVT share | at most 28% | 0% | 0 of 46,738 (floorplan check, r21) | 0 of 49,147 (floorplan check, r22) |
+| Outline, frozen | 63,400 to 63,470 um2, aspect 1.59 to 1.61 | 318.492 x 199.260 um, 63,463 um2, 1.598 | the same | the same |
+| Utilization, start / placed | 46% when the outline was frozen | 45.16% / 46.8% | 45.61% / 47.2% | 45.86% / 47.6% |
+| Static IR drop | 3% per rail | VDD 1.53%, VSS 1.40% | VDD 1.46%, VSS 1.52% | VDD 1.56%, VSS 1.78% |
+| DRC, LVS | stock classes only | DRC 0, LVS pass | DRC 0, LVS pass | DRC 0, LVS pass |
+| Coverage | 90% lines and branches | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught | 85% (control 70%) | 96.7% (100%) | 93.3% (100%) | 93.3% (100%) |
+| Faults caught | every listed fault | 11 of 11 | 11 of 11 | 11 of 11 |
+| Final netlist against the RTL, sign-off's comparison | proof | 140 of 27,999 compare points on random cycles | full proof, 8,428 of 8,428 registers | full proof, 8,428 of 8,428 registers |
+| Layout's FF hold against sign-off's, 20 worst endpoints | 5 ps (make hold-check) | within 1.21 ps (r19) | within 1.60 ps (against r21) | within 1.71 ps (against r22) |
+| Layout's two-corner FF hold against FF alone, register-to-register endpoints | 1 ps (make hold-check) | none differ by 0.01 ps (r19) | none differ by 0.01 ps | none differ by 0.01 ps |
+
+Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure a macro (5 mW at 1.0 GHz, 5.5 mW at 1.1 GHz). Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The bench counts range-bin cycles with a rounding that floating-point error breaks at 0.909 and 0.908 ns, so grade 1g1's workload for power runs at 0.904 ns, 0.55% under its period, which counts more power, not less (review finding F3). The run table and records are in [runs/](runs/), with report excerpts of r02 to r22.
+
+## Speed grades
+
+One make variable picks the grade, and each grade builds in a folder of its own:
+
+    make signoff                  # grade 1g0, 1.0 GHz: build/, signoff/mimo_dec.toml
+    make signoff GRADE=1g1        # grade 1g1, 1.1 GHz: build/1g1/, signoff/mimo_dec_1g1.toml
+
+The functional constraints take the core period from `GRADE` (one table in constraints/func.sdc), and every bound of one core period follows it. The grades share the RTL, the flow and every floorplan and tree setting; no setting differs between them. The 1g1 limits are the specification's for that grade (signoff/mimo_dec_1g1.limits.toml); what both configurations share stands in signoff/mimo_dec_common.toml. Every make target below takes `GRADE`.
+
+## Release 1.2
+
+Release 1.2 adds grade 1g1, the same function to the cycle at a core period of 0.909 ns in the same outline, and lays grade 1g0 out again on the same RTL and flow. The analysis ([runs/r18_speed_grade_analysis.rst](runs/r18_speed_grade_analysis.rst)) timed release 1.1's layout at 0.909 ns: 473 endpoints missed, in the search's squares and sums, the rotation into the butterflies, the butterflies, the ingress ports (padded for hold beyond need), one search clock-gate enable, and two scan paths between the clocks. A layout made for 0.909 ns with the flow as it stood met every timing item, and SLVT for repair was tried and not taken; no retiming or pipeline stage was needed. The changes:
+
+- Constraints: the core period follows `GRADE`; scan chain 0's two paths between `clk` and `ring_clk` (into the ring domain from `scan_in`, and from the lockup latch into the core domain) take the crossing bounds of the other crossings, and the tree stage puts three delay buffers in front of chain 0's first scan input, which only shift mode checks for hold (review finding F1).
+- RTL (commit f9d8dd2): the search's squarers are written as a carry-save tree in gates, so that sign-off's comparison of the final netlist with the RTL is a full proof at both grades, where release 1.1 left 140 compare points on random cycles; 7% more cells ([runs/r20_rtl_proof.rst](runs/r20_rtl_proof.rst), finding H2).
+- Route stage: on extracted wires after detailed routing, each ingress path under 10 ps of setup slack loses the hold buffer nearest its register where 5 ps of hold slack remain, and the joined nets are routed again (finding F2). 195 buffers came out at 1g1; none at 1g0.
+- `make hold-check` holds the layout's two-corner FF hold against FF alone within 1 ps and against sign-off within 5 ps, and `make hold-check-probe` shows it failing on release 1.0's layout read SS first ([runs/r19_hold_check_bound.rst](runs/r19_hold_check_bound.rst), finding H1).
+- The power workload of grade 1g1 runs at 0.904 ns (finding F3).
+
+Runs: r18 (analysis), r19 (hold check bounds), r20 (the RTL comparison), r21 and r22 (`make signoff SIGNOFF_ARGS=--record` at 2a71291 for 1g0 and 1g1), r23 and r24 (`signoff run --release` at 5701e89), r25 and r26 (`make signoff` from a clean clone of 5701e89 with an empty HOME). Excerpts are in runs/. Release 1.2 is commit 2a71291 for the design and its recorded figures; later commits change documents only.
+
+Closed by release 1.2: grade 1g1 at every target and goal; grade 1g0 laid out again and held to release 1.1's goals; a full proof of the final netlist against the RTL at both grades; the hold check's bound measured and seen to fail on a bad input.
 
 ## Release 1.1
 
@@ -51,36 +77,46 @@ Closed by release 1.1: the three goals; the layout's hold at FF with every arc g
 
 ## Release 1.0
 
-Release 1.0 is the design at commit d9c571a, signed off by r08 (`--record`, 4de2b29), r09 (`--release`, fbc5166) and r11 (`make signoff` from a clean clone of d9c571a, 26 minutes, SIGNOFF PASS); r10 failed two faults and led to d9c571a. Its records and excerpts stay in runs/ (record "Runs r08 to r11"). To rebuild and sign it off:
+Release 1.0 is the design at commit d9c571a, signed off by r08 (`--record`, 4de2b29), r09 (`--release`, fbc5166) and r11 (`make signoff` from a clean clone of d9c571a, 26 minutes, SIGNOFF PASS); r10 failed two faults and led to d9c571a. Its records and excerpts stay in runs/ (record "Runs r08 to r11").
 
-    git clone <this repository> mimo_dec-1.0 && cd mimo_dec-1.0 && git checkout d9c571a
-    make signoff       # synthesis to GDS, the project's checks and the whole sign-off
+## Rebuilding an earlier release
 
-That procedure is r11's. It was not run again for release 1.1; its runs/signoff.csv holds the figures of r08, against which its record check compares.
+Each release is rebuilt in a clone of its own, at its own commit, where its own runs/signoff.csv holds the figures that its record check compares with:
+
+    git clone <this repository> mimo_dec-1.0 && cd mimo_dec-1.0 && git checkout d9c571a && make signoff   # release 1.0 (r11's procedure)
+    git clone <this repository> mimo_dec-1.1 && cd mimo_dec-1.1 && git checkout 2f001c3 && make signoff   # release 1.1 (r17's procedure, from 11b08ef)
+
+Such a rebuild is judged without the locked files of later releases: the limits of grade 1g1 did not exist at releases 1.0 and 1.1, so their configurations neither include nor need them. Sign-off's lock item compares a project with the locked files wherever it finds them beside it; in a clone outside the project tree it has nothing to compare (r17: not applicable), and a clone of 1.0 or 1.1 placed beside them lacks the 1g1 limits file, which that item would count against it although the old release never used the file; the rest of such a run judges the old release as it stood. Neither procedure was run again for release 1.2.
 
 ## RTL freeze
 
-The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list). From here on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. Commit f9d8dd2 is such a change: the search's squarers are written as a carry-save tree in gates, so that sign-off's comparison of the final netlist with the RTL proves all 8,428 registers, where release 1.1 left 140 bits of `u_search.power` on random cycles ([runs/r20_rtl_proof.rst](runs/r20_rtl_proof.rst)). The release 1.1 figures above are those of a3ef493. The outline is frozen with it at a 318.492 x 199.260 um die and a 316.332 x 197.100 um core, as derived in the specification's Floorplan section. The floorplan script holds these figures and reports the outline that the current netlist would give.
+The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list). From here on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. Commit f9d8dd2 is such a change: the search's squarers are written as a carry-save tree in gates, so that sign-off's comparison of the final netlist with the RTL proves all 8,428 registers, where release 1.1 left 140 bits of `u_search.power` on random cycles ([runs/r20_rtl_proof.rst](runs/r20_rtl_proof.rst)); both grades of release 1.2 are built from it. Release 1.1's figures are those of a3ef493. The outline is frozen with it at a 318.492 x 199.260 um die and a 316.332 x 197.100 um core, as derived in the specification's Floorplan section, for both grades. The floorplan script holds these figures and reports the outline that the current netlist would give.
 
 ## Known weaknesses
 
 - One mutant survives the testbench: the search's clock gate held open. It shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, where it changes FRAME_OFFSETS; the ports give the bench no way to place a stop to the edge, and the bench may not reach inside the design. The search run's FRAME_OFFSETS check was the test tried (run record of r08 to r11, section The survivor).
-- Since f9d8dd2 a second mutant survives: Q bit 9 of TX 3 stuck at 1 at the input of the search's squarers (run r20, 28 of 30 caught). The same fault planted in the RTL of d42254d passed all 11 bench runs, so the bench's search cases cannot see it. The testbench and its cases are held by sign-off's lock.
-- The 1g1 layout of f9d8dd2 misses setup by 2.2 ps on five ingress port paths, which had +1.0 ps before the change (run r20). The whole sign-off has not been run on f9d8dd2 at either grade.
-- The goals of release 1.1 pass with thin margins: 17 ps on `clock_latency_ns` and 8 ps on `clock_skew_ns`. The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
+- Since f9d8dd2 a second mutant survives at both grades: Q bit 9 of TX 3 stuck at 1 at the input of the search's squarers (runs r20 to r22, 28 of 30 caught). The same fault planted in the RTL of d42254d passed all 11 bench runs, so the bench's search cases cannot see it. The testbench and its cases stay unchanged in this release, so no better test was added.
+- The squarers in gates cost 7% more cells (37,656 against 35,058 synthesized at 1g0) and 0.46 mW of logic power at 1g0 (run r20), the price of the full proof.
+- Grade 1g1 closes with thin margins: setup +8.4 ps and hold +3.9 ps at FF (r22), and 0.59 mW on logic and clock power. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
+- The bench's range-bin figure fails at core periods whose division by the period is not exact in floating point (0.909 and 0.908 ns), so grade 1g1's power workload runs at 0.904 ns, not at its period (finding F3). The bench is unchanged.
+- The goals pass with thin margins at 1g0: 16 ps on `clock_latency_ns` and 5 ps on `clock_skew_ns` in release 1.2 (r21), against 17 and 8 ps in release 1.1 (r15); at 1g1 35 and 13 ps (r22). The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
 - The ring tree's match rests on two measured figures: extraction takes about 16 ps more off the core tree than off the ring tree at FF, and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). Both were measured on the layouts of r05 and release 1.1; a changed floorplan or tree needs them measured again.
-- Hold at FF is +9.7 ps after 10 ps of hold uncertainty, on scan inputs; the ingress has at least +18.3 ps. The parent must still meet the zero minimum input delay (integration notes, Hold at the ingress); flat timing in the parent has not been run.
-- The worst setup path (`u_search.own` to `u_search.power`) has +41.9 ps against +56.2 ps in release 1.0: the shorter tree gave it nothing, because its two leaf branches now differ more.
+- Hold at FF is +8.1 ps at 1g0 and +3.9 ps at 1g1 after 10 ps of hold uncertainty (r21, r22). The parent must still meet the zero minimum input delay at the ingress (integration notes, Hold at the ingress); flat timing in the parent has not been run.
 - The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
 - The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
-- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); release 1.1's layout was checked by the single draws of r15 to r17. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
+- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); the layouts of releases 1.1 and 1.2 were checked by the single draws of their runs (r15 to r17, r21 to r26). A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
+- The configuration latency of 200 cycles (Interface of mimo_dec, section Configuration latency) was worked out for a 1.0 GHz core; at 1g1 the ring clock is 11 core periods, and the figure in core cycles was not worked out again (integration notes, section Speed grade 1g1). Every bench case runs with `clk` at 1.0 ns at both grades; only 1g1's power workload runs at 0.904 ns.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
-- The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.1 were built before commit 2f001c3, from the same layout and view scripts; the views note names the commit at which it was generated.
+- The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.2 were built by r21 and r22 at 2a71291; the views note names the commit at which each grade's part was generated.
+- The functional models time `scan_in[0]` against `ring_clk` as an ordinary input, since the model writer leaves out the functional constraints' crossing bound on it (views note, What the views leave out).
 - There are timing constraints for the functional and shift modes only, not for scan capture.
+- The 1g1 timing rests on the same typical-only SRAM view and the same derates as 1g0; no read path through an SRAM is among the worst, but those paths are estimates at both grades.
 - The scan chain tracer follows scan inputs only; a flop whose scan enable is cut is found by the shift simulation alone.
 
 ## Use
+
+Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, grade 1g0 (build/).
 
     make test          # model tests, vectors check, testbench (11 runs), four-state reset, latency and SRAM model checks
     make ci-flow       # synthesis through placement, equivalence, early sign-off, floorplan check
@@ -92,6 +128,8 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
     make hold-check-probe  # hold-check on release 1.0's layout read SS first, which must fail (HOLD_PROBE_DB, HOLD_PROBE_SPEF, HOLD_PROBE_SIGNOFF)
     make clock-stages  # the clock trees stage by stage at SS on the final layout
     make power-groups  # power at TT by group of cells on a sign-off run's workload (POWER_GROUPS_RUN)
+    make setup-paths   # worst setup path of each endpoint named in PATHS_ENDPOINTS, with clocks, cells, Vt and wires
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
+                       # (SIGNOFF_ARGS=--record or --release, run folder SIGNOFF_RUN, default full)
 
 Required tools: the sign-off command `signoff`, Verilator, Python 3 with numpy, OpenROAD and KLayout, and the team's synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). CI runs [.ci/run](.ci/run).
