@@ -294,14 +294,16 @@ Grade 1g0 runs at 1.0 GHz (``signoff/mimo_dec.toml``), grade 1g1 at 1.1 GHz (``s
      - SIGNOFF PASS, the same DEF, 25 min 30 s (lock not applicable outside the project tree)
    * - r26 make signoff GRADE=1g1 from a clean clone of 5701e89
      - 1g1, rebuilt
-     - R26LAT
-     - R26SKEW
-     - R26POW
-     - R26SETUP
-     - R26HOLD
+     - 0.295
+     - 0.037
+     - 29.71 (workload at 0.904 ns)
+     - +8.4
+     - +3.9 (FF)
      - 29,667
-     - R26VERDICT
+     - SIGNOFF PASS, the same DEF, 19 min 31 s (lock not applicable outside the project tree)
 
 Records: ``r18_speed_grade_analysis.rst`` (r18 and the first layouts t1 and t2), ``r19_hold_check_bound.rst``, ``r20_rtl_proof.rst``. Excerpts ``r21_signoff_excerpt.txt`` to ``r26_signoff_excerpt.txt``. The 1g1 power figures of r18 t1 come from a power run on that layout with the 0.904 ns workload (the whole run on it, before the workload was set, failed power, IR, goals and record).
 
 r20 ran sign-off's RTL comparison, with power and the function checks at 1g0, on layouts of d42254d and of f9d8dd2 at both speed grades. With the search's squarers written in gates the comparison proves all 8,428 registers, and at 1g1 the layout misses setup by 2.2 ps at the ingress ports. Record: "Run r20: a full proof of the RTL comparison at the search's squarers".
+
+r26 is the third clean clone of 5701e89 at 1g1. The first attempt was stopped by the machine running out of memory, with three sign-off runs at once, after sign-off's gatesim item; the second lost all eleven faults when the disk holding the faults' project copies filled up. Both had rebuilt the same DEF; the third ran alone.
