@@ -57,7 +57,7 @@ Release 1.2 adds grade 1g1, the same function to the cycle at a core period of 0
 
 Runs: r18 (analysis), r19 (hold check bounds), r20 (the RTL comparison), r21 and r22 (`make signoff SIGNOFF_ARGS=--record` at 2a71291 for 1g0 and 1g1), r23 and r24 (`signoff run --release` at 5701e89), r25 and r26 (`make signoff` from a clean clone of 5701e89 with an empty HOME). Excerpts are in runs/. Release 1.2 is commit 2a71291 for the design and its recorded figures; later commits change documents only. r25 took 25 min 30 s and r26 19 min 31 s, each ending SIGNOFF PASS on the DEF of r21 or r22. Two earlier attempts at r26 were lost to the machine, not to the design: one ran out of memory with three sign-off runs at once, after sign-off's gatesim item, and one lost its faults when the disk holding their project copies filled up; r26 is a third clean clone of the same commit, run alone.
 
-CI ([.ci/run](.ci/run)) passed from a clean clone of 6070b68 with an empty HOME and no FLOW_HOME in 344 s, with both grades' flows through placement. The attempt before it failed sign-off's mutants item when the command's own runner could not start a bench script it had just written ('Text file busy'); nothing was changed between the two.
+CI ([.ci/run](.ci/run)) passed from a clean clone of 4377ad6 with an empty HOME and no FLOW_HOME in 273 s, with both grades' flows through placement (6070b68: 344 s, beside a sign-off run). The attempt before the one of 6070b68 failed sign-off's mutants item when the command's own runner could not start a bench script it had just written ('Text file busy'); nothing was changed between the two.
 
 Closed by release 1.2: grade 1g1 at every target and goal; grade 1g0 laid out again and held to release 1.1's goals; a full proof of the final netlist against the RTL at both grades; the hold check's bound measured and seen to fail on a bad input.
 
