@@ -381,3 +381,86 @@ setup-paths:
 	$(call run_pnr,flow/path_report.tcl,$(PATHS_DIR),DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) ENDPOINTS=$(realpath $(PATHS_ENDPOINTS))) \
 	  || { tail -5 $(PATHS_DIR)/path_report.log; echo "SETUP PATHS FAIL: timing session"; exit 1; }
 	grep '^endpoint' $(PATHS_DIR)/paths.rpt
+
+# ---------------------------------------------------------------------------
+# Metal-only ECO routing
+# ---------------------------------------------------------------------------
+# eco-route routes the nets listed in ECO_CHANGED_NETS (one a line) on the
+# patched layout ECO_PATCHED_DEF with every other wire held, splices their
+# wiring into a copy of the patched DEF (ECO_ROUTED_DEF), checks that copy
+# with the router's rule check, the antenna check and a count of unrouted
+# nets, and compares it with ECO_BASE_DEF. Any failed step stops the target.
+ECO_ROUTE_DIR ?= $(BUILD)/eco_route
+ECO_BASE_DEF ?= $(FINAL_DIR)/final.def
+ECO_ROUTED_DEF ?= $(ECO_ROUTE_DIR)/routed.def
+ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_WIRES_CHECK = python3 flow/check_eco_wires.py --base $(ECO_BASE_DEF) --lef $(ECO_TECH_LEF) \
+  --changed-nets $(ECO_CHANGED_NETS)
+
+.PHONY: eco-route eco-trial eco-wires-probe eco-route-check-probe
+eco-route: THREADS := 4
+eco-route:
+	@test -f "$(ECO_PATCHED_DEF)" && test -f "$(ECO_CHANGED_NETS)" && test -f "$(ECO_BASE_DEF)" || \
+	  { echo "ECO ROUTE FAIL: set ECO_PATCHED_DEF, ECO_CHANGED_NETS and ECO_BASE_DEF to existing files"; exit 1; }
+	rm -rf $(ECO_ROUTE_DIR)/scratch $(ECO_ROUTE_DIR)/check && mkdir -p $(ECO_ROUTE_DIR)/scratch $(ECO_ROUTE_DIR)/check
+	$(call run_pnr,flow/eco_route.tcl,$(ECO_ROUTE_DIR)/scratch,PATCHED_DEF=$(ECO_PATCHED_DEF) CHANGED_NETS=$(ECO_CHANGED_NETS)) \
+	  || { tail -3 $(ECO_ROUTE_DIR)/scratch/eco_route.log; echo "ECO ROUTE FAIL: scratch route"; exit 1; }
+	cat $(ECO_ROUTE_DIR)/scratch/summary.rpt
+	python3 flow/eco_splice.py --patched $(ECO_PATCHED_DEF) --scratch $(ECO_ROUTE_DIR)/scratch/scratch.def \
+	  --nets $(ECO_CHANGED_NETS) --out $(ECO_ROUTED_DEF)
+	$(call run_pnr,flow/eco_route_check.tcl,$(ECO_ROUTE_DIR)/check,ROUTED_DEF=$(ECO_ROUTED_DEF)) \
+	  || { cat $(ECO_ROUTE_DIR)/check/summary.rpt; echo "ECO ROUTE FAIL: routed layout check"; exit 1; }
+	cat $(ECO_ROUTE_DIR)/check/summary.rpt
+	$(ECO_WIRES_CHECK) --eco $(ECO_ROUTED_DEF) --list $(ECO_ROUTE_DIR)/wires_changed.txt > $(ECO_ROUTE_DIR)/eco_wires.rpt \
+	  || { cat $(ECO_ROUTE_DIR)/eco_wires.rpt; exit 1; }
+	cat $(ECO_ROUTE_DIR)/eco_wires.rpt
+
+# trial on a layout without spare cells: the wiring of the D-pin nets of
+# the 256 northernmost u_scale registers and of their drivers' input nets
+# is dropped, and eco-route routes them again
+ECO_TRIAL_DIR := $(BUILD)/eco_trial
+
+eco-trial:
+	mkdir -p $(ECO_TRIAL_DIR)
+	python3 runs/eco_standin.py --def $(ECO_BASE_DEF) --registers 'u_scale.*' --count 256 \
+	  --out-def $(ECO_TRIAL_DIR)/patched.def --out-nets $(ECO_TRIAL_DIR)/changed_nets.txt
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_DIR=$(ECO_TRIAL_DIR) ECO_BASE_DEF=$(ECO_BASE_DEF) \
+	  ECO_PATCHED_DEF=$(ECO_TRIAL_DIR)/patched.def ECO_CHANGED_NETS=$(ECO_TRIAL_DIR)/changed_nets.txt
+
+# probes of the wiring check on the trial's result: one clock segment moved
+# two tracks, and one logic cell moved one site, must each fail for that
+# reason alone
+ECO_PROBE_DIR := $(ECO_TRIAL_DIR)/probe
+
+eco-wires-probe: ECO_CHANGED_NETS := $(ECO_TRIAL_DIR)/changed_nets.txt
+eco-wires-probe:
+	@test -f $(ECO_TRIAL_DIR)/routed.def || { echo "probe: run make eco-trial first"; exit 1; }
+	mkdir -p $(ECO_PROBE_DIR)
+	@net=$$(python3 tests/eco/plant_fault.py --def $(ECO_TRIAL_DIR)/routed.def --fault clock-segment \
+	  --out $(ECO_PROBE_DIR)/clock_segment.def) || exit 1; \
+	! $(ECO_WIRES_CHECK) --eco $(ECO_PROBE_DIR)/clock_segment.def > $(ECO_PROBE_DIR)/clock_segment.rpt || \
+	  { echo "probe: the check passed a moved segment of clock net $$net"; exit 1; }; \
+	grep -qx "fault: clock wiring changed on 1 nets, such as $$net" $(ECO_PROBE_DIR)/clock_segment.rpt && \
+	  test -z "$$(grep '^fault:' $(ECO_PROBE_DIR)/clock_segment.rpt | grep -v "such as $$net$$")" || \
+	  { cat $(ECO_PROBE_DIR)/clock_segment.rpt; echo "probe: clock net $$net was not the fault"; exit 1; }; \
+	echo "probe caught: moved segment of clock net $$net"
+	@cell=$$(python3 tests/eco/plant_fault.py --def $(ECO_TRIAL_DIR)/routed.def --fault cell-move \
+	  --out $(ECO_PROBE_DIR)/cell_move.def) || exit 1; \
+	! $(ECO_WIRES_CHECK) --eco $(ECO_PROBE_DIR)/cell_move.def > $(ECO_PROBE_DIR)/cell_move.rpt || \
+	  { echo "probe: the check passed moved cell $$cell"; exit 1; }; \
+	test "$$(grep '^fault:' $(ECO_PROBE_DIR)/cell_move.rpt)" = "fault: 1 cells moved, such as $$cell" || \
+	  { cat $(ECO_PROBE_DIR)/cell_move.rpt; echo "probe: moved cell $$cell was not the fault"; exit 1; }; \
+	echo "probe caught: moved cell $$cell"
+
+# probe of the routed layout check: the trial's patched DEF, whose changed
+# nets have no wiring, must fail on unrouted nets
+eco-route-check-probe: THREADS := 4
+eco-route-check-probe:
+	@test -f $(ECO_TRIAL_DIR)/patched.def || { echo "probe: run make eco-trial first"; exit 1; }
+	rm -rf $(ECO_PROBE_DIR)/check && mkdir -p $(ECO_PROBE_DIR)/check
+	! $(call run_pnr,flow/eco_route_check.tcl,$(ECO_PROBE_DIR)/check,ROUTED_DEF=$(ECO_TRIAL_DIR)/patched.def)
+	@expected=$$(wc -l < $(ECO_TRIAL_DIR)/changed_nets.txt); \
+	grep -q "^unrouted nets: $$expected " $(ECO_PROBE_DIR)/check/summary.rpt && \
+	  grep -qx 'ECO ROUTE CHECK FAIL' $(ECO_PROBE_DIR)/check/summary.rpt || \
+	  { cat $(ECO_PROBE_DIR)/check/summary.rpt; echo "probe: the check did not fail on $$expected unrouted nets"; exit 1; }; \
+	echo "probe caught: $$expected unrouted nets"
