@@ -32,8 +32,29 @@ if {[dict size $changed] == 0} {
 # shape (segment with its end extensions, patch or via) copied as a special
 # shape of the same rectangle or via. This session's result is used only for
 # the changed nets' wiring.
+#
+# The router keeps new wire only the layer's own spacing away from a special
+# net, so the held clock nets would lose the double spacing of their
+# non-default rule. Each of their shapes therefore gets a routing
+# obstruction that reaches out by the rule's spacing less the layer's.
+proc keep_out {rule layer x1 y1 x2 y2} {
+  if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} {
+    return
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return
+  }
+  set margin [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  if {$margin > 0} {
+    odb::dbObstruction_create [ord::get_db_block] $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+      [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+  }
+}
+
 proc hold_net {net} {
   set wire [$net getWire]
+  set rule [$net getNonDefaultRule]
   $net setSpecial
   if {$wire eq "NULL"} {
     return 0
@@ -51,8 +72,13 @@ proc hold_net {net} {
         set via [$shape getVia]
       }
       odb::dbSBox_create $special_wire $via $x $y NONE
+      foreach box [$via getBoxes] {
+        keep_out $rule [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+          [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+      }
     } else {
       odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      keep_out $rule [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
     incr count
   }
@@ -88,8 +114,23 @@ write_def $out/scratch.def
 # A changed net left without wire, or any violation, stops the stage: the
 # scratch DEF stays for a look, and nothing is spliced. A pin that the
 # router cannot reach shows as one or the other.
+#
+# The keep-outs overlap their own clock wires and touch held neighbours, and
+# the router counts those among its violations. Only violations that involve
+# a changed net are the route's: the rule check on the spliced layout, which
+# has no keep-outs, judges everything else.
 set report [open $out/drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
+set violations 0
+set held_violations 0
+foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $report]] {
+  set ours 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+    if {[dict exists $changed $name]} {
+      set ours 1
+    }
+  }
+  incr [expr {$ours ? "violations" : "held_violations"}]
+}
 close $report
 set unrouted {}
 foreach net [dict values $changed] {
@@ -101,7 +142,8 @@ foreach net [dict values $changed] {
 set summary [open $out/summary.rpt w]
 puts $summary "held nets: $held_nets with $held_shapes shapes as special wires"
 puts $summary "changed nets: [dict size $changed], without wire after routing: [llength $unrouted]"
-puts $summary "router violations: $violations"
+puts $summary "router violations on changed nets: $violations"
+puts $summary "router violations among held shapes and keep-outs, not counted: $held_violations"
 if {[llength $unrouted]} {
   puts $summary "unrouted: [lrange $unrouted 0 19]"
 }
