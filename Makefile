@@ -397,7 +397,7 @@ ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ECO_WIRES_CHECK = python3 flow/check_eco_wires.py --base $(ECO_BASE_DEF) --lef $(ECO_TECH_LEF) \
   --changed-nets $(ECO_CHANGED_NETS)
 
-.PHONY: eco-route eco-trial eco-wires-probe eco-route-check-probe
+.PHONY: eco-route eco-trial eco-wires-probe eco-route-check-probe eco-route-probe
 eco-route: THREADS := 4
 eco-route:
 	@test -f "$(ECO_PATCHED_DEF)" && test -f "$(ECO_CHANGED_NETS)" && test -f "$(ECO_BASE_DEF)" || \
@@ -464,3 +464,19 @@ eco-route-check-probe:
 	  grep -qx 'ECO ROUTE CHECK FAIL' $(ECO_PROBE_DIR)/check/summary.rpt || \
 	  { cat $(ECO_PROBE_DIR)/check/summary.rpt; echo "probe: the check did not fail on $$expected unrouted nets"; exit 1; }; \
 	echo "probe caught: $$expected unrouted nets"
+
+# probe of the route stage: the trial's patch with the driver of its first
+# changed net covered by ground metal on M2 must stop the stage on that
+# driver's pin, which has no access
+eco-route-probe:
+	@test -f $(ECO_TRIAL_DIR)/patched.def || { echo "probe: run make eco-trial first"; exit 1; }
+	mkdir -p $(ECO_PROBE_DIR)/route
+	@pin=$$(python3 tests/eco/plant_fault.py --def $(ECO_TRIAL_DIR)/patched.def --fault pin-cover \
+	  --nets $(ECO_TRIAL_DIR)/changed_nets.txt --out $(ECO_PROBE_DIR)/route/patched.def) || exit 1; \
+	! $(MAKE) --no-print-directory eco-route ECO_ROUTE_DIR=$(ECO_PROBE_DIR)/route ECO_BASE_DEF=$(ECO_BASE_DEF) \
+	  ECO_PATCHED_DEF=$(ECO_PROBE_DIR)/route/patched.def ECO_CHANGED_NETS=$(ECO_TRIAL_DIR)/changed_nets.txt \
+	  > $(ECO_PROBE_DIR)/route/make.log 2>&1 || { echo "probe: the stage passed with $$pin covered"; exit 1; }; \
+	grep -q "No access point for $$pin " $(ECO_PROBE_DIR)/route/scratch/eco_route.log && \
+	  test ! -f $(ECO_PROBE_DIR)/route/routed.def || \
+	  { tail -3 $(ECO_PROBE_DIR)/route/make.log; echo "probe: the stage did not stop on $$pin"; exit 1; }; \
+	echo "probe caught: no access to $$pin"
