@@ -131,6 +131,10 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make clock-stages  # the clock trees stage by stage at SS on the final layout
     make power-groups  # power at TT by group of cells on a sign-off run's workload (POWER_GROUPS_RUN)
     make setup-paths   # worst setup path of each endpoint named in PATHS_ENDPOINTS, with clocks, cells, Vt and wires
+    make eco-route     # metal-only ECO: the nets in ECO_CHANGED_NETS routed on ECO_PATCHED_DEF with all other wiring held,
+                       # spliced, checked and compared with ECO_BASE_DEF (run r27)
+    make eco-trial     # eco-route on a stand-in patch of ECO_BASE_DEF: 703 nets of u_scale rerouted
+    make eco-wires-probe eco-route-check-probe eco-route-probe  # the ECO checks on planted faults, after eco-trial
     make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
                        # (SIGNOFF_ARGS=--record or --release, run folder SIGNOFF_RUN, default full)
 
