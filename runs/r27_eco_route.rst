@@ -39,7 +39,7 @@ The stage never keeps a partial result. Each of these stops it with an error, an
 - a listed net that is not a signal net of the patched layout;
 - a router violation that involves a changed net;
 - a changed net with two or more pins and no wire after routing;
-- a pin that the router cannot reach. The router stops at once with ``No access point for CELL/PIN``, its counterpart of the DRT-1231 stop in the closing notes, so the session ends with an error (probe below);
+- a pin that the router cannot reach. The router stops at once with ``No access point for CELL/PIN``, its counterpart of the DRT-1231 stop in sign-off's closing notes (section asap7, at 20,000 cells and more), so the session ends with an error (probe below);
 - in the splice, a changed net without wiring in the scratch DEF, with other pins there than in the patched DEF, or with attributes after its routing, and a via defined differently in the two DEFs.
 
 The routed layout check then fails on any rule violation in the whole layout, any antenna violation, any wiring fault (opens, dead ends and rings, by ``check_wiring``) and any unrouted net. The wiring check fails on any change to a clock net's wiring, a net changed outside the list, and a cell added, removed, moved, resized or re-oriented (fill and taps included), a changed port or changed fill shapes. Clock nets are those marked USE CLOCK, together with the nets on a clock pin and every net joined to them through a buffer, an inverter (A to Y) or a clock gate (CLK to GCLK). In release 1.2's DEF all 643 clock nets are marked. With the marks taken out of both DEFs, the tracing alone found the same 643 nets.
