@@ -98,7 +98,8 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.md5
 
 # scan insertion and placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/rc.tcl \
-  flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
+  flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl \
+  flow/spares.tcl flow/spare_plan.txt
 PLACE_RUN = $(call run_pnr,flow/place.tcl,$(PLACE_DIR),DB=$(FLOORPLAN_DIR)/floorplan.odb)
 
 $(PLACE_DIR)/inputs.md5: $(PLACE_INPUTS) FORCE
@@ -362,6 +363,26 @@ power-groups:
 	python3 runs/power_groups.py --run $(POWER_GROUPS_RUN) --tables $(POWER_GROUPS_DIR) \
 	  > $(POWER_GROUPS_DIR)/power_groups.rpt || { cat $(POWER_GROUPS_DIR)/power_groups.rpt; exit 1; }
 	cat $(POWER_GROUPS_DIR)/power_groups.rpt
+
+# spare plan estimate at SS on the placed layout: slack at the served
+# registers and the delay of a lane-wide fix on the nearest spares, for
+# each group with the fix on the registers' outputs (QN) and inputs (D)
+SPARE_ESTIMATE_DIR := $(BUILD)/spare_estimate
+SPARE_ESTIMATE_CASES := scale:QN scale:D search:QN search:D ingress:QN ingress:D
+
+.PHONY: spare-estimate
+spare-estimate: THREADS := 2
+spare-estimate:
+	@test -f $(PLACE_DIR)/placed.odb || { echo "SPARE ESTIMATE FAIL: no placed layout in $(PLACE_DIR)"; exit 1; }
+	rm -rf $(SPARE_ESTIMATE_DIR) && mkdir -p $(foreach case,$(SPARE_ESTIMATE_CASES),$(SPARE_ESTIMATE_DIR)/$(subst :,_,$(case)))
+	@for case in $(SPARE_ESTIMATE_CASES); do \
+	  group=$${case%:*}; side=$${case#*:}; \
+	  $(call run_pnr,flow/spare_estimate.tcl,$(SPARE_ESTIMATE_DIR)/$${group}_$$side,DB=$(PLACE_DIR)/placed.odb GROUP=$$group SIDE=$$side) & \
+	done; wait
+	@status=0; for case in $(subst :,_,$(SPARE_ESTIMATE_CASES)); do \
+	  cat $(SPARE_ESTIMATE_DIR)/$$case/estimate.rpt 2>/dev/null || \
+	    { echo "SPARE ESTIMATE FAIL: session $$case stopped, see $(SPARE_ESTIMATE_DIR)/$$case"; status=1; }; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(EARLY_DIR) \

@@ -328,6 +328,85 @@ The data flow runs south to north through the middle, with the macros on both fl
 
 Pins: ingress on the south edge (s0 to s3 from west to east), egress on the north edge in the network's order, and clocks, resets, ring and scan on the west. Signals use M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers carry spare gates, so that a late fix can be made in metal alone. We size them for three classes of fix rather than for any one change:
+
+- a lane-wide datapath fix of about eight gates at each value of a register group: the 32 scaled values (``u_scale``), the eight I and Q values of the search's own rows (``u_search.own``) and the 32 16-bit samples of the ingress entries (four ports of four samples, I and Q);
+- a control fix of a few tens of gates anywhere in the core;
+- buffers in every band for the timing repair of such a fix.
+
+A lane-wide fix typically decodes one 16-bit value and changes a bit or two with the result. Four 4-input gates take the bits, a fifth joins them, and a 2-input gate, an OAI21 and an inverter apply the result, eight gates in all. The flops have only an inverted output, so a bit that the decode tests for 0 is an AND input when the fix reads the registers' outputs. The value kit is therefore three AND4, two OR4, one NAND2, one OAI21 and one INV. The control kit holds one gate of each function that the logic is built from (inverter, BUFx2, BUFx4, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI21, OAI21, AND4, OR4 and a 2-to-1 multiplexer), 14 gates. The kit has no multiplexer cell, so an AO22 with an inverter on the select stands in for one. Every spare is LVT, so that a fix costs as little delay as it can.
+
+The clusters sit on a regular grid of 12 by 8 cells over the core, 26.36 by 24.64 um. A grid cell with at least 40 placed cells gets a cluster at its centre, or at the median of its cells where the centre lies on a macro. This gives 47 clusters, the central region and the pin channels included. A cluster gets two control kits where its grid cell holds more than 1.25 times the mean of 875 cells, and one elsewhere. Each value of a served group adds a value kit to the cluster nearest the centre of its 16 registers. The counts, from the placed layout of release 1.2 (flow/spare_plan.py, run record r28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Kits
+     - Gates
+   * - value kits: 32 scale, 8 search, 32 ingress values
+     - 72 of 8
+     - 576
+   * - control kits: 47 clusters, 14 of them with two
+     - 61 of 14
+     - 854
+   * - tie cells (TIELOx1, one for every 24 spare inputs of a cluster)
+     -
+     - 184
+   * - total
+     -
+     - 1,614 cells, 3.9% of the 41,243 placed cells
+
+Every spare input is tied low through its cluster's shared tie cells. The spares are placed after global placement, legalized with the rest, and kept from repair and resizing by dont_touch, which a metal-only change lifts only on the spares that it uses. The floorplan check reports the spares by cluster and type and fails on a missing cluster or count.
+
+The plan has no spare flops. A spare flop would have to be a scan flop on a chain and an ordinary sink of the clock tree, with its data input tied, so that using it changes neither the chains nor the tree; it then clocks every cycle for nothing. None of the three classes needs a new register, so a fix that does is not metal-only here: it needs a flop placed in the base layers, its scan stitch, a leaf of the tree and a new layout.
+
+Before the plan was fixed, its class-one fix was estimated at SS on placed trials of the new base at each grade (``make spare-estimate``, r28). For every value of a group the trial wires a 16-bit decode onto the nearest free spares, either behind the registers (on QN, moving the functional loads of bit 0 to the fix) or in front of them (on D). The worst slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, side of the fix
+     - 1g0 before
+     - 1g0 after
+     - 1g1 before
+     - 1g1 after
+   * - scale, outputs
+     - 642.0
+     - 282.5
+     - 539.3
+     - 94.5
+   * - scale, inputs
+     - 65.7
+     - -279.0
+     - 64.6
+     - -360.0
+   * - search, outputs
+     - 36.1
+     - -232.9
+     - 37.5
+     - -194.6
+   * - search, inputs
+     - 396.1
+     - 232.6
+     - 359.7
+     - 176.5
+   * - ingress, outputs
+     - 385.5
+     - -128.0
+     - 312.5
+     - -244.6
+   * - ingress, inputs
+     - 657.5
+     - 325.2
+     - 625.8
+     - 27.7
+
+A class-one fix therefore goes behind the scale registers and in front of the search's and ingress registers, where it fits at both grades. The scale registers' inputs keep only 37 to 43 ps at the end of the shift, round and saturate logic, against about 170 ps for the five gate levels of a decode on adjacent spares, so a fix there cannot close. The fix's delay grows to 400 to 650 ps where a value has to take spares from a second or third cluster, 40 to 90 um away, since an INVx1 or AND4x1 then drives a long wire. The ingress fix at 1g1 keeps only 28 ps for that reason.
+
 Power grid
 ----------
 

@@ -2,6 +2,7 @@
 """Holds a placed mimo_dec layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import gzip
 import math
 import re
@@ -357,6 +358,61 @@ def check_chains(design, directions, failures):
     failures.check(not plain, f"no flop without scan" + (f" (found {plain[:3]})" if plain else ""))
 
 
+SPARE_MASTERS = {"INV": "INVx1", "BUF2": "BUFx2", "BUF4": "BUFx4", "NAND2": "NAND2x1", "NOR2": "NOR2x1",
+                 "AND2": "AND2x2", "OR2": "OR2x2", "XOR2": "XOR2x1", "XNOR2": "XNOR2x1", "AOI21": "AOI21x1",
+                 "OAI21": "OAI21x1", "AND4": "AND4x1", "OR4": "OR4x1", "MUX2": "AO22x1", "TIELO": "TIELOx1"}
+SPARE_NAME = re.compile(r"^(spare_x\d+y\d+)_([A-Z0-9]+)_\d+$")
+
+
+def check_spares(design, flow_dir, failures):
+    plan = {}
+    sites = {}
+    for line in (flow_dir / "spare_plan.txt").read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        cluster, x, y, *fields = line.split()
+        sites[cluster] = (float(x), float(y))
+        plan[cluster] = {k: int(v) for k, v in (f.split("=") for f in fields)}
+    found = collections.defaultdict(collections.Counter)
+    wrong_master = []
+    spread = collections.defaultdict(float)
+    for name, comp in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        cluster, kind = match.groups()
+        found[cluster][kind] += 1
+        if comp["master"] != f"{SPARE_MASTERS.get(kind, '?')}_ASAP7_75t_L":
+            wrong_master.append(name)
+        if cluster in sites and comp["x"] is not None:
+            spread[cluster] = max(spread[cluster], abs(comp["x"] - sites[cluster][0]) + abs(comp["y"] - sites[cluster][1]))
+    used = collections.Counter()
+    for net, body in design["nets"].items():
+        if "_low_" in net:
+            continue
+        for inst, pin in body["connections"]:
+            match = SPARE_NAME.match(inst)
+            if match and match.group(2) != "TIELO":
+                used[(match.group(1), inst)] += 1
+    used_by_cluster = collections.Counter(cluster for cluster, _ in used)
+    totals = collections.Counter()
+    for cluster in sorted(plan):
+        totals.update(found[cluster])
+        counts = " ".join(f"{k}={found[cluster][k]}" for k in plan[cluster])
+        print(f"info  {cluster} at ({sites[cluster][0]:.1f}, {sites[cluster][1]:.1f}): {counts}, "
+              f"{used_by_cluster[cluster]} in use, spread {spread[cluster]:.1f} um")
+    missing = [c for c in plan if not found[c]]
+    short = [c for c in plan if found[c] and any(found[c][k] != v for k, v in plan[c].items())]
+    extra = sorted(set(found) - set(plan))
+    failures.check(not missing, f"spare clusters {len(plan) - len(missing)} of {len(plan)}" + (f" (missing: {missing[:5]})" if missing else ""))
+    failures.check(not short, "every spare cluster holds its planned types and counts" + (f" (not: {short[:5]})" if short else ""))
+    failures.check(not extra, "no spare outside the plan" + (f" (found: {extra[:5]})" if extra else ""))
+    failures.check(not wrong_master, "every spare keeps its planned LVT cell" + (f" (not: {wrong_master[:5]})" if wrong_master else ""))
+    gates = sum(v for k, v in totals.items() if k != "TIELO")
+    print(f"info  spares: {gates} gates and {totals['TIELO']} tie cells in {len(found)} clusters, {len(used)} gates in use; "
+          + ", ".join(f"{k} {totals[k]}" for k in SPARE_MASTERS))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -380,6 +436,7 @@ def main():
     check_layers(design, Path(args.flow), failures)
     check_thresholds(design, failures)
     check_chains(design, directions, failures)
+    check_spares(design, Path(args.flow), failures)
 
     if failures.items:
         print(f"FLOORPLAN FAIL: {len(failures.items)} targets missed")

@@ -1,5 +1,5 @@
 # Placement: scan flops, a first placement, chains, timing-driven placement,
-# repair and legalization
+# spare cells, repair and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
 set out $::env(STAGE_DIR)
@@ -48,6 +48,9 @@ puts "port buffers: $kept input port nets kept"
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -incremental -density $density
+
+# spare cells, legalized with the rest below
+source $flow_dir/spares.tcl
 
 # repair and legalization
 # A second round mends the slews that legalization spoils on the long

@@ -143,3 +143,11 @@ fails = "bench:run/test=backpressure"
 name = "tlast_resync"
 patch = "tests/faults/d1_tlast_resync.patch"
 fails = "bench:run/test=tlast"
+
+# spare cells: a cluster missing from the layout
+[[fault]]
+name = "spare_cluster_missing"
+build = "python3 tests/faults/drop_spare_cluster.py --def $build/final/final.def"
+command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7"
+says = "spare clusters 46 of 47 (missing: ['spare_x05y06'])"
+needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
