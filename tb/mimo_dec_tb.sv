@@ -52,13 +52,25 @@ module mimo_dec_tb;
   localparam logic [31:0] OffsetsReset = 32'h0000_0000;
 
   // clocks
+  // The core clock's phases are whole picoseconds that add up to period_ns
+  // exactly. Halving 0.909 ns would round both phases to 455 ps and run the
+  // clock at 0.910 ns.
   real period_ns = 1.0;
+  int period_ps;
+  int clk_low_ps;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    period_ps = int'(period_ns * 1000.0);
+    clk_low_ps = (period_ps + 1) / 2;
+    if (period_ps < 2 || period_ns * 1000.0 - period_ps > 0.001 || period_ps - period_ns * 1000.0 > 0.001)
+      fail($sformatf("bench: period_ns %f is not a whole number of picoseconds", period_ns));
+    forever begin
+      #(clk_low_ps / 1000.0) clk = 1'b1;
+      #((period_ps - clk_low_ps) / 1000.0) clk = 1'b0;
+    end
   end
 
   initial begin
@@ -326,7 +338,9 @@ module mimo_dec_tb;
   bit beat_offered = 0;
   realtime beat_offer_time = 0.0;
   int out_beats_total = 0;
+  longint clk_cycles = 0;
   realtime range_bin_time [MaxRangeBins];
+  longint range_bin_cycle [MaxRangeBins];
   bit range_bin_starts_frame [MaxRangeBins];
   int frame_used_config [MaxRangeBins];
 
@@ -410,6 +424,7 @@ module mimo_dec_tb;
     index = check_beat / RangeBinBeats;
     if (check_beat % RangeBinBeats == 0 && index < MaxRangeBins) begin
       range_bin_time[index] = $realtime;
+      range_bin_cycle[index] = clk_cycles;
       range_bin_starts_frame[index] = (check_frame_beat == 0);
     end
     if (out_mode != 0) out_stall = stall_after(check_beat);
@@ -440,6 +455,8 @@ module mimo_dec_tb;
 
   always @(posedge clk) begin : core_monitor
     bit reset_edge;
+
+    clk_cycles++;
 
     // A random start may fill the monitor's own state too, so nothing is
     // judged before the reset pin has been sampled low on two edges, and
@@ -830,7 +847,7 @@ module mimo_dec_tb;
       if (!range_bin_starts_frame[k]) continue;
       while (next < range_bins && !range_bin_starts_frame[next]) next++;
       if (next < range_bins) begin
-        cycles = int'((range_bin_time[next] - range_bin_time[k]) / period_ns) - RangeBinBeats * (next - k);
+        cycles = int'(range_bin_cycle[next] - range_bin_cycle[k]) - RangeBinBeats * (next - k);
         $display("%s: frame %0d (%0d range bins) took %0d cycles beyond 512 a range bin", run, frame, next - k,
                  cycles);
         if (cycles > longest) longest = cycles;
@@ -926,24 +943,34 @@ module mimo_dec_tb;
 
   // runs
   task automatic run_workload();
-    real gaps = 0.0;
+    longint gaps = 0;
     int gap_count = 0;
     int rangebin_cycles;
     int search_cycles;
     string schedule_problem;
     int range_bins;
+    longint span_cycles;
+    realtime span_ns;
     power_up(0);
     start_segment(0);
     wait_segment(20000);
     range_bins = check_beat / RangeBinBeats;
     for (int k = 1; k < range_bins; k++) begin
       if (!range_bin_starts_frame[k]) begin
-        gaps += (range_bin_time[k] - range_bin_time[k - 1]) / period_ns;
+        gaps += range_bin_cycle[k] - range_bin_cycle[k - 1];
         gap_count++;
       end
     end
     if (gap_count == 0) fail("workload: no range bin gap to measure");
-    rangebin_cycles = int'($ceil(gaps / gap_count));
+    rangebin_cycles = int'((gaps + gap_count - 1) / gap_count);
+
+    // the bench's conversions between time and cycles hold only if clk runs at period_ns
+    span_cycles = range_bin_cycle[range_bins - 1] - range_bin_cycle[0];
+    span_ns = range_bin_time[range_bins - 1] - range_bin_time[0];
+    $display("clk: %0d cycles in %0.3f ns, %0.6f ns each", span_cycles, span_ns, span_ns / span_cycles);
+    if (span_ns - span_cycles * period_ns > 0.0005 || span_cycles * period_ns - span_ns > 0.0005)
+      fail($sformatf("bench: clk ran %0d cycles in %0.3f ns, not at period_ns %0.3f", span_cycles, span_ns,
+                     period_ns));
 
     // Frame lengths of the specification's Search schedule. search_cycles is
     // the longest frame's figure, and every frame must show exactly 274.
