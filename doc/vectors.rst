@@ -27,7 +27,7 @@ The generator needs Python 3 with NumPy and takes about ten seconds for all case
 
 ``make vectors`` replaces the whole of ``build/vectors`` and never writes to ``tests/cases``. An unknown case name stops the generator with the list of valid names. Each run prints one line per case with the number of range bins in and out and, for each shift, the number of rounding ties and saturated samples that the case contains.
 
-The random data have fixed seeds in the generator, so every run writes the same files, and there is no seed option. A new seed makes a new data set, which has to be committed to ``tests/cases`` together with the generator, because the testbench reads only that folder. The generator checks each data set as it builds it. The search must find every injected lag, every shift must meet rounding ties and saturated samples, and the close search decisions must turn on bit 32 of a TX term or on the sum over all four RX.
+The random data have fixed seeds in the generator, so every run writes the same files, and there is no seed option. A new seed makes a new data set, which has to be committed to ``tests/cases`` together with the generator, because the testbench reads only that folder. The generator checks each data set as it builds it. The search must find every injected lag, every shift must meet rounding ties and saturated samples, and the close search decisions must turn on bit 32 of a TX term, on the sum over all four RX, or on bit 9 of the Q row of each transceiver's fourth TX.
 
 .. list-table:: Data sets
    :header-rows: 1
@@ -51,6 +51,10 @@ The random data have fixed seeds in the generator, so every run writes the same 
    * - close search decisions
      - 2004
      - 4
+     - search
+   * - a search decision on Q bit 9 of TX 4t + 3 (appended to the search case)
+     - 2005
+     - 1
      - search
 
 Cases
@@ -97,7 +101,7 @@ Each case is the stimulus and the expected result of one testbench run of the sa
      - every shift, with rounding ties and saturation
    * - search
      - 0x31, 0, 0x8800 (a search on every range bin)
-     - close search decisions
+     - close search decisions, five frames of one range bin
 
 The ring frames of the ring run and the traffic patterns (valid gaps, stalls, reset times) are made by the testbench itself and are not part of the vectors.
 

@@ -144,6 +144,7 @@ SEARCH_EACH_BIN = model.Config(0x31, 0, 0x8800)
 PRECISE = [([2, 5, 7, 0], [5, 6, 2, 7]), ([6, 0, 3, 4], [1, 3, 0, 5])]
 GROUPED = [([4, 2, 6, 1], [[0, 3, 5, 7], [0, 1, 5, 6], [1, 3, 5, 7], [0, 2, 4, 7]]),
            ([0, 7, 3, 5], [[1, 2, 4, 6], [0, 3, 5, 6], [1, 2, 6, 7], [0, 2, 4, 7]])]
+BIT_9_PAIRS = ([3, 1, 6, 2], [6, 4, 1, 7])
 BIT_CHANGES = {"lost": lambda v: v & ~stimulus.BIT_32, "set": lambda v: v | stimulus.BIT_32,
                "flipped": lambda v: v ^ stimulus.BIT_32}
 
@@ -187,8 +188,18 @@ def check_grouped(cube, winners):
             assert found != winners[t], f"transceiver {t} RX {chosen}"
 
 
+def check_bit_9(cube, winners, rivals):
+    """Q bit 9 of the fourth own TX, forced to 1 in the search alone, hands every transceiver's search to its rival."""
+    assert model.search(cube) == winners
+    for t in range(4):
+        energies, forced = stimulus.bit_9_energies(cube[t, :, 0], t)
+        assert model.winner(list(energies.sum(axis=0))) == winners[t]
+        assert model.winner(list(forced.sum(axis=0))) % 8 == rivals[t], f"transceiver {t}"
+
+
 def search_cubes():
-    """Range bins whose search decision rests on bit 32 of the TX terms, or on the sum over all RX."""
+    """Range bins whose search decision rests on bit 32 of the TX terms, on the sum over all RX, or on
+    bit 9 of one TX's Q."""
     rng = np.random.default_rng(2004)
     cubes = []
     for (winners, rivals), (centres, decoys) in zip(PRECISE, GROUPED):
@@ -200,6 +211,13 @@ def search_cubes():
                     for t in range(4)]
         cubes.append(search_cube(rng, doppler0))
         check_grouped(cubes[-1], centres)
+
+    rng = np.random.default_rng(2005)
+    winners, rivals = BIT_9_PAIRS
+    doppler0 = [np.array([stimulus.bit_9_leakage(rng, t, winners[t], rivals[t]) for _ in range(4)])
+                for t in range(4)]
+    cubes.append(search_cube(rng, doppler0))
+    check_bit_9(cubes[-1], winners, rivals)
     return cubes
 
 

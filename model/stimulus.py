@@ -237,3 +237,53 @@ def grouped_leakage(rng, transceiver, winner, decoys, rx):
         if found is not None:
             return found
     raise RuntimeError(f"no vector for transceiver {transceiver}, winner {winner}, decoys {decoys}")
+
+
+# Doppler 0 vectors whose search decision turns on bit 9 of the fourth own TX's Q
+
+BIT_9 = 1 << 9
+
+
+def own_rows(vectors, transceiver, rows=CODE_ROWS):
+    """Own TX rows at every offset, shape (..., 2 IQ, 16 offsets, 4 TX); vectors has shape (..., 2 IQ, 16)."""
+    own = [rows[j] for j in range(4 * transceiver, 4 * transceiver + 4)]
+    phases = np.arange(PHASES)
+    decode = np.concatenate([WALSH[own][:, (phases + offset) % PHASES].T for offset in range(PHASES)], axis=1)
+    x = exact_product(vectors, decode)
+    return x.reshape(x.shape[:-1] + (PHASES, 4))
+
+
+def bit_9_energies(vectors, transceiver):
+    """E(t, o) of each vector at offsets 0-15, and the same with Q bit 9 of the fourth TX forced to 1."""
+    x = own_rows(vectors, transceiver)
+    energies = np.sum(x ** 2, axis=(-3, -1))
+    q = x[..., 1, :, 3]
+    return energies, energies - q ** 2 + (q | BIT_9) ** 2
+
+
+def bit_9_leakage(rng, transceiver, winner, rival):
+    """Doppler 0 vector of one RX whose search decision hangs on Q bit 9 of the fourth own TX.
+
+    The winner leads the rival by 2^14 to 2^22 and every other offset by 2^30 or
+    more. With that bit forced to 1 the rival leads the winner, at either of
+    the winner's two offsets, by 2^23 or more, so four such RX hand the search
+    to the rival (or the rival plus 8).
+    """
+    others = [o for o in range(SEARCH_OFFSETS) if o not in (winner, rival)]
+
+    def cost(vectors):
+        energies, forced = bit_9_energies(vectors, transceiver)
+        total = np.maximum(np.abs(vectors).max(axis=(-2, -1)) - SAMPLE_LIMIT, 0) << 24
+        total = total + outside(energies[:, winner] - energies[:, rival], 1 << 14, 1 << 22)
+        for held in (winner, winner + SEARCH_OFFSETS):
+            total = total + np.maximum(forced[:, held] - forced[:, rival] + (1 << 23), 0)
+        total = total + np.maximum(energies[:, others] - energies[:, [winner]] + (1 << 30), 0).sum(axis=-1)
+        return total
+
+    for _ in range(ATTEMPTS):
+        start = own_leakage(rng, transceiver, winner, 3000, 5200)
+        start += as_amplitudes(walsh_vectors(own_leakage(rng, transceiver, rival, 3000, 5200), rival), winner)
+        vectors = descend(rng, start, winner, cost)
+        if vectors is not None:
+            return vectors
+    raise RuntimeError(f"no vector for transceiver {transceiver}, winner {winner}, rival {rival}")

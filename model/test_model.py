@@ -122,6 +122,58 @@ class Search(unittest.TestCase):
                 self.assertGreater(len(set(chosen[t])), 1)
 
 
+class SearchCase(unittest.TestCase):
+    """The committed search case against a search whose fourth own TX has Q bit 9 stuck at 1."""
+
+    CASE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "search", "ingress.hex")
+
+    def doppler0(self, range_bin):
+        """Doppler 0 vectors of every transceiver and RX, shape (4, 4 RX, 2 IQ, 16), from the case's ingress."""
+        with open(self.CASE) as lines:
+            words = [line.strip() for line in lines if not line.startswith("//")]
+        vectors = np.zeros((4, 4, 2, 16), dtype=np.int64)
+        for r in range(4):
+            for b in range(4):
+                word = int(words[512 * range_bin + 128 * r + b], 16)
+                for t in range(4):
+                    for k in range(4):
+                        sample = (word >> (128 * t + 32 * k)) & 0xFFFFFFFF
+                        for iq in range(2):
+                            value = (sample >> (16 * iq)) & 0xFFFF
+                            vectors[t, r, iq, 4 * b + k] = value - (value >> 15 << 16)
+        return vectors
+
+    def searches(self, vectors):
+        """Winner of each transceiver with the search as specified, and with the stuck bit."""
+        found = []
+        stuck = []
+        for t in range(4):
+            rows = list(model.CODE_ROWS[4 * t:4 * t + 4])
+            energies = []
+            forced = []
+            for o in range(16):
+                x = model.hadamard(model.rotate(vectors[t], o))[..., rows]
+                energies.append(int(np.sum(x ** 2)))
+                x[:, 1, 3] |= 1 << 9
+                forced.append(int(np.sum(x ** 2)))
+            found.append(model.winner(energies))
+            stuck.append(model.winner(forced))
+        return found, stuck
+
+    def test_stuck_bit_moves_every_offset_of_the_last_range_bin(self):
+        cube = np.zeros(stimulus.CUBE_SHAPE, dtype=np.int64)
+        cube[:, :, 0] = self.doppler0(4)
+        found, stuck = self.searches(self.doppler0(4))
+        self.assertEqual(found, model.search(cube))
+        for t in range(4):
+            self.assertNotEqual(stuck[t] % 8, found[t], f"transceiver {t}")
+
+    def test_earlier_range_bins_do_not_see_the_stuck_bit(self):
+        for range_bin in range(4):
+            found, stuck = self.searches(self.doppler0(range_bin))
+            self.assertEqual([o % 8 for o in stuck], found, f"range bin {range_bin}")
+
+
 class Scale(unittest.TestCase):
 
     def test_examples_of_the_interface(self):
