@@ -125,7 +125,7 @@ def coverage(case):
                 if s:
                     ties[s] += int(np.sum(x - ((x >> s) << s) == (1 << (s - 1))))
                 high[s] += int(np.sum(rounded > 32767))
-                low[s] += int(np.sum(rounded < -32768))
+                low[s] += int(np.sum(rounded < model.SCALE_MIN))
     return ties, high, low
 
 
@@ -343,7 +343,7 @@ def main():
         if not args.quiet:
             ties, high, low = coverage(case)
             print(f"{name}: {len(case.cubes)} range bins in, {len(case.egress)} out; "
-                  f"ties {ties}; above 32767 {high}; below -32768 {low} (by shift)")
+                  f"ties {ties}; above 32767 {high}; below {model.SCALE_MIN} {low} (by shift)")
 
 
 if __name__ == "__main__":

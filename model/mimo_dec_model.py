@@ -13,6 +13,10 @@ RANGE_BIN_BEATS = 512
 SAMPLE_MIN = -32768
 SAMPLE_MAX = 32767
 
+# scale stage's lower limit: -32768 in the base build, -32767 from ECO 1 on
+SYMMETRIC_SATURATION = False
+SCALE_MIN = -SAMPLE_MAX if SYMMETRIC_SATURATION else SAMPLE_MIN
+
 # Sylvester matrix, W[k][p] = (-1)^popcount(k & p)
 WALSH = np.array([[1 - 2 * (bin(k & p).count("1") & 1) for p in range(PHASES)]
                   for k in range(PHASES)], dtype=np.int64)
@@ -84,8 +88,8 @@ def round_shift(x, shift):
 
 
 def scale(x, shift):
-    """Shift right by min(shift, 4), round half to even, saturate to 16 bits."""
-    return np.clip(round_shift(x, shift), SAMPLE_MIN, SAMPLE_MAX)
+    """Shift right by min(shift, 4), round half to even, saturate to SCALE_MIN..SAMPLE_MAX."""
+    return np.clip(round_shift(x, shift), SCALE_MIN, SAMPLE_MAX)
 
 
 def energy(doppler0, transceiver, offset, rows=CODE_ROWS):

@@ -176,6 +176,8 @@ class SearchCase(unittest.TestCase):
 
 class Scale(unittest.TestCase):
 
+    LOW = -32767 if model.SYMMETRIC_SATURATION else -32768
+
     def test_examples_of_the_interface(self):
         self.assertEqual(list(model.scale([6, 10, -6, -10], 2)), [2, 2, -2, -2])
         self.assertEqual(list(model.scale([7, -7, 5, -5], 0)), [7, -7, 5, -5])
@@ -184,7 +186,7 @@ class Scale(unittest.TestCase):
         x = np.arange(-(1 << 19), 1 << 19, dtype=np.int64)
         for shift in range(8):
             s = min(shift, 4)
-            reference = np.clip(np.rint(x / float(1 << s)), -32768, 32767).astype(np.int64)
+            reference = np.clip(np.rint(x / float(1 << s)), self.LOW, 32767).astype(np.int64)
             self.assertTrue(np.array_equal(model.scale(x, shift), reference), f"shift {shift}")
 
     def test_ties_at_every_shift(self):
@@ -198,11 +200,22 @@ class Scale(unittest.TestCase):
                     self.assertEqual(int(model.scale(x, shift)), expected, f"x {x} shift {shift}")
 
     def test_saturation_at_both_ends(self):
-        cases = [(0, 40000, 32767), (0, -40000, -32768), (0, 32767, 32767), (0, -32768, -32768),
-                 (1, 65535, 32767), (1, -65537, -32768), (2, 131070, 32767), (2, -131074, -32768),
-                 (3, 262140, 32767), (3, -262152, -32768), (3, -262148, -32768),
-                 (4, 524280, 32767), (4, 524264, 32766), (4, -524288, -32768), (7, 524280, 32767)]
+        cases = [(0, 40000, 32767), (0, -40000, self.LOW), (0, 32767, 32767), (0, -32768, self.LOW),
+                 (1, 65535, 32767), (1, -65537, self.LOW), (2, 131070, 32767), (2, -131074, self.LOW),
+                 (3, 262140, 32767), (3, -262152, self.LOW), (3, -262148, self.LOW),
+                 (4, 524280, 32767), (4, 524264, 32766), (4, -524288, self.LOW), (7, 524280, 32767)]
         for shift, x, expected in cases:
+            self.assertEqual(int(model.scale(x, shift)), expected, f"x {x} shift {shift}")
+
+    def test_lower_limit_of_each_build(self):
+        # shift, X, base build, ECO 1
+        cases = [(0, -32769, -32768, -32767), (0, -32768, -32768, -32767), (0, -32767, -32767, -32767),
+                 (1, -65537, -32768, -32767), (1, -65535, -32768, -32767), (1, -65534, -32767, -32767),
+                 (2, -131070, -32768, -32767), (2, -131066, -32766, -32766), (3, -262140, -32768, -32767),
+                 (4, -524288, -32768, -32767), (4, -524280, -32768, -32767), (4, -524272, -32767, -32767),
+                 (4, -524264, -32766, -32766), (4, -524256, -32766, -32766), (7, -524280, -32768, -32767)]
+        for shift, x, base, eco1 in cases:
+            expected = eco1 if model.SYMMETRIC_SATURATION else base
             self.assertEqual(int(model.scale(x, shift)), expected, f"x {x} shift {shift}")
 
     def test_crafted_vectors_reach_ties_and_limits(self):
@@ -217,9 +230,9 @@ class Scale(unittest.TestCase):
                 y = model.scale(x, s)
                 self.assertTrue(np.any((y == 32767) & (x > 32767 << s)), f"shift {s}")
                 if s < 4:
-                    self.assertTrue(np.any((y == -32768) & (x < -32768 << s)), f"shift {s}")
+                    self.assertTrue(np.any((y == self.LOW) & (x < -32768 << s)), f"shift {s}")
                 else:
-                    self.assertTrue(np.any(y == -32768))
+                    self.assertTrue(np.any(y == self.LOW))
 
 
 class Decode(unittest.TestCase):
@@ -242,7 +255,7 @@ class Decode(unittest.TestCase):
                     q, rem = divmod(total, 8)
                     if rem > 4 or (rem == 4 and q % 2):
                         q += 1
-                    self.assertEqual(beats[m, j, iq], max(-32768, min(32767, q)))
+                    self.assertEqual(beats[m, j, iq], max(Scale.LOW, min(32767, q)))
 
     def test_ingress_order(self):
         rng = np.random.default_rng(17)
