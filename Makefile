@@ -24,6 +24,7 @@ SHIFT_SDC := constraints/shift.sdc
 include tools/tools.mk
 include tools/checks.mk
 include tools/sim.mk
+include eco/eco1/eco1.mk
 
 # the tests named in the README
 .PHONY: test
