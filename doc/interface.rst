@@ -96,7 +96,7 @@ Take the vector of transceiver t, local RX r and Doppler bin d, with phases Y[0.
 1. Rotation: Z[p] = Y[(p - o) mod 16], for I and Q separately. The offset is the capture's lag in chirps.
 2. Hadamard: X[k] = sum over p of W[k][p] Z[p], where W[k][p] = (-1)^popcount(k AND p), the 16 x 16 Sylvester matrix. X is exact in 20 bits.
 3. Code row: TX j carries X[c(j)], with c from the table below.
-4. Scale: X is shifted right by s = min(shift, 4) bits, rounded half to even, and saturated to the range -32768 to 32767.
+4. Scale: X is shifted right by s = min(shift, 4) bits, rounded half to even, and saturated to the range of the build (see Scaling below).
 
 .. list-table:: Code rows (TX j sends Walsh row c(j))
    :header-rows: 1
@@ -117,9 +117,80 @@ Take the vector of transceiver t, local RX r and Doppler bin d, with phases Y[0.
      - 12, 13, 14, 15
      - 3, 7, 10, 13
 
+Example of the offset: transceiver 1's frame trigger came 3 chirps late, so its capture starts 3 chirps into the code and its phase p holds the code's phase p + 3. With OFFSETS bit 7 at 0, the search reports 3 for transceiver 1, ``m_axis_tuser[7:4]`` is 3, and Z[p] = Y[(p - 3) mod 16] restores the code order.
+
+Scaling
+~~~~~~~
+
 Rounding works on the exact value. For s of 1 or more, let q = floor(X / 2^s) and rem = X - q 2^s. The result is q + 1 when rem > 2^(s-1), or when rem = 2^(s-1) and q is odd; otherwise it is q. For example, with s = 2, X = 6 gives 2 (1.5 rounds to the even 2), X = 10 gives 2 (2.5 rounds to 2), X = -6 gives -2 and X = -10 gives -2. With s = 0 the value is only saturated.
 
-Example of the offset: transceiver 1's frame trigger came 3 chirps late, so its capture starts 3 chirps into the code and its phase p holds the code's phase p + 3. With OFFSETS bit 7 at 0, the search reports 3 for transceiver 1, ``m_axis_tuser[7:4]`` is 3, and Z[p] = Y[(p - 3) mod 16] restores the code order.
+The rounded value is then saturated. The base build, which releases 1.0 to 1.2 carry, saturates to the whole 16-bit range. ECO 1 makes the range symmetric: a value below -32767 after the shift and rounding leaves as -32767 (0x8001), so a sample on ``m_axis_tdata`` is never 0x8000 and its negation always fits in 16 bits. ECO 1 changes nothing else. The shift, the rounding, the search (which uses the unscaled rows), ``m_axis_tuser``, ``m_axis_tlast``, the latency and the throughput are those of the base build.
+
+.. list-table:: Saturation by build
+   :header-rows: 1
+
+   * - Build
+     - Range
+   * - base
+     - -32768 to 32767
+   * - ECO 1
+     - -32767 to 32767
+
+.. list-table:: Examples at the limits
+   :header-rows: 1
+
+   * - s
+     - X
+     - Rounded
+     - Base build
+     - ECO 1
+   * - 0
+     - -32769
+     - -32769
+     - -32768
+     - -32767
+   * - 0
+     - -32768
+     - -32768
+     - -32768
+     - -32767
+   * - 0
+     - -32767
+     - -32767
+     - -32767
+     - -32767
+   * - 1
+     - -65535
+     - -32768 (-32767.5 rounds to even)
+     - -32768
+     - -32767
+   * - 1
+     - -65534
+     - -32767
+     - -32767
+     - -32767
+   * - 3
+     - -262152
+     - -32769
+     - -32768
+     - -32767
+   * - 4
+     - -524280
+     - -32768 (-32767.5 rounds to even)
+     - -32768
+     - -32767
+   * - 4
+     - -524272
+     - -32767
+     - -32767
+     - -32767
+   * - 4
+     - 524280
+     - 32768 (32767.5 rounds to even)
+     - 32767
+     - 32767
+
+At s = 4 only row 0 can reach X = -524288, and no row can reach below it, because a sample is at least -32768.
 
 Alignment search
 ----------------

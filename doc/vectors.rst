@@ -187,3 +187,36 @@ The testbench takes the case name from ``+test=NAME`` and reads the three files 
 On every egress transfer it compares ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` with the expected line of every frame record that is still possible. A record is possible if its configuration had been written before the frame's first beat was offered and had not been replaced by a later write that reached the core (200 ``clk`` cycles) before the frame could start. Records that differ drop out at the first beat where they differ, and the run fails when none is left. Its message names the segment, frame, range bin, beat, RX and Doppler bin, and shows up to three TX fields that differ. The comparison is four-state, so an unknown or floating bit fails as well. A run ends with ``BENCH PASS`` once every expected egress beat has been checked and the run's own checks have passed.
 
 ``make bench`` runs all 11 cases in Verilator, and ``make bench-4state`` runs them in the four-state simulator.
+
+Vectors of ECO 1
+----------------
+
+ECO 1 lowers the scale stage's saturation limit from -32768 to -32767 (Interface of mimo_dec, section Scaling), so its build has cases of its own, committed as a patch to the base build's cases. The patches in ``eco/eco1`` apply with ``patch -p1`` to a copy of the project, and ``make eco1-src`` writes that copy to ``build/eco1_src``. The model patch sets the model's ECO 1 setting and adds limit vectors to the scale case, the cases patch holds the cases that the patched generator writes, and the bench patch makes the testbench read ``build/eco1_src/tests/cases`` from the project root, so that its runs keep their names.
+
+Every case's egress file changes where a sample was -32768, which now reads -32767, and nothing else changes in it. The scale case also gains 96 vectors in each of its eight range bins, decoded at that range bin's shift and offsets. Together they put every Hadamard row, in I and in Q, at each of these values after the shift and rounding:
+
+- exactly -32768, from an exact value and from a tie
+- below -32768, at shifts 0 to 3 (no row reaches below -32768 at shift 4)
+- exactly -32767
+- 32767, and above it except for row 0 at shift 4, which cannot pass 32767
+
+The vectors take Doppler bins 1 to 31 where no crafted vector lies, so the search and the rounding ties of the base data set stay as they were. The patched generator checks that every TX meets these values in every frame of the scale case. The ECO 1 testbench fails any run on an egress sample of -32768, and its scale run needs samples at -32767 and at 32767 in every frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Result
+   * - ``make eco1-model-test``
+     - the model tests in ``build/eco1_src``
+   * - ``make eco1-cases``
+     - the patched generator's cases, compared with those in ``build/eco1_src``
+   * - ``make eco1-bench``
+     - the ECO 1 testbench on the ECO 1 RTL, every run
+   * - ``make eco1-bench-probe``
+     - the ECO 1 testbench on the base RTL, which must fail its scale run on a sample of -32768
+   * - ``make eco1-base-bench-probe``
+     - the base testbench on the ECO 1 RTL, which must fail its scale run on a beat that differs only where -32768 was expected and -32767 came
+   * - ``make eco1-test``
+     - all of the above
