@@ -30,6 +30,44 @@ include eco/eco1/eco1.mk
 .PHONY: test
 test: model-test cases bench xprop-rtl latency sram-model
 
+# configuration and status latency across the clock crossing, at both
+# grades' core periods, against the bounds derived in Interface of mimo_dec,
+# section Configuration latency: ring to core 12 C + 9 R, core to ring
+# 8 R + 4 C + max(4 R + 4 C, 32 C), with the ring period R at 10 ns
+CONFIG_LATENCY_DIR := $(BUILD)/config_latency
+CONFIG_LATENCY_PERIODS := 1 0.909
+CONFIG_LATENCY_BINARY := $(CONFIG_LATENCY_DIR)/verilator/Vconfig_latency_tb
+CONFIG_LATENCY_BOUND = python3 -c 'import sys; c, r = float(sys.argv[2]), 10.0; \
+  print(round(12 * c + 9 * r if sys.argv[1] == "config" else 8 * r + 4 * c + max(4 * r + 4 * c, 32 * c), 3))'
+
+.PHONY: config-latency config-latency-probe config-latency-build
+
+config-latency-build: bench-design-files
+	rm -rf $(CONFIG_LATENCY_DIR) && mkdir -p $(CONFIG_LATENCY_DIR)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_DESIGN_FILES) tests/config_latency/config_latency_tb.sv > $(CONFIG_LATENCY_DIR)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) --top-module config_latency_tb \
+	  -Mdir $(CONFIG_LATENCY_DIR)/verilator -f $(CONFIG_LATENCY_DIR)/files.f > $(CONFIG_LATENCY_DIR)/verilator.log 2>&1 \
+	  || { tail -n 40 $(CONFIG_LATENCY_DIR)/verilator.log; exit 1; }
+
+config-latency: config-latency-build
+	@failed=0; \
+	for period in $(CONFIG_LATENCY_PERIODS); do \
+	  for mode in config status; do \
+	    bound=$$($(CONFIG_LATENCY_BOUND) $$mode $$period); log=$(CONFIG_LATENCY_DIR)/$${mode}_$$period.log; \
+	    $(CONFIG_LATENCY_BINARY) +mode=$$mode +period_ns=$$period +frames=1000 +limit_ns=$$bound > $$log 2>&1; \
+	    grep -m 1 -E '^(config|status): |FAIL' $$log || echo "$$log: no result"; echo "  bound $$bound ns"; \
+	    grep -qx 'CONFIG LATENCY PASS' $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# probe: the ring-to-core latency held to 50 ns
+config-latency-probe: config-latency-build
+	! $(CONFIG_LATENCY_BINARY) +mode=config +period_ns=1 +frames=200 +limit_ns=50 > $(CONFIG_LATENCY_DIR)/probe.log 2>&1
+	@grep -q '^CONFIG LATENCY FAIL: config: .* over the bound of 50.0 ns' $(CONFIG_LATENCY_DIR)/probe.log || \
+	  { cat $(CONFIG_LATENCY_DIR)/probe.log; echo "probe: the latency bench did not fail on a bound of 50 ns"; exit 1; }
+	@echo "probe caught: $$(grep -m 1 -o 'config: .* over the bound of 50.0 ns' $(CONFIG_LATENCY_DIR)/probe.log)"
+
 # model vectors for the hand-off
 # VECTOR_CASES names a subset of the cases, all of them by default.
 VECTORS_DIR := $(BUILD)/vectors
