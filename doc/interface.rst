@@ -327,6 +327,38 @@ Configuration latency
 
 The core holds a copy of CONTROL, FRAME_LAST and OFFSETS, which a request and acknowledge handshake refreshes continuously. A value written on the ring reaches the copy at most 200 ``clk`` cycles after the write frame's ``ring_clk`` edge. STATUS and FRAME_OFFSETS on the ring side are copies of the core's values, likewise at most 200 ``clk`` cycles old while the core is out of reset, and both read 0 after a ring reset until the first copy returns. During a core reset, and for up to 200 ``clk`` cycles after it, they still show the values from before the reset.
 
+The limit of 200 ``clk`` cycles holds at both grades with the ring clock at 100 MHz. We work it out from the handshake, with C the core period and R the ring period. Every exchange sends four changes across the clock boundary: request up, acknowledge up, request down and acknowledge down. A change reaches the flop that acts on it through a two-stage synchronizer, within three periods of the receiving clock, or four when the first stage goes metastable and settles to the old value.
+
+From the ring to the core, the worst case is a write that lands just after the ring side has captured its registers for an exchange. The write itself takes at most one ring cycle. That exchange must then run its course (its request to the core, the acknowledge back to the ring, the request down to the core and the acknowledge down to the ring) before the next capture, and the next request must reach the core, which loads its copy. That is three crossings into the core and two into the ring, so the copy is at most R + 3 x 4C + 2 x 4R = 12C + 9R behind the write.
+
+From the core to the ring, the ring requests and the core captures STATUS and FRAME_OFFSETS as it acknowledges. In the worst case a value changes just after a capture. The ring takes the old value (4R), the request falls (4C), the acknowledge falls and stays low for at least 32 core cycles before it can rise again, max(4R + 4C, 32C), and the ring then takes the new value (4R). The ring's copy is therefore at most 8R + 4C + max(4R + 4C, 32C) old. The specification asks for the 32-cycle low time after a core reset, and we count it in every exchange, because the simulated latency grows with the core period as 32 core cycles do: 127.3 ns with the core at 2 ns and 190.3 ns at 4 ns (``make config-latency CONFIG_LATENCY_PERIODS="2 4"``).
+
+.. list-table:: Configuration and status latency by grade
+   :header-rows: 1
+
+   * - Grade
+     - C
+     - Ring to core, bound
+     - Core to ring, bound
+     - Ring to core, simulated
+     - Core to ring, simulated
+   * - 1g0
+     - 1.000 ns
+     - 102.0 ns (102 cycles)
+     - 128.0 ns (128 cycles)
+     - 62.2 ns
+     - 95.8 ns
+   * - 1g1
+     - 0.909 ns
+     - 100.9 ns (111 cycles)
+     - 127.3 ns (140 cycles)
+     - 62.7 ns
+     - 98.0 ns
+
+The simulated columns come from ``make config-latency`` on the RTL of release 1.2, 1,000 frames at each core period with the ring at 10 ns. It writes OFFSETS on every ring edge with the search off and finds the longest time from a write to a frame start that did not yet use it, and it reads FRAME_OFFSETS on every ring edge and times each new value from its frame start. Simulation never goes metastable, so these figures stay below the bounds by about one receiving period per crossing and by the phases that the runs did not meet. The target fails when a figure exceeds its bound.
+
+Both bounds stay under 200 cycles at both grades, so the testbench holds every run to 200 ``clk`` cycles at whatever period it runs. The core-to-ring bound reaches 200 cycles at a ring period of 16 core periods (16 ns at 1g0, 14.5 ns at 1g1), the same bound that Integration notes, section Ring clock bound, draws from the core's 32-cycle acknowledge. A slower ring clock needs a new limit.
+
 Where requests meet
 -------------------
 

@@ -21,10 +21,12 @@ module mimo_dec_tb;
   // The error stop lets at most 8 beats leave after the tlast check, and the
   // drain limit adds the input register, skid FIFO and join ahead of that check.
   // After a core reset the copy takes the core's request flop, the load and the
-  // tready flop, so tready cannot be seen high before the third cycle.
+  // tready flop, so tready cannot be seen high before the third cycle, nor
+  // later than two cycles after the copy's 200-cycle limit. That limit holds
+  // at both grades' core periods with the ring at 10 ns.
   localparam int ConfigReachCycles = 200;
   localparam int ConfigWaitMinCycles = 3;
-  localparam int ConfigWaitMaxCycles = 250;
+  localparam int ConfigWaitMaxCycles = ConfigReachCycles + 2;
   localparam int DrainBeats = 16;
   localparam int StartMarginCycles = 16;
 
