@@ -96,7 +96,7 @@ Take the vector of transceiver t, local RX r and Doppler bin d, with phases Y[0.
 1. Rotation: Z[p] = Y[(p - o) mod 16], for I and Q separately. The offset is the capture's lag in chirps.
 2. Hadamard: X[k] = sum over p of W[k][p] Z[p], where W[k][p] = (-1)^popcount(k AND p), the 16 x 16 Sylvester matrix. X is exact in 20 bits.
 3. Code row: TX j carries X[c(j)], with c from the table below.
-4. Scale: X is shifted right by s = min(shift, 4) bits, rounded half to even, and saturated to the range -32768 to 32767.
+4. Scale: X is shifted right by s = min(shift, 4) bits, rounded half to even, and saturated to the range of the build (see Scaling below).
 
 .. list-table:: Code rows (TX j sends Walsh row c(j))
    :header-rows: 1
@@ -117,9 +117,80 @@ Take the vector of transceiver t, local RX r and Doppler bin d, with phases Y[0.
      - 12, 13, 14, 15
      - 3, 7, 10, 13
 
+Example of the offset: transceiver 1's frame trigger came 3 chirps late, so its capture starts 3 chirps into the code and its phase p holds the code's phase p + 3. With OFFSETS bit 7 at 0, the search reports 3 for transceiver 1, ``m_axis_tuser[7:4]`` is 3, and Z[p] = Y[(p - 3) mod 16] restores the code order.
+
+Scaling
+~~~~~~~
+
 Rounding works on the exact value. For s of 1 or more, let q = floor(X / 2^s) and rem = X - q 2^s. The result is q + 1 when rem > 2^(s-1), or when rem = 2^(s-1) and q is odd; otherwise it is q. For example, with s = 2, X = 6 gives 2 (1.5 rounds to the even 2), X = 10 gives 2 (2.5 rounds to 2), X = -6 gives -2 and X = -10 gives -2. With s = 0 the value is only saturated.
 
-Example of the offset: transceiver 1's frame trigger came 3 chirps late, so its capture starts 3 chirps into the code and its phase p holds the code's phase p + 3. With OFFSETS bit 7 at 0, the search reports 3 for transceiver 1, ``m_axis_tuser[7:4]`` is 3, and Z[p] = Y[(p - 3) mod 16] restores the code order.
+The rounded value is then saturated. The base build, which releases 1.0 to 1.2 carry, saturates to the whole 16-bit range. ECO 1 makes the range symmetric: a value below -32767 after the shift and rounding leaves as -32767 (0x8001), so a sample on ``m_axis_tdata`` is never 0x8000 and its negation always fits in 16 bits. ECO 1 changes nothing else. The shift, the rounding, the search (which uses the unscaled rows), ``m_axis_tuser``, ``m_axis_tlast``, the latency and the throughput are those of the base build.
+
+.. list-table:: Saturation by build
+   :header-rows: 1
+
+   * - Build
+     - Range
+   * - base
+     - -32768 to 32767
+   * - ECO 1
+     - -32767 to 32767
+
+.. list-table:: Examples at the limits
+   :header-rows: 1
+
+   * - s
+     - X
+     - Rounded
+     - Base build
+     - ECO 1
+   * - 0
+     - -32769
+     - -32769
+     - -32768
+     - -32767
+   * - 0
+     - -32768
+     - -32768
+     - -32768
+     - -32767
+   * - 0
+     - -32767
+     - -32767
+     - -32767
+     - -32767
+   * - 1
+     - -65535
+     - -32768 (-32767.5 rounds to even)
+     - -32768
+     - -32767
+   * - 1
+     - -65534
+     - -32767
+     - -32767
+     - -32767
+   * - 3
+     - -262152
+     - -32769
+     - -32768
+     - -32767
+   * - 4
+     - -524280
+     - -32768 (-32767.5 rounds to even)
+     - -32768
+     - -32767
+   * - 4
+     - -524272
+     - -32767
+     - -32767
+     - -32767
+   * - 4
+     - 524280
+     - 32768 (32767.5 rounds to even)
+     - 32767
+     - 32767
+
+At s = 4 only row 0 can reach X = -524288, and no row can reach below it, because a sample is at least -32768.
 
 Alignment search
 ----------------
@@ -255,6 +326,38 @@ Configuration latency
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core holds a copy of CONTROL, FRAME_LAST and OFFSETS, which a request and acknowledge handshake refreshes continuously. A value written on the ring reaches the copy at most 200 ``clk`` cycles after the write frame's ``ring_clk`` edge. STATUS and FRAME_OFFSETS on the ring side are copies of the core's values, likewise at most 200 ``clk`` cycles old while the core is out of reset, and both read 0 after a ring reset until the first copy returns. During a core reset, and for up to 200 ``clk`` cycles after it, they still show the values from before the reset.
+
+The limit of 200 ``clk`` cycles holds at both grades with the ring clock at 100 MHz. We work it out from the handshake, with C the core period and R the ring period. Every exchange sends four changes across the clock boundary: request up, acknowledge up, request down and acknowledge down. A change reaches the flop that acts on it through a two-stage synchronizer, within three periods of the receiving clock, or four when the first stage goes metastable and settles to the old value.
+
+From the ring to the core, the worst case is a write that lands just after the ring side has captured its registers for an exchange. The write itself takes at most one ring cycle. That exchange must then run its course (its request to the core, the acknowledge back to the ring, the request down to the core and the acknowledge down to the ring) before the next capture, and the next request must reach the core, which loads its copy. That is three crossings into the core and two into the ring, so the copy is at most R + 3 x 4C + 2 x 4R = 12C + 9R behind the write.
+
+From the core to the ring, the ring requests and the core captures STATUS and FRAME_OFFSETS as it acknowledges. In the worst case a value changes just after a capture. The ring takes the old value (4R), the request falls (4C), the acknowledge falls and stays low for at least 32 core cycles before it can rise again, max(4R + 4C, 32C), and the ring then takes the new value (4R). The ring's copy is therefore at most 8R + 4C + max(4R + 4C, 32C) old. The specification asks for the 32-cycle low time after a core reset, and we count it in every exchange, because the simulated latency grows with the core period as 32 core cycles do: 127.3 ns with the core at 2 ns and 190.3 ns at 4 ns (``make config-latency CONFIG_LATENCY_PERIODS="2 4"``).
+
+.. list-table:: Configuration and status latency by grade
+   :header-rows: 1
+
+   * - Grade
+     - C
+     - Ring to core, bound
+     - Core to ring, bound
+     - Ring to core, simulated
+     - Core to ring, simulated
+   * - 1g0
+     - 1.000 ns
+     - 102.0 ns (102 cycles)
+     - 128.0 ns (128 cycles)
+     - 62.2 ns
+     - 95.8 ns
+   * - 1g1
+     - 0.909 ns
+     - 100.9 ns (111 cycles)
+     - 127.3 ns (140 cycles)
+     - 62.7 ns
+     - 98.0 ns
+
+The simulated columns come from ``make config-latency`` on the RTL of release 1.2, 1,000 frames at each core period with the ring at 10 ns. It writes OFFSETS on every ring edge with the search off and finds the longest time from a write to a frame start that did not yet use it, and it reads FRAME_OFFSETS on every ring edge and times each new value from its frame start. Simulation never goes metastable, so these figures stay below the bounds by about one receiving period per crossing and by the phases that the runs did not meet. The target fails when a figure exceeds its bound.
+
+Both bounds stay under 200 cycles at both grades, so the testbench holds every run to 200 ``clk`` cycles at whatever period it runs. The core-to-ring bound reaches 200 cycles at a ring period of 16 core periods (16 ns at 1g0, 14.5 ns at 1g1), the same bound that Integration notes, section Ring clock bound, draws from the core's 32-cycle acknowledge. A slower ring clock needs a new limit.
 
 Where requests meet
 -------------------

@@ -122,7 +122,61 @@ class Search(unittest.TestCase):
                 self.assertGreater(len(set(chosen[t])), 1)
 
 
+class SearchCase(unittest.TestCase):
+    """The committed search case against a search whose fourth own TX has Q bit 9 stuck at 1."""
+
+    CASE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "search", "ingress.hex")
+
+    def doppler0(self, range_bin):
+        """Doppler 0 vectors of every transceiver and RX, shape (4, 4 RX, 2 IQ, 16), from the case's ingress."""
+        with open(self.CASE) as lines:
+            words = [line.strip() for line in lines if not line.startswith("//")]
+        vectors = np.zeros((4, 4, 2, 16), dtype=np.int64)
+        for r in range(4):
+            for b in range(4):
+                word = int(words[512 * range_bin + 128 * r + b], 16)
+                for t in range(4):
+                    for k in range(4):
+                        sample = (word >> (128 * t + 32 * k)) & 0xFFFFFFFF
+                        for iq in range(2):
+                            value = (sample >> (16 * iq)) & 0xFFFF
+                            vectors[t, r, iq, 4 * b + k] = value - (value >> 15 << 16)
+        return vectors
+
+    def searches(self, vectors):
+        """Winner of each transceiver with the search as specified, and with the stuck bit."""
+        found = []
+        stuck = []
+        for t in range(4):
+            rows = list(model.CODE_ROWS[4 * t:4 * t + 4])
+            energies = []
+            forced = []
+            for o in range(16):
+                x = model.hadamard(model.rotate(vectors[t], o))[..., rows]
+                energies.append(int(np.sum(x ** 2)))
+                x[:, 1, 3] |= 1 << 9
+                forced.append(int(np.sum(x ** 2)))
+            found.append(model.winner(energies))
+            stuck.append(model.winner(forced))
+        return found, stuck
+
+    def test_stuck_bit_moves_every_offset_of_the_last_range_bin(self):
+        cube = np.zeros(stimulus.CUBE_SHAPE, dtype=np.int64)
+        cube[:, :, 0] = self.doppler0(4)
+        found, stuck = self.searches(self.doppler0(4))
+        self.assertEqual(found, model.search(cube))
+        for t in range(4):
+            self.assertNotEqual(stuck[t] % 8, found[t], f"transceiver {t}")
+
+    def test_earlier_range_bins_do_not_see_the_stuck_bit(self):
+        for range_bin in range(4):
+            found, stuck = self.searches(self.doppler0(range_bin))
+            self.assertEqual([o % 8 for o in stuck], found, f"range bin {range_bin}")
+
+
 class Scale(unittest.TestCase):
+
+    LOW = -32767 if model.SYMMETRIC_SATURATION else -32768
 
     def test_examples_of_the_interface(self):
         self.assertEqual(list(model.scale([6, 10, -6, -10], 2)), [2, 2, -2, -2])
@@ -132,7 +186,7 @@ class Scale(unittest.TestCase):
         x = np.arange(-(1 << 19), 1 << 19, dtype=np.int64)
         for shift in range(8):
             s = min(shift, 4)
-            reference = np.clip(np.rint(x / float(1 << s)), -32768, 32767).astype(np.int64)
+            reference = np.clip(np.rint(x / float(1 << s)), self.LOW, 32767).astype(np.int64)
             self.assertTrue(np.array_equal(model.scale(x, shift), reference), f"shift {shift}")
 
     def test_ties_at_every_shift(self):
@@ -146,11 +200,22 @@ class Scale(unittest.TestCase):
                     self.assertEqual(int(model.scale(x, shift)), expected, f"x {x} shift {shift}")
 
     def test_saturation_at_both_ends(self):
-        cases = [(0, 40000, 32767), (0, -40000, -32768), (0, 32767, 32767), (0, -32768, -32768),
-                 (1, 65535, 32767), (1, -65537, -32768), (2, 131070, 32767), (2, -131074, -32768),
-                 (3, 262140, 32767), (3, -262152, -32768), (3, -262148, -32768),
-                 (4, 524280, 32767), (4, 524264, 32766), (4, -524288, -32768), (7, 524280, 32767)]
+        cases = [(0, 40000, 32767), (0, -40000, self.LOW), (0, 32767, 32767), (0, -32768, self.LOW),
+                 (1, 65535, 32767), (1, -65537, self.LOW), (2, 131070, 32767), (2, -131074, self.LOW),
+                 (3, 262140, 32767), (3, -262152, self.LOW), (3, -262148, self.LOW),
+                 (4, 524280, 32767), (4, 524264, 32766), (4, -524288, self.LOW), (7, 524280, 32767)]
         for shift, x, expected in cases:
+            self.assertEqual(int(model.scale(x, shift)), expected, f"x {x} shift {shift}")
+
+    def test_lower_limit_of_each_build(self):
+        # shift, X, base build, ECO 1
+        cases = [(0, -32769, -32768, -32767), (0, -32768, -32768, -32767), (0, -32767, -32767, -32767),
+                 (1, -65537, -32768, -32767), (1, -65535, -32768, -32767), (1, -65534, -32767, -32767),
+                 (2, -131070, -32768, -32767), (2, -131066, -32766, -32766), (3, -262140, -32768, -32767),
+                 (4, -524288, -32768, -32767), (4, -524280, -32768, -32767), (4, -524272, -32767, -32767),
+                 (4, -524264, -32766, -32766), (4, -524256, -32766, -32766), (7, -524280, -32768, -32767)]
+        for shift, x, base, eco1 in cases:
+            expected = eco1 if model.SYMMETRIC_SATURATION else base
             self.assertEqual(int(model.scale(x, shift)), expected, f"x {x} shift {shift}")
 
     def test_crafted_vectors_reach_ties_and_limits(self):
@@ -165,9 +230,9 @@ class Scale(unittest.TestCase):
                 y = model.scale(x, s)
                 self.assertTrue(np.any((y == 32767) & (x > 32767 << s)), f"shift {s}")
                 if s < 4:
-                    self.assertTrue(np.any((y == -32768) & (x < -32768 << s)), f"shift {s}")
+                    self.assertTrue(np.any((y == self.LOW) & (x < -32768 << s)), f"shift {s}")
                 else:
-                    self.assertTrue(np.any(y == -32768))
+                    self.assertTrue(np.any(y == self.LOW))
 
 
 class Decode(unittest.TestCase):
@@ -190,7 +255,7 @@ class Decode(unittest.TestCase):
                     q, rem = divmod(total, 8)
                     if rem > 4 or (rem == 4 and q % 2):
                         q += 1
-                    self.assertEqual(beats[m, j, iq], max(-32768, min(32767, q)))
+                    self.assertEqual(beats[m, j, iq], max(Scale.LOW, min(32767, q)))
 
     def test_ingress_order(self):
         rng = np.random.default_rng(17)
