@@ -32,7 +32,7 @@ $(CHECKS_DIR)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
 netlist_sources = $(if $(CELL_MODELS),$(1) sim/fakeram7_256x256.sv $(2) $(CELL_MODELS) $(CELL_COPIES),$(error no cell models in $(CELL_MODEL_DIR)))
 
 # RTL: design.json's files and the models of sim/
-RTL_SOURCES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(error no file list in design.json))
+RTL_SOURCES = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(or $(DESIGN_JSON),design.json)"))["files"]))' 2>/dev/null),$(error no file list in $(or $(DESIGN_JSON),design.json)))
 RTL_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x256.sv
 
 # scan shift on the latest scan-inserted netlist
