@@ -10,14 +10,28 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE); known grades: $(GRADES))
 endif
 export GRADE
-BUILD := $(if $(filter 1g0,$(GRADE)),build,build/$(GRADE))
-SIGNOFF_CONFIG ?= $(if $(filter 1g0,$(GRADE)),signoff/mimo_dec.toml,signoff/mimo_dec_$(GRADE).toml)
+BASE_BUILD := $(if $(filter 1g0,$(GRADE)),build,build/$(GRADE))
+
+# metal-only ECO: empty for the base, or eco1 (symmetric saturation)
+# An ECO builds in a folder inside its grade's and starts from that grade's
+# routed base. Its sources are a copy of the base's with eco/ECO/*.patch
+# applied, in build/ECO_src, shared by the grades.
+ECOS := eco1
+ECO ?=
+ifneq ($(filter-out $(ECOS),$(ECO)),)
+$(error ECO is $(ECO); known ECOs: $(ECOS))
+endif
+export ECO
+BUILD := $(if $(ECO),$(BASE_BUILD)/$(ECO),$(BASE_BUILD))
+SIGNOFF_CONFIG ?= signoff/mimo_dec$(if $(filter 1g1,$(GRADE)),_1g1)$(if $(ECO),_eco).toml
+DESIGN_JSON := $(if $(ECO),eco/$(ECO)/design.json,design.json)
+ECO_SRC := build/$(ECO)_src
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 PYTHON_EXE ?= python3
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_FILES := $(if $(ECO),$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
@@ -81,6 +95,7 @@ vectors:
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
+BASE_FINAL_DIR := $(BASE_BUILD)/final
 PLACE_DIR := $(BUILD)/place
 EQUIV_DIR := $(BUILD)/equiv
 EARLY_DIR := $(BUILD)/early
@@ -122,6 +137,13 @@ $(SYNTH_DIR)/mimo_dec.v: $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/stages
 	$(call run_synth,$(SYNTH_DIR))
 	cat $(SYNTH_DIR)/results.rpt
+
+ifeq ($(ECO),)
+
+# the base has no patched sources
+.PHONY: eco-src
+eco-src:
+	@true
 
 # floorplan, pins, power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/mimo_dec.v $(FUNC_SDC) flow/setup.tcl flow/rc.tcl \
@@ -183,6 +205,47 @@ $(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.md5
 	$(FINAL_RUN)
 	cat $(FINAL_DIR)/summary.rpt
 
+else
+
+# ECO sources: the base's with the ECO's patches applied
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := rtl tb model sim design.json
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES:$(ECO_SRC)/%=%) $(wildcard tb/* model/*.py sim/*.sv) design.json
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r $(ECO_COPIED) $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+$(RTL_FILES): $(ECO_SRC)/applied
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+# the ECO on the grade's routed base: the patch on spare cells, routing of
+# the changed nets alone with every other wire held, and the final database
+ECO_PATCH_DIR := $(BUILD)/patch
+ECO_ROUTE_DIR := $(BUILD)/route
+ECO_INPUTS := $(BASE_FINAL_DIR)/final.def $(FUNC_SDC) flow/setup.tcl flow/rc.tcl flow/eco_patch.tcl flow/$(ECO).tcl \
+  flow/eco_route.tcl flow/eco_splice.py flow/eco_route_check.tcl flow/check_eco_wires.py flow/eco_final.tcl flow/clock_report.tcl
+ECO_PATCH_RUN = $(call run_pnr,flow/$(ECO).tcl,$(ECO_PATCH_DIR),DB=$(BASE_FINAL_DIR)/final.odb)
+
+$(FINAL_DIR)/inputs.md5: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(ECO_PATCH_RUN))
+
+$(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.md5
+	rm -rf $(ECO_PATCH_DIR) $(ECO_ROUTE_DIR) && mkdir -p $(ECO_PATCH_DIR) $(FLOORPLAN_DIR)
+	cp $(BASE_BUILD)/floorplan/floorplan.def $(FLOORPLAN_DIR)/floorplan.def
+	$(ECO_PATCH_RUN) || { tail -5 $(ECO_PATCH_DIR)/$(ECO).log; exit 1; }
+	cat $(ECO_PATCH_DIR)/summary.rpt
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_BASE_DEF=$(BASE_FINAL_DIR)/final.def \
+	  ECO_PATCHED_DEF=$(ECO_PATCH_DIR)/patched.def ECO_CHANGED_NETS=$(ECO_PATCH_DIR)/changed_nets.txt
+	$(call run_pnr,flow/eco_final.tcl,$(FINAL_DIR),ROUTED_DEF=$(ECO_ROUTE_DIR)/routed.def)
+	cp $(ECO_ROUTE_DIR)/routed.def $@
+	cat $(FINAL_DIR)/summary.rpt
+
+endif
+
 # GDS: the final DEF with the kit's cell layouts; the SRAM has no layout in
 # the kit and keeps its LEF pins
 $(FINAL_DIR)/mimo_dec.gds: $(FINAL_DIR)/final.def flow/merge_gds.py
@@ -219,7 +282,19 @@ SIGNOFF_RUN ?= full
 # Every part runs even after another has failed, and the target fails if
 # any of them did. The views are built first, since two of sign-off's faults
 # damage them and their check must pass on the clean copy.
-signoff: $(FINAL_DIR)/mimo_dec.gds
+# Without ECO, signoff signs off the base and then every ECO of the grade.
+ifeq ($(ECO),)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	for eco in $(ECOS); do $(MAKE) --no-print-directory signoff-level ECO=$$eco || status=1; done; \
+	exit $$status
+else
+signoff: signoff-level
+endif
+
+.PHONY: signoff-level
+signoff-level: $(FINAL_DIR)/mimo_dec.gds
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \

@@ -5,6 +5,7 @@ design = "design.json"
 [vars]
 build = "build"
 grade = "1g0"
+eco = ""
 
 [files]
 synth = "$build/synth/mimo_dec.v"

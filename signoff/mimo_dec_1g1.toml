@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 build = "build/1g1"
 grade = "1g1"
+eco = ""
 
 [files]
 synth = "$build/synth/mimo_dec.v"
@@ -22,14 +23,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # the workload at the grade's core period
-# The bench rounds its range-bin figure up from a mean of gaps in cycles,
-# each a time divided by period_ns, so at some periods the floating-point
-# error of that division reads a range bin of 512 cycles as 513: at 0.909
-# and 0.908 ns it does, at 0.904 ns it does not (simulated on the RTL). The
-# workload therefore runs at 0.904 ns, 0.55% under the signed-off period,
-# which counts 0.55% more clock and switching power, not less.
 [power]
-workload = "test=workload +period_ns=0.904"
+workload = "test=workload +period_ns=0.909"
 
 # the goals of release 1.1, with logic and clock power scaled with the clock
 

@@ -62,7 +62,7 @@ needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
 [[fault]]
 name = "scan_enable_cut"
 build = "python3 tests/faults/cut_scan_enable.py --netlist $build/final/mimo_dec.v"
-command = "make scan-shift GRADE=$grade"
+command = "make scan-shift GRADE=$grade ECO=$eco"
 says = "SCAN FAIL"
 needs = ["$build/final/mimo_dec.v"]
 
@@ -91,7 +91,7 @@ says = "word written twice"
 [[fault]]
 name = "abstract_pin_dropped"
 build = "python3 tests/faults/drop_lef_pin.py --lef $build/views/mimo_dec.lef"
-command = "make views-check GRADE=$grade"
+command = "make views-check GRADE=$grade ECO=$eco"
 says = "1 missing from the abstract ['ring_out_valid']"
 needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/views/mimo_dec_fast.lib",
   "$build/views/mimo_dec_shift_slow.lib", "$build/views/mimo_dec_shift_fast.lib",
@@ -101,7 +101,7 @@ needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/
 [[fault]]
 name = "model_cell_renamed"
 build = "python3 tests/faults/rename_lib_cell.py --lib $build/views/mimo_dec_slow.lib"
-command = "make views-check GRADE=$grade"
+command = "make views-check GRADE=$grade ECO=$eco"
 says = "VIEWS FAIL: $build/views/mimo_dec_slow.lib does not read back"
 needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/views/mimo_dec_fast.lib",
   "$build/views/mimo_dec_shift_slow.lib", "$build/views/mimo_dec_shift_fast.lib",
@@ -112,7 +112,7 @@ needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/
 [[fault]]
 name = "final_gate_changed"
 build = "python3 tests/faults/and_to_or.py --netlist $build/final/mimo_dec.v"
-command = "make equiv-verdict GRADE=$grade"
+command = "make equiv-verdict GRADE=$grade ECO=$eco"
 says = "EQUIV FAIL: $build/final/mimo_dec.v differs from the RTL"
 needs = ["$build/final/mimo_dec.v", "$build/synth/mimo_dec.v",
   "$build/synth/stages/adders.v",
@@ -129,19 +129,24 @@ needs = ["$build/final/mimo_dec.v", "$build/synth/mimo_dec.v",
   "$build/synth/stages/tidied.v"]
 
 # design review R1, R3 and D1
+# The bench of an ECO reads the patched copy of the sources, which the build
+# step makes again from the faulty tree (for the base it does nothing).
 [[fault]]
 name = "natural_rows"
 patch = "tests/faults/r1_natural_rows.patch"
+build = "make eco-src ECO=$eco"
 fails = "bench:run/test=lags"
 
 [[fault]]
 name = "stall_without_reread"
 patch = "tests/faults/r3_stall_no_reread.patch"
+build = "make eco-src ECO=$eco"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
 name = "tlast_resync"
 patch = "tests/faults/d1_tlast_resync.patch"
+build = "make eco-src ECO=$eco"
 fails = "bench:run/test=tlast"
 
 # spare cells: a cluster missing from the layout
@@ -151,3 +156,10 @@ build = "python3 tests/faults/drop_spare_cluster.py --def $build/final/final.def
 command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7"
 says = "spare clusters 46 of 47 (missing: ['spare_x05y06'])"
 needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
+
+# review finding F3: a range bin of 513 cycles
+[[fault]]
+name = "rangebin_extra_cycle"
+patch = "tests/faults/f3_rangebin_extra_cycle.patch"
+build = "make eco-src ECO=$eco"
+fails = "bench:run/test=workload"

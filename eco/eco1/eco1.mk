@@ -3,7 +3,7 @@
 
 # The ECO 1 bench reads its cases from this folder, relative to the project root.
 ECO1_SRC := build/eco1_src
-ECO1_DIR := build/eco1
+ECO1_DIR := build/eco1_test
 ECO1_DESIGN_FILES = $(addprefix $(ECO1_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))' 2>/dev/null))
 ECO1_PROBE_RUN := scale
 
