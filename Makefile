@@ -282,6 +282,15 @@ SIGNOFF_RUN ?= full
 # Every part runs even after another has failed, and the target fails if
 # any of them did. The views are built first, since two of sign-off's faults
 # damage them and their check must pass on the clean copy.
+# picture of an ECO layout, with the changed nets and the spares in use
+.PHONY: eco-picture
+eco-picture:
+	@test -n "$(ECO)" || { echo "eco-picture: set ECO"; exit 1; }
+	python3 flow/eco_picture.py --def $(FINAL_DIR)/final.def $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --nets $(ECO_PATCH_DIR)/changed_nets.txt --spares $(ECO_PATCH_DIR)/spares.rpt \
+	  --out $(FINAL_DIR)/eco.svg
+	convert $(FINAL_DIR)/eco.svg -resize 1280x $(FINAL_DIR)/eco.png
+
 # Without ECO, signoff signs off the base and then every ECO of the grade.
 ifeq ($(ECO),)
 signoff:
