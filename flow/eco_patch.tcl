@@ -178,8 +178,61 @@ proc eco_min_to_next {name registers {pin QN}} {
   eco_connect $oai Y $bit0
   eco_connect $inv A $bit0
   eco_connect $inv Y $next
+  # A buffer or inverter on q0 that also feeds a scan input stays on q0,
+  # so that the chain never runs through the patch, and its functional
+  # loads move to a spare of the same kind on q0'.
   foreach iterm $loads {
-    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $next
+    set inst [$iterm getInst]
+    set type [eco_repeater_type $inst]
+    set out [expr {$type eq "" ? "NULL" : [[$inst findITerm Y] getNet]}]
+    if {$out eq "NULL" || ![eco_feeds_scan $out]} {
+      eco_connect $inst [[$iterm getMTerm] getName] $next
+      continue
+    }
+    set twin [eco_take $type $x $y]
+    set twin_net [eco_new_net ${name}_q0_[string tolower $type]]
+    eco_connect $twin A $next
+    eco_connect $twin Y $twin_net
+    foreach load [eco_functional_loads $out] {
+      set load_type [eco_repeater_type [$load getInst]]
+      if {$load_type ne "" && [eco_feeds_scan [[[$load getInst] findITerm Y] getNet]]} {
+        continue
+      }
+      eco_connect [$load getInst] [[$load getMTerm] getName] $twin_net
+    }
   }
   return $next
+}
+
+# INV or BUF2 for a buffer or inverter cell, else empty
+proc eco_repeater_type {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match INV* $master]} {
+    return INV
+  }
+  if {[string match BUF* $master]} {
+    return BUF2
+  }
+  return ""
+}
+
+# whether a net reaches a scan input, directly or through buffers and
+# inverters (the hold buffers of a chain)
+proc eco_feeds_scan {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 16} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[eco_repeater_type $inst] ne "" && [eco_feeds_scan [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }

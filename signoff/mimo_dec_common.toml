@@ -70,6 +70,7 @@ needs = ["$build/final/mimo_dec.v"]
 [[fault]]
 name = "error_stop_without_reset"
 patch = "tests/faults/xprop_error_stop_reset.patch"
+build = "make eco-src ECO=$eco"
 command = "make xprop-rtl"
 says = "XPROP FAIL: a control output was unknown after reset"
 
@@ -77,6 +78,7 @@ says = "XPROP FAIL: a control output was unknown after reset"
 [[fault]]
 name = "egress_stages"
 patch = "tests/faults/latency_egress_stages.patch"
+build = "make eco-src ECO=$eco"
 command = "make latency"
 says = "LATENCY FAIL: 9 cycles from read to egress, limit 8"
 

@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 780
+max = 781
 
 # the goals of the grade's base
 
