@@ -178,30 +178,39 @@ proc eco_min_to_next {name registers {pin QN}} {
   eco_connect $oai Y $bit0
   eco_connect $inv A $bit0
   eco_connect $inv Y $next
-  # A buffer or inverter on q0 that also feeds a scan input stays on q0,
-  # so that the chain never runs through the patch, and its functional
-  # loads move to a spare of the same kind on q0'.
-  foreach iterm $loads {
+  # The buffers and inverters on q0 that lead to a scan input (a chain's
+  # hold buffers, or an inverter that also drives the egress) stay where
+  # they are, so that the chain never runs through the patch. Every other
+  # load on their nets moves to q0', through a spare inverter where the
+  # path to it inverts.
+  eco_move_loads $name $q(0) $next 0 $x $y
+  return $next
+}
+
+proc eco_move_loads {name net next inverted x y} {
+  global eco_inverted
+  foreach iterm [eco_functional_loads $net] {
     set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set type [eco_repeater_type $inst]
-    set out [expr {$type eq "" ? "NULL" : [[$inst findITerm Y] getNet]}]
-    if {$out eq "NULL" || ![eco_feeds_scan $out]} {
+    if {$type ne "" && [eco_feeds_scan [[$inst findITerm Y] getNet]]} {
+      eco_move_loads $name [[$inst findITerm Y] getNet] $next [expr {$inverted ^ ($type eq "INV")}] $x $y
+      continue
+    }
+    if {!$inverted} {
       eco_connect $inst [[$iterm getMTerm] getName] $next
       continue
     }
-    set twin [eco_take $type $x $y]
-    set twin_net [eco_new_net ${name}_q0_[string tolower $type]]
-    eco_connect $twin A $next
-    eco_connect $twin Y $twin_net
-    foreach load [eco_functional_loads $out] {
-      set load_type [eco_repeater_type [$load getInst]]
-      if {$load_type ne "" && [eco_feeds_scan [[[$load getInst] findITerm Y] getNet]]} {
-        continue
-      }
-      eco_connect [$load getInst] [[$load getMTerm] getName] $twin_net
+    if {![info exists eco_inverted($name)]} {
+      set twin [eco_take INV $x $y]
+      set eco_inverted($name) [eco_new_net ${name}_q0_n]
+      eco_connect $twin A $next
+      eco_connect $twin Y $eco_inverted($name)
     }
+    eco_connect $inst [[$iterm getMTerm] getName] $eco_inverted($name)
   }
-  return $next
 }
 
 # INV or BUF2 for a buffer or inverter cell, else empty

@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 788
+max = 786
 
 # the goals of the grade's base
 
