@@ -164,3 +164,53 @@ Release 1.2 adds speed grade 1g1, the same block at a core period of 0.909 ns, a
      - medium
      - The squarers are written as a carry-save tree in gates (``mdec_square_sum``), which synthesis keeps, so the comparison is a full proof (record "Run r20"), at 7% more cells.
      - Sign-off's rtl check in both grades (r21, r22): 8,428 of 8,428 registers proved.
+
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers of both grades and makes ECO 1 (symmetric saturation) on them as a metal-only change. The plan for it was reviewed before the spare plan was fixed, and the findings of the release 1.2 review that were left open are closed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Copying the changed registers' fan-in cones from the new netlist brings the shifter, rounding and compare of every scaled value, about 3,000 gates, against about 1,000 spares; a plan spread evenly gives the scale band only 15 to 20 4-input spares.
+     - high
+     - The ECO stage builds the patch on the base's own nets, found by register name and pin: seven gates a value, 224 at each grade. The spare plan is sized for three classes of fix, with a value kit of eight gates at each value of the scale, search and ingress registers (specification, section Spare cells).
+     - The plan's derivation (r28); the ECO record's spare use by cluster (record "ECO 1"); sign-off's equiv and rtl items on the ECO layouts (r31, r32).
+   * - P2
+     - With the testbench locked, the bench fix and the ECO's cases would fail the lock; a lock item run on a patched copy would find the locked RTL changed.
+     - high
+     - The RTL is locked and the bench unlocked. Every configuration runs from the project root, and the ECO configurations name the patched sources in ``build/eco1_src`` through their own design file (``eco/eco1/design.json``).
+     - Sign-off's lock item on all four configurations, in CI and in r29 to r32.
+   * - P3
+     - A spare flop added after global placement is neither a scan flop nor stitched, and a dont_touch flop stops the tree builder.
+     - high
+     - The plan has no spare flops (specification, section Spare cells, which says what a register fix would need). The patch keeps the scan input on the registers' QN nets, so the chains keep their order and length.
+     - The scan shift simulation and the chain tracer on the ECO netlists; sign-off's frozen clock_tree item (r31, r32).
+   * - P4
+     - The router also reroutes neighbours and clock trunks, so about 500 new pin connections beside the egress registers could move the clock latency, skew and hold, and change every mask.
+     - medium
+     - Only the changed nets are routed, with every other net held as special wiring (record "Run r27"). A goal holds ``nets_rerouted`` to the stage's own count, and ``flow/check_eco_wires.py`` holds every clock net's wiring equal to the base's.
+     - The goal in each ECO configuration (781 at 1g0, 786 at 1g1); the wiring check, with its fault ``clock_wire_moved`` and ``make eco-wires-probe``.
+   * - P5
+     - Without resizing or new buffers, a patch on distant spares adds three or four gate levels and long wires to the scale stage's paths; at 1g1 nothing could mend a miss.
+     - high
+     - The class-one fix was estimated at SS on placed trials before the plan was fixed (r28). The scale registers' inputs keep 37 to 43 ps, so the fix goes behind them, where over 500 ps remain; all spares are LVT and every cluster holds buffers.
+     - Sign-off's slack on each ECO layout (r31, r32); worst setup through the patch +376.2 ps at 1g0 and +158.7 ps at 1g1 in the flow's extracted timing.
+   * - F3
+     - The bench's range-bin figure divided times by the period in floating point, so grade 1g1's workload ran at 0.904 ns instead of 0.909 ns. A second cause was found on the way: halving 0.909 ns gave two 455 ps phases, so the clock ran at 0.910 ns.
+     - low
+     - The bench counts cycles in integers, and its clock phases are whole picoseconds that add up to the period. Every workload now runs at its grade's signed-off period.
+     - The fault ``rangebin_extra_cycle`` (one lost cycle per range bin fails the workload run with ``rangebin_cycles 513 exceeds 512``); sign-off's power check at 1g1 (r30, r32).
+   * - M1
+     - A mutant survived the bench: Q bit 9 of each transceiver's fourth own TX stuck at 1 at the search's squarer input (28 of 30 caught).
+     - medium
+     - A fifth range bin in the search case, generated with the model, on which that bit decides every transceiver's winner.
+     - Sign-off's mutants item (r29 to r32); two model tests on the committed case. The search clock gate held open still survives and stays argued: the bench has no outcome to check it against.

@@ -5,6 +5,38 @@ Integration notes
 
 This page describes release 1.2, which comes in two speed grades with the same RTL (that of f9d8dd2), the same pins and the outline frozen in release 1.0. In grade 1g0 ``clk`` runs at 1.0 GHz, and in grade 1g1 at 1.1 GHz (0.909 ns). Both grades were laid out anew for release 1.2. The text holds for both grades, and its figures are grade 1g0's, whose ``final.def`` has the md5 a490eb47d3fdc3b346ba240d43bce9f9 and was passed by sign-off run r21. Section Speed grade 1g1 gives the figures of grade 1g1, whose ``final.def`` has the md5 6ac0625af46ea2db42418cb9d4a210e6 and was passed by sign-off run r22. Figures marked r21 or r22 are sign-off's. The others were read from the files that the final stage wrote for each layout under ``build/final`` and ``build/1g1/final``, or from a report made on them, and each table or sentence names its file. A figure of release 1.1 (the layout of run r15) is given only for comparison and is marked as such.
 
+Release 1.3
+-----------
+
+The product of release 1.3 is the ECO 1 layout of each grade: grade 1g0's ``build/eco1/final/final.def`` (md5 c0153ea3be3dfef6df36b5af2a77d06c, sign-off run r31) and grade 1g1's ``build/1g1/eco1/final/final.def`` (md5 23eb677a36d9d79693e33e7cb6a35f7d, run r32). Its hand-off views are built from those databases with ``make views ECO=eco1`` (and ``GRADE=1g1``) into ``build/eco1/views`` and ``build/1g1/eco1/views``, and the views note describes them.
+
+At the ports, ECO 1 changes one thing: an egress sample that the base would send as -32768 (16'h8000) leaves as -32767 (16'h8001), in I and Q alike (Interface of mimo_dec, section Scaling). The base layers carry 1,614 spare cells, and ECO 1 is wired in metal alone, so the PINS and SPECIALNETS sections of both ECO DEFs are identical to those of release 1.2, and so are the outline, the pins and the supply straps. The sections below keep release 1.2's figures (runs r21 and r22) unless a sentence names a release 1.3 run. The release 1.3 figures that the parent uses, from the sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - r31
+     - r32
+   * - clock_latency_ns (worst mean arrival at the port registers)
+     - 0.312
+     - 0.293
+   * - clk arrival at SS and FF (ns)
+     - 0.307 and 0.193
+     - 0.293 and 0.185
+   * - ring_clk arrival at SS and FF (ns)
+     - 0.312 and 0.183
+     - 0.293 and 0.173
+   * - setup and hold slack (ps)
+     - +44.0 and +6.9
+     - +19.9 and +1.5
+   * - power at TT, SRAMs included (mW)
+     - 80.7
+     - 88.6
+   * - static IR drop, worst rail
+     - 1.44%
+     - 1.67%
+
 Outline
 -------
 

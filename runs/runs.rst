@@ -307,3 +307,94 @@ Records: ``r18_speed_grade_analysis.rst`` (r18 and the first layouts t1 and t2),
 r20 ran sign-off's RTL comparison, with power and the function checks at 1g0, on layouts of d42254d and of f9d8dd2 at both speed grades. With the search's squarers written in gates the comparison proves all 8,428 registers, and at 1g1 the layout misses setup by 2.2 ps at the ingress ports. Record: "Run r20: a full proof of the RTL comparison at the search's squarers".
 
 r26 is the third clean clone of 5701e89 at 1g1. The first attempt was stopped by the machine running out of memory, with three sign-off runs at once, after sign-off's gatesim item; the second lost all eleven faults when the disk holding the faults' project copies filled up. Both had rebuilt the same DEF; the third ran alone.
+
+Release 1.3
+-----------
+
+Base layouts with spare cells at both grades, and ECO 1 on them (``signoff/mimo_dec_eco.toml``, ``signoff/mimo_dec_1g1_eco.toml``). Figures are sign-off's, from each run's report.json; excerpts ``r29_signoff_excerpt.txt`` to ``r32_signoff_excerpt.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade, layout
+     - clock_latency_ns
+     - clock_skew_ns
+     - Logic and clock power, TT (mW)
+     - WNS setup, SS (ps)
+     - Hold, worst corner (ps)
+     - Verdict
+   * - r27 ECO routing on release 1.2's 1g0 layout, 703 stand-in nets
+     - 1g0, release 1.2
+     -
+     -
+     -
+     -
+     -
+     - 0 router violations, 0 DRC, no clock net changed (record r27)
+   * - r28 spare plan and estimate on placed trials
+     - both, placed
+     -
+     -
+     -
+     - +15.8 and +18.0 at placement
+     -
+     - plan fixed (record r28)
+   * - r29 whole sign-off with --record at cc818da
+     - 1g0 base
+     - 0.312
+     - 0.040
+     - 26.71
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 29 checks
+   * - r30 whole sign-off with --record at cc818da
+     - 1g1 base
+     - 0.293
+     - 0.035
+     - 29.39
+     - +19.8
+     - +0.9 (FF)
+     - SIGNOFF PASS, 29 checks
+   * - r31 first attempt, at cc818da
+     - 1g0 ECO, chain through the patch
+     -
+     -
+     -
+     - +44.0
+     - +6.9
+     - SIGNOFF FAIL: faults (the chain tracers failed on the clean copy, two faults not caught with ECO set)
+   * - r31 second attempt, at a26b78b
+     - 1g0 ECO, one value behind hold buffers
+     -
+     -
+     -
+     -
+     -
+     - stopped after equiv, rtl and gatesim failed on ``u_egress.m_axis_tdata[400]``
+   * - r32 first run, at a26b78b
+     - 1g1 ECO of a26b78b
+     - 0.293
+     - 0.035
+     - 29.61
+     - +19.7
+     - +1.7 (FF)
+     - SIGNOFF PASS, 30 checks; not taken, since 7a7487e changed the patch script
+   * - r31 whole sign-off with --record at 7a7487e
+     - 1g0 ECO 1
+     - 0.312
+     - 0.040
+     - 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 30 checks; nets rerouted 781, cells added 0, moved 0
+   * - r32 whole sign-off with --record at 7a7487e
+     - 1g1 ECO 1
+     - 0.293
+     - 0.035
+     - 29.61
+     - +19.9
+     - +1.5 (FF)
+     - SIGNOFF PASS, 30 checks; nets rerouted 786, cells added 0, moved 0
+
+Record of the ECO: ``r31_eco1.rst``. The base runs' ``make signoff-level`` ended with an error after sign-off's PASS, because the views note's layout table did not yet list their layouts (``flow/views_doc.py``); the table was completed at a26b78b.

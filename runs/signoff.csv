@@ -33,6 +33,23 @@ mimo_dec_1g1,setup_slack_ns,0.019782
 mimo_dec_1g1,synth_cells,39209
 mimo_dec_1g1,timed_endpoints,39644
 mimo_dec_1g1,wire_length_um,661224
+mimo_dec_1g1_eco,bench_rangebin_cycles,512
+mimo_dec_1g1_eco,bench_search_cycles,274
+mimo_dec_1g1_eco,cell_area_um2,7377.36
+mimo_dec_1g1_eco,core_area_um2,62349
+mimo_dec_1g1_eco,die_area_um2,63462.7
+mimo_dec_1g1_eco,die_aspect,1.59837
+mimo_dec_1g1_eco,excepted_endpoints,114
+mimo_dec_1g1_eco,exceptions,20
+mimo_dec_1g1_eco,hold_slack_ns,0.001509
+mimo_dec_1g1_eco,logic_power_mw,29.6114
+mimo_dec_1g1_eco,max_delays_ns,10.909
+mimo_dec_1g1_eco,period_ns,0.909
+mimo_dec_1g1_eco,power_mw,88.6124
+mimo_dec_1g1_eco,setup_slack_ns,0.019895
+mimo_dec_1g1_eco,synth_cells,39254
+mimo_dec_1g1_eco,timed_endpoints,39644
+mimo_dec_1g1_eco,wire_length_um,670421
 mimo_dec_eco,bench_rangebin_cycles,512
 mimo_dec_eco,bench_search_cycles,274
 mimo_dec_eco,cell_area_um2,7281.54
@@ -42,11 +59,11 @@ mimo_dec_eco,die_aspect,1.59837
 mimo_dec_eco,excepted_endpoints,114
 mimo_dec_eco,exceptions,20
 mimo_dec_eco,hold_slack_ns,0.006883
-mimo_dec_eco,logic_power_mw,26.892
+mimo_dec_eco,logic_power_mw,26.8934
 mimo_dec_eco,max_delays_ns,11
 mimo_dec_eco,period_ns,1
-mimo_dec_eco,power_mw,80.7258
+mimo_dec_eco,power_mw,80.7271
 mimo_dec_eco,setup_slack_ns,0.043976
 mimo_dec_eco,synth_cells,38421
 mimo_dec_eco,timed_endpoints,39644
-mimo_dec_eco,wire_length_um,659241
+mimo_dec_eco,wire_length_um,659253

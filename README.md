@@ -2,11 +2,65 @@
 
 `mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
 
-![Routed layout of grade 1g0, release 1.2, as written by the final stage (flow/image.tcl) for the layout of run r21 and scaled to 1280 pixels](doc/layout.png)
+![Routed base of grade 1g0, release 1.3, as written by the final stage (flow/image.tcl) for the layout of run r29 and scaled to 1280 pixels](doc/layout.png)
 
-![Routed layout of grade 1g1, release 1.2, as written by the final stage for the layout of run r22 and scaled to 1280 pixels](doc/layout_1g1.png)
+![Routed base of grade 1g1, release 1.3, for the layout of run r30](doc/layout_1g1.png)
 
-**Status: signed off, release 1.2, both grades.** The whole sign-off runs with `--record` ended SIGNOFF PASS at commit 2a71291: r21 for grade 1g0 (`signoff/mimo_dec.toml`, final DEF md5 a490eb47d3fdc3b346ba240d43bce9f9) and r22 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 6ac0625af46ea2db42418cb9d4a210e6), each with 29 checks passed, among them nine goals and eleven deliberate faults; frozen, antenna, rebuilt and levels had nothing to judge, and record wrote runs/signoff.csv. The release bars and `make signoff` from a clean clone are runs r23 to r26 (section Release 1.2). The open-items list [signoff/pending](signoff/pending) is empty.
+![Grade 1g0 after ECO 1, release 1.3: changed nets yellow, spares in use red, free spares green (flow/eco_picture.py on the layout of run r31)](doc/layout_eco.png)
+
+![Grade 1g1 after ECO 1, release 1.3 (run r32)](doc/layout_1g1_eco.png)
+
+**Status: release 1.3, both grades: base and ECO 1 layouts. Every level signed off.** Release 1.3 puts spare cells into the base layers and makes ECO 1 (symmetric saturation, -32768 leaves as -32767) as a metal-only change on them. The base layouts passed their whole sign-off with `--record` at cc818da: r29 for grade 1g0 (`signoff/mimo_dec.toml`, DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f) and r30 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 8036a31965a7ea7d95765a9cad8d1a09), 29 checks each. The ECO layouts are judged by r31 (`signoff/mimo_dec_eco.toml`, DEF md5 c0153ea3be3dfef6df36b5af2a77d06c) and r32 (`signoff/mimo_dec_1g1_eco.toml`, DEF md5 23eb677a36d9d79693e33e7cb6a35f7d) at 7a7487e. The release bars (`--release`) and `make signoff` from a clean clone were not run for release 1.3 (section Known weaknesses). Release 1.2's table follows in section Release 1.2.
+
+| Target | Limit or goal | 1g0 base (r29) | 1g0 ECO 1 (r31) | 1g1 base (r30) | 1g1 ECO 1 (r32) |
+|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
+| Setup slack, SS, 5% OCV | > 0 | +44.0 ps | +44.0 ps | +19.8 ps | +19.9 ps |
+| Hold slack, worst corner | > 0 | +6.9 ps | +6.9 ps | +0.9 ps | +1.5 ps |
+| `clock_latency_ns` | at most 0.330 | 0.312 | 0.312 | 0.293 | 0.293 |
+| `clock_skew_ns` | at most 0.050 | 0.040 | 0.040 | 0.035 | 0.035 |
+| Logic and clock power, TT | 27.5 mW (1g0), 30.3 mW (1g1) | 26.71 mW | 26.89 mW | 29.39 mW | 29.61 mW |
+| Power, TT (SRAMs) | none | 80.5 mW (53.8) | 80.7 mW (53.8) | 88.4 mW (59.0) | 88.6 mW (59.0) |
+| Static IR drop, worst rail | 3% | 1.44% | 1.44% | 1.67% | 1.67% |
+| Placed cells (synthesized) | about 50,000 | 50,186 (37,656) | 50,186 (38,421) | 50,751 (39,209) | 50,751 (39,254) |
+| Utilization | 46% at the start | 47.7% | 47.7% | 47.9% | 47.9% |
+| Mutants caught (control) | 85% (70%) | 96.7% (100%) | 96.7% (100%) | 96.7% (100%) | 96.7% (100%) |
+| Range bin, search per frame | 512, 512 cycles | 512, 274 | 512, 274 | 512, 274 | 512, 274 |
+| cells added, moved; nets rerouted | 0, 0; the stage's count | - | 0, 0; 781 | - | 0, 0; 786 |
+
+Spares in every base: 1,614 cells (3.2% of the placed cells at 1g0), 153.4 um2, 1.7 uW of leakage at TT. Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure per macro. Grade 1g1's workload now runs at its period, 0.909 ns.
+
+Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure a macro (5 mW at 1.0 GHz, 5.5 mW at 1.1 GHz). Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The bench counts range-bin cycles with a rounding that floating-point error breaks at 0.909 and 0.908 ns, so grade 1g1's workload for power runs at 0.904 ns, 0.55% under its period, which counts more power, not less (review finding F3). The run table and records are in [runs/](runs/), with report excerpts of r02 to r22.
+
+## Release 1.3
+
+Release 1.3 gives both grades spare cells in their base layers and makes the first late change on them as a metal-only ECO. The angle engine negates and conjugates the egress samples for its Doppler phase correction, and -32768 has no 16-bit negation, so from ECO 1 on the scale stage passes -32768 on as -32767 (Interface of mimo_dec, section Scaling). The frozen design's RTL and scripts stay as they are; the ECO is a script on the routed base with its RTL, model, bench and case changes as patches in [eco/eco1/](eco/eco1/), and each ECO has its own sign-off configuration with the grade's limits, a `[frozen]` table and its own goals.
+
+- Spare cells (specification, section Spare cells; run r28): 47 clusters on a 12 x 8 grid over the core, weighted by the cell density around each site, with 61 control kits of 14 LVT gates, 72 value kits of 8 gates at the scale, search and ingress registers, and 184 shared tie cells. They are 1,614 cells, 3.2% of the 50,186 placed cells at 1g0 (r29), 153.4 um2 (2.1% of the cell area, 0.25 points of core utilization) and 1.7 uW of the 1.05 mW leakage at TT. No spare flops: a fix that needs a register is not metal-only. The plan's estimate on placed trials showed that a fix cannot go in front of the scale registers (37 to 43 ps of slack at SS) and fits behind them.
+- ECO 1 ([runs/r31_eco1.rst](runs/r31_eco1.rst)): `make gds ECO=eco1` wires a 7-gate decode behind each scaled value's registers onto the nearest free spares (224 at each grade), routes only the 781 (1g0) and 786 (1g1) changed nets with every other wire held (run r27), and checks that no clock net's wiring changed. The masks of M1 to M7 and V1 to V6 change; M8, M9 and the base layers do not.
+- Bench: cycles are counted in integers, so every workload runs at its grade's period (1g1 at 0.909 ns, finding F3), and a new search case catches the mutant that survived release 1.2 (29 of 30 caught). The configuration latency is derived for both grades (Interface of mimo_dec, section Configuration latency).
+
+How to build each level:
+
+    make signoff                      # grade 1g0: the base, then ECO 1, each with its sign-off run
+    make signoff GRADE=1g1            # grade 1g1 likewise
+    make gds ECO=eco1 [GRADE=1g1]     # ECO 1's layout alone, on the grade's routed base
+    make eco1-test                    # ECO 1's model, cases and bench, and the crossed probes
+
+The figures of release 1.3 are in the table at the top of this page, each from the sign-off run that its column names (r29 and r30 at cc818da, r31 and r32 at 7a7487e).
+
+## Speed grades
+
+One make variable picks the grade, and each grade builds in a folder of its own:
+
+    make signoff                  # grade 1g0, 1.0 GHz: build/, signoff/mimo_dec.toml
+    make signoff GRADE=1g1        # grade 1g1, 1.1 GHz: build/1g1/, signoff/mimo_dec_1g1.toml
+
+The functional constraints take the core period from `GRADE` (one table in constraints/func.sdc), and every bound of one core period follows it. The grades share the RTL, the flow and every floorplan and tree setting; no setting differs between them. The 1g1 limits are the specification's for that grade (signoff/mimo_dec_1g1.limits.toml); what both configurations share stands in signoff/mimo_dec_common.toml. Every make target below takes `GRADE`.
+
+## Release 1.2
+
+Release 1.2 adds grade 1g1, the same function to the cycle at a core period of 0.909 ns in the same outline, and lays grade 1g0 out again on the same RTL and flow. The analysis ([runs/r18_speed_grade_analysis.rst](runs/r18_speed_grade_analysis.rst)) timed release 1.1's layout at 0.909 ns: 473 endpoints missed, in the search's squares and sums, the rotation into the butterflies, the butterflies, the ingress ports (padded for hold beyond need), one search clock-gate enable, and two scan paths between the clocks. A layout made for 0.909 ns with the flow as it stood met every timing item, and SLVT for repair was tried and not taken; no retiming or pipeline stage was needed. The changes:
 
 | Target | Limit or goal | 1g0, release 1.1 (r15 at 620fee2) | 1g0, release 1.2 (r21 at 2a71291) | 1g1, release 1.2 (r22 at 2a71291) |
 |---|---|---|---|---|
@@ -33,21 +87,6 @@
 | Final netlist against the RTL, sign-off's comparison | proof | 140 of 27,999 compare points on random cycles | full proof, 8,428 of 8,428 registers | full proof, 8,428 of 8,428 registers |
 | Layout's FF hold against sign-off's, 20 worst endpoints | 5 ps (make hold-check) | within 1.21 ps (r19) | within 1.60 ps (against r21) | within 1.71 ps (against r22) |
 | Layout's two-corner FF hold against FF alone, register-to-register endpoints | 1 ps (make hold-check) | none differ by 0.01 ps (r19) | none differ by 0.01 ps | none differ by 0.01 ps |
-
-Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure a macro (5 mW at 1.0 GHz, 5.5 mW at 1.1 GHz). Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The bench counts range-bin cycles with a rounding that floating-point error breaks at 0.909 and 0.908 ns, so grade 1g1's workload for power runs at 0.904 ns, 0.55% under its period, which counts more power, not less (review finding F3). The run table and records are in [runs/](runs/), with report excerpts of r02 to r22.
-
-## Speed grades
-
-One make variable picks the grade, and each grade builds in a folder of its own:
-
-    make signoff                  # grade 1g0, 1.0 GHz: build/, signoff/mimo_dec.toml
-    make signoff GRADE=1g1        # grade 1g1, 1.1 GHz: build/1g1/, signoff/mimo_dec_1g1.toml
-
-The functional constraints take the core period from `GRADE` (one table in constraints/func.sdc), and every bound of one core period follows it. The grades share the RTL, the flow and every floorplan and tree setting; no setting differs between them. The 1g1 limits are the specification's for that grade (signoff/mimo_dec_1g1.limits.toml); what both configurations share stands in signoff/mimo_dec_common.toml. Every make target below takes `GRADE`.
-
-## Release 1.2
-
-Release 1.2 adds grade 1g1, the same function to the cycle at a core period of 0.909 ns in the same outline, and lays grade 1g0 out again on the same RTL and flow. The analysis ([runs/r18_speed_grade_analysis.rst](runs/r18_speed_grade_analysis.rst)) timed release 1.1's layout at 0.909 ns: 473 endpoints missed, in the search's squares and sums, the rotation into the butterflies, the butterflies, the ingress ports (padded for hold beyond need), one search clock-gate enable, and two scan paths between the clocks. A layout made for 0.909 ns with the flow as it stood met every timing item, and SLVT for repair was tried and not taken; no retiming or pipeline stage was needed. The changes:
 
 - Constraints: the core period follows `GRADE`; scan chain 0's two paths between `clk` and `ring_clk` (into the ring domain from `scan_in`, and from the lockup latch into the core domain) take the crossing bounds of the other crossings, and the tree stage puts three delay buffers in front of chain 0's first scan input, which only shift mode checks for hold (review finding F1).
 - RTL (commit f9d8dd2): the search's squarers are written as a carry-save tree in gates, so that sign-off's comparison of the final netlist with the RTL is a full proof at both grades, where release 1.1 left 140 compare points on random cycles; 7% more cells ([runs/r20_rtl_proof.rst](runs/r20_rtl_proof.rst), finding H2).
@@ -96,11 +135,14 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Known weaknesses
 
+- Release 1.3 is not through its release bars: `signoff run --release` was not run on any of the four configurations, and `make signoff` was not run from a clean clone for either grade, for lack of time in the session that made it. The ECO layouts of r31 and r32 were built from 7a7487e in the working tree.
+- `make hold-check` was not run on the release 1.3 layouts, so the agreement of the layout's FF hold with sign-off's is measured for release 1.2 only.
+- The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
+- The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
+- The scan path around the patch is kept by a walk through buffers and inverters from bit 0's output; two first layouts of ECO 1 got it wrong, and the chain tracers and sign-off's equiv, rtl and gate simulation caught them (record of ECO 1).
 - One mutant survives the testbench: the search's clock gate held open. It shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, where it changes FRAME_OFFSETS; the ports give the bench no way to place a stop to the edge, and the bench may not reach inside the design. The search run's FRAME_OFFSETS check was the test tried (run record of r08 to r11, section The survivor).
-- Since f9d8dd2 a second mutant survives at both grades: Q bit 9 of TX 3 stuck at 1 at the input of the search's squarers (runs r20 to r22, 28 of 30 caught). The same fault planted in the RTL of d42254d passed all 11 bench runs, so the bench's search cases cannot see it. The testbench and its cases stay unchanged in this release, so no better test was added.
 - The squarers in gates cost 7% more cells (37,656 against 35,058 synthesized at 1g0) and 0.46 mW of logic power at 1g0 (run r20), the price of the full proof.
-- Grade 1g1 closes with thin margins: setup +8.4 ps and hold +3.9 ps at FF (r22), and 0.59 mW on logic and clock power. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
-- The bench's range-bin figure fails at core periods whose division by the period is not exact in floating point (0.909 and 0.908 ns), so grade 1g1's power workload runs at 0.904 ns, not at its period (finding F3). The bench is unchanged.
+- Grade 1g1 closes with thin margins: in release 1.3 its base keeps +19.8 ps of setup and only +0.9 ps of hold at FF (r30; release 1.2 had +8.4 and +3.9 ps in r22), and 0.91 mW on logic and clock power; the ECO layout reads as listed in section Release 1.3. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
 - The goals pass with thin margins at 1g0: 16 ps on `clock_latency_ns` and 5 ps on `clock_skew_ns` in release 1.2 (r21), against 17 and 8 ps in release 1.1 (r15); at 1g1 35 and 13 ps (r22). The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
 - The ring tree's match rests on two measured figures: extraction takes about 16 ps more off the core tree than off the ring tree at FF, and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). Both were measured on the layouts of r05 and release 1.1; a changed floorplan or tree needs them measured again.
 - Hold at FF is +8.1 ps at 1g0 and +3.9 ps at 1g1 after 10 ps of hold uncertainty (r21, r22). The parent must still meet the zero minimum input delay at the ingress (integration notes, Hold at the ingress); flat timing in the parent has not been run.
@@ -108,7 +150,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
 - Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); the layouts of releases 1.1 and 1.2 were checked by the single draws of their runs (r15 to r17, r21 to r26). A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
-- The configuration latency of 200 cycles (Interface of mimo_dec, section Configuration latency) was worked out for a 1.0 GHz core; at 1g1 the ring clock is 11 core periods, and the figure in core cycles was not worked out again (integration notes, section Speed grade 1g1). Every bench case runs with `clk` at 1.0 ns at both grades; only 1g1's power workload runs at 0.904 ns.
+- Every bench case runs with `clk` at 1.0 ns in sign-off at both grades; grade 1g1's power workload runs at 0.909 ns. The bench passes all eleven runs at 0.909 ns when started by hand, which no check repeats.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
 - The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.2 were built by r21 and r22 at 2a71291; the views note names the commit at which each grade's part was generated.
 - The functional models time `scan_in[0]` against `ring_clk` as an ordinary input, since the model writer leaves out the functional constraints' crossing bound on it (views note, What the views leave out).
@@ -118,7 +160,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Use
 
-Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, grade 1g0 (build/).
+Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, grade 1g0 (build/). With `ECO=eco1` the checks, views and sign-off targets work on the ECO layout in the grade's eco1/ folder.
 
     make test          # model tests, vectors check, testbench (11 runs), four-state reset, latency and SRAM model checks
     make ci-flow       # synthesis through placement, equivalence, early sign-off, floorplan check
@@ -135,7 +177,12 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
                        # spliced, checked and compared with ECO_BASE_DEF (run r27)
     make eco-trial     # eco-route on a stand-in patch of ECO_BASE_DEF: 703 nets of u_scale rerouted
     make eco-wires-probe eco-route-check-probe eco-route-probe  # the ECO checks on planted faults, after eco-trial
-    make signoff       # everything from a clean checkout, then the sign-off command and the project's checks
+    make spare-estimate  # a lane-wide fix on the nearest spares of the placed layout, timed at SS (run r28)
+    make gds ECO=eco1  # ECO 1 on the grade's routed base: patched sources, patch on spares, routing, final database
+    make eco-picture ECO=eco1  # picture of the ECO layout with the changed nets and the spares in use
+    make eco1-test     # ECO 1's model tests, cases, bench, and the base and ECO benches crossed with the RTL
+    make config-latency  # configuration latency at both grades' periods, against the interface's bounds
+    make signoff       # base and then every ECO from a clean checkout, each with the sign-off command and the project's checks
                        # (SIGNOFF_ARGS=--record or --release, run folder SIGNOFF_RUN, default full)
 
-Required tools: the sign-off command `signoff`, Verilator, Python 3 with numpy, OpenROAD and KLayout, and the team's synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). CI runs [.ci/run](.ci/run).
+Required tools: the sign-off command `signoff`, Verilator, Python 3 with numpy, OpenROAD, KLayout and ImageMagick (the ECO pictures), and the team's synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). CI runs [.ci/run](.ci/run).
