@@ -49,6 +49,8 @@ How to build each level:
 
 The figures of release 1.3 are in the table at the top of this page, each from the sign-off run that its column names (r29 and r30 at cc818da, r31 and r32 at 7a7487e).
 
+CI ([.ci/run](.ci/run)) passed from a clean clone of 037a3f7 with an empty HOME in about 520 s, now with the ECO configurations' lock, design and bench items on the patched sources and `make eco1-test`; the lock item has nothing to judge outside the project's own tree.
+
 ## Speed grades
 
 One make variable picks the grade, and each grade builds in a folder of its own:
