@@ -396,5 +396,13 @@ Base layouts with spare cells at both grades, and ECO 1 on them (``signoff/mimo_
      - +19.9
      - +1.5 (FF)
      - SIGNOFF PASS, 30 checks; nets rerouted 786, cells added 0, moved 0
+   * - r33 release bars (--release) at 037a3f7
+     - 1g0 ECO 1, layout of r31
+     - 0.312
+     - 0.040
+     - 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 31 checks, record 19 of 19
 
 Record of the ECO: ``r31_eco1.rst``. The base runs' ``make signoff-level`` ended with an error after sign-off's PASS, because the views note's layout table did not yet list their layouts (``flow/views_doc.py``); the table was completed at a26b78b.

@@ -10,7 +10,7 @@
 
 ![Grade 1g1 after ECO 1, release 1.3 (run r32)](doc/layout_1g1_eco.png)
 
-**Status: release 1.3, both grades: base and ECO 1 layouts. Every level signed off.** Release 1.3 puts spare cells into the base layers and makes ECO 1 (symmetric saturation, -32768 leaves as -32767) as a metal-only change on them. The base layouts passed their whole sign-off with `--record` at cc818da: r29 for grade 1g0 (`signoff/mimo_dec.toml`, DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f) and r30 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 8036a31965a7ea7d95765a9cad8d1a09), 29 checks each. The ECO layouts are judged by r31 (`signoff/mimo_dec_eco.toml`, DEF md5 c0153ea3be3dfef6df36b5af2a77d06c) and r32 (`signoff/mimo_dec_1g1_eco.toml`, DEF md5 23eb677a36d9d79693e33e7cb6a35f7d) at 7a7487e. The release bars (`--release`) and `make signoff` from a clean clone were not run for release 1.3 (section Known weaknesses). Release 1.2's table follows in section Release 1.2.
+**Status: release 1.3, both grades: base and ECO 1 layouts. Every level signed off.** Release 1.3 puts spare cells into the base layers and makes ECO 1 (symmetric saturation, -32768 leaves as -32767) as a metal-only change on them. The base layouts passed their whole sign-off with `--record` at cc818da: r29 for grade 1g0 (`signoff/mimo_dec.toml`, DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f) and r30 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 8036a31965a7ea7d95765a9cad8d1a09), 29 checks each. The ECO layouts are judged by r31 (`signoff/mimo_dec_eco.toml`, DEF md5 c0153ea3be3dfef6df36b5af2a77d06c) and r32 (`signoff/mimo_dec_1g1_eco.toml`, DEF md5 23eb677a36d9d79693e33e7cb6a35f7d) at 7a7487e. The release bars passed on grade 1g0's ECO layout (r33); `--release` on the other three and `make signoff` from a clean clone were not run for release 1.3 (section Known weaknesses). Release 1.2's table follows in section Release 1.2.
 
 | Target | Limit or goal | 1g0 base (r29) | 1g0 ECO 1 (r31) | 1g1 base (r30) | 1g1 ECO 1 (r32) |
 |---|---|---|---|---|---|
@@ -137,7 +137,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Known weaknesses
 
-- Release 1.3 is not through its release bars: `signoff run --release` was not run on any of the four configurations, and `make signoff` was not run from a clean clone for either grade, for lack of time in the session that made it. The ECO layouts of r31 and r32 were built from 7a7487e in the working tree.
+- Release 1.3 is only partly through its release bars. `signoff run signoff/mimo_dec_eco.toml --release` passed on grade 1g0's ECO layout (r33 at 037a3f7, 31 checks, record 19 of 19), but `--release` was not run on the other three configurations, and `make signoff` was not run from a clean clone for either grade, for lack of time in the session that made it. The ECO layouts of r31 and r32 were built from 7a7487e in the working tree.
 - `make hold-check` was not run on the release 1.3 layouts, so the agreement of the layout's FF hold with sign-off's is measured for release 1.2 only.
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
 - The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
