@@ -222,6 +222,11 @@ $(RTL_FILES): $(ECO_SRC)/applied
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
+# The four-state reset check on the RTL and the latency check read the
+# patched sources, so they wait for the copy: in a clean checkout the ECO's
+# layout is built before anything else has made it.
+xprop-rtl latency: $(ECO_SRC)/applied
+
 # the ECO on the grade's routed base: the patch on spare cells, routing of
 # the changed nets alone with every other wire held, and the final database
 ECO_PATCH_DIR := $(BUILD)/patch
