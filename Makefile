@@ -222,10 +222,12 @@ $(RTL_FILES): $(ECO_SRC)/applied
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
-# The four-state reset check on the RTL and the latency check read the
-# patched sources, so they wait for the copy: in a clean checkout the ECO's
-# layout is built before anything else has made it.
+# The four-state reset checks and the latency check read the patched
+# sources and the ECO's own netlist, so they wait for them: in a clean
+# checkout the ECO's layout is built from the base database before anything
+# else has made either.
 xprop-rtl latency: $(ECO_SRC)/applied
+xprop-synth: $(SYNTH_DIR)/mimo_dec.v
 
 # the ECO on the grade's routed base: the patch on spare cells, routing of
 # the changed nets alone with every other wire held, and the final database
