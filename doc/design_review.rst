@@ -214,3 +214,22 @@ Release 1.3 puts spare cells into the base layers of both grades and makes ECO 1
      - medium
      - A fifth range bin in the search case, generated with the model, on which that bit decides every transceiver's winner.
      - Sign-off's mutants item (r29 to r32); two model tests on the committed case. The search clock gate held open still survives and stays argued: the bench has no outcome to check it against.
+
+What release 1.3 closed, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed:
+
+* P1 to P5, F3 and M1, as the table says.
+* All four configurations passed their whole sign-off with ``--record`` (r29 to r32) and the release bars with ``--release`` (r33, r34, r37, r38).
+* ``make signoff`` from a clean clone with an empty HOME rebuilt the base and ECO layouts of each grade with the same DEFs. Grade 1g0 passed both configurations in one make (r35); grade 1g1 passed the base, and its ECO passed in a second make in the same clone after a disk shortage had failed the faults item (r39).
+* ``make hold-check`` on the four layouts held the layout's FF hold within 5 ps of sign-off's 20 worst endpoints (r36).
+* A clean checkout ran the ECO's four-state reset check on the RTL before the patched sources were copied, so ``make signoff`` failed there in the first clean-clone run (r35, first attempt). The checks that read the patched sources now wait for the copy (commit 92c3081).
+
+Open:
+
+* Grade 1g1's base holds only +0.9 ps at FF (r30), and its ingress keeps 1.73 ps in the layout's FF timing of the ECO layout (r36). The base is never changed to suit the ECO, so the margin stands; the integration notes ask the parent to time the ingress flat at 1g1.
+* The hold check's agreement with sign-off narrowed from 1.71 ps (release 1.2) to 3.26 to 4.03 ps on the four layouts of release 1.3, against a bound of 5 ps. Its cause was not traced.
+* The spare plan has no flops, so a register fix is not metal-only (specification, section Spare cells).
+* The search clock gate held open survives the mutants and stays argued.
+* The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").

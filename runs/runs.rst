@@ -311,7 +311,7 @@ r26 is the third clean clone of 5701e89 at 1g1. The first attempt was stopped by
 Release 1.3
 -----------
 
-Base layouts with spare cells at both grades, and ECO 1 on them (``signoff/mimo_dec_eco.toml``, ``signoff/mimo_dec_1g1_eco.toml``). Figures are sign-off's, from each run's report.json; excerpts ``r29_signoff_excerpt.txt`` to ``r32_signoff_excerpt.txt``.
+Base layouts with spare cells at both grades, and ECO 1 on them (``signoff/mimo_dec_eco.toml``, ``signoff/mimo_dec_1g1_eco.toml``). Figures are sign-off's, from each run's report.json; excerpts ``r29_signoff_excerpt.txt`` to ``r39_signoff_excerpt.txt`` (r36's is ``r36_hold_check.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -404,5 +404,77 @@ Base layouts with spare cells at both grades, and ECO 1 on them (``signoff/mimo_
      - +44.0
      - +6.9 (FF)
      - SIGNOFF PASS, 31 checks, record 19 of 19
+   * - r34 release bars (--release) at a09c819
+     - 1g0 base, layout of r29
+     - 0.312
+     - 0.040
+     - 26.71
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 30 checks, record 19 of 19
+   * - r35 first attempt: make signoff from a clean clone of a09c819, empty HOME
+     - 1g0 base and ECO 1, rebuilt
+     - 0.312
+     - 0.040
+     - 26.71 and 26.89
+     - +44.0
+     - +6.9 (FF)
+     - base SIGNOFF PASS (29 checks; lock not applicable outside the project tree) on the DEF of r29; the ECO rebuilt the DEF of r31, but its four-state reset check on the RTL ran before the patched sources existed (fixed at 92c3081), and sign-off's faults could not copy the clone for lack of disk, with a second sign-off run beside it
+   * - r35 second attempt, clean clone of 92c3081
+     - 1g0 base and ECO 1, rebuilt
+     - 0.312
+     - 0.040
+     - 26.71 and 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS for both configurations (29 and 30 checks) on the DEFs of r29 and r31, but make failed: the ECO's four-state reset check on the netlist ran before the ECO's synthesis (fixed at d998c55)
+   * - r39 first attempt, clean clone of 92c3081
+     - 1g1 base and ECO 1, rebuilt
+     - 0.293
+     - 0.035
+     - 29.39 and 29.61
+     - +19.8 and +19.9
+     - +0.9 and +1.5 (FF)
+     - base SIGNOFF PASS (29 checks) on the DEF of r30; the ECO rebuilt the DEF of r32 and failed sign-off's faults (12 of 15 could not copy the clone for lack of disk, beside r35's second attempt) and make's four-state reset check on the netlist, as r35's second attempt did
+   * - r35 make signoff from a clean clone of d998c55, empty HOME
+     - 1g0 base and ECO 1, rebuilt
+     - 0.312
+     - 0.040
+     - 26.71 and 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS for both configurations (29 and 30 checks; lock not applicable outside the project tree) on the DEFs of r29 and r31, make exit 0, 50 min 24 s (``r35_signoff_excerpt.txt``)
+   * - r36 make hold-check on the four layouts, at a09c819
+     - 1g0 and 1g1, base and ECO 1
+     -
+     -
+     -
+     -
+     - +7.7, +7.3, +2.6 and +2.6 (layout, FF)
+     - HOLD-CHECK PASS on all four: within 4.03, 3.99, 3.86 and 3.26 ps of sign-off's 20 worst FF hold endpoints (bound 5 ps), register-to-register none differ from FF alone (``r36_hold_check.txt``)
+   * - r37 release bars (--release) at a09c819
+     - 1g1 base, layout of r30
+     - 0.293
+     - 0.035
+     - 29.39
+     - +19.8
+     - +0.9 (FF)
+     - SIGNOFF PASS, 30 checks, record 19 of 19
+   * - r38 release bars (--release) at a09c819
+     - 1g1 ECO 1, layout of r32
+     - 0.293
+     - 0.035
+     - 29.61
+     - +19.9
+     - +1.5 (FF)
+     - SIGNOFF PASS, 31 checks, record 19 of 19
+   * - r39 make signoff GRADE=1g1 from a clean clone of d998c55, empty HOME
+     - 1g1 base and ECO 1, rebuilt
+     - 0.293
+     - 0.035
+     - 29.39 and 29.61
+     - +19.8 and +19.9
+     - +0.9 and +1.5 (FF)
+     - base SIGNOFF PASS (29 checks) on the DEF of r30; the ECO rebuilt the DEF of r32, and its sign-off failed only the faults item, where 3 of 15 fault copies ran out of disk (48 min 22 s, make exit 2). With disk freed, ``make signoff GRADE=1g1 ECO=eco1`` in the same clone: SIGNOFF PASS (30 checks, faults 15 of 15), make exit 0, 17 min 32 s (``r39_signoff_excerpt.txt``)
 
 Record of the ECO: ``r31_eco1.rst``. The base runs' ``make signoff-level`` ended with an error after sign-off's PASS, because the views note's layout table did not yet list their layouts (``flow/views_doc.py``); the table was completed at a26b78b.

@@ -10,27 +10,43 @@
 
 ![Grade 1g1 after ECO 1, release 1.3 (run r32)](doc/layout_1g1_eco.png)
 
-**Status: release 1.3, both grades: base and ECO 1 layouts. Every level signed off.** Release 1.3 puts spare cells into the base layers and makes ECO 1 (symmetric saturation, -32768 leaves as -32767) as a metal-only change on them. The base layouts passed their whole sign-off with `--record` at cc818da: r29 for grade 1g0 (`signoff/mimo_dec.toml`, DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f) and r30 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 8036a31965a7ea7d95765a9cad8d1a09), 29 checks each. The ECO layouts are judged by r31 (`signoff/mimo_dec_eco.toml`, DEF md5 c0153ea3be3dfef6df36b5af2a77d06c) and r32 (`signoff/mimo_dec_1g1_eco.toml`, DEF md5 23eb677a36d9d79693e33e7cb6a35f7d) at 7a7487e. The release bars passed on grade 1g0's ECO layout (r33); `--release` on the other three and `make signoff` from a clean clone were not run for release 1.3 (section Known weaknesses). Release 1.2's table follows in section Release 1.2.
+**Status: release 1.3, both grades: base and ECO 1 layouts, all four configurations signed off and through their release bars.** Release 1.3 puts spare cells into the base layers and makes ECO 1 (symmetric saturation, -32768 leaves as -32767) as a metal-only change on them. The base layouts passed their whole sign-off with `--record` at cc818da: r29 for grade 1g0 (`signoff/mimo_dec.toml`, DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f) and r30 for grade 1g1 (`signoff/mimo_dec_1g1.toml`, DEF md5 8036a31965a7ea7d95765a9cad8d1a09). The ECO layouts passed with `--record` at 7a7487e: r31 (`signoff/mimo_dec_eco.toml`, DEF md5 c0153ea3be3dfef6df36b5af2a77d06c) and r32 (`signoff/mimo_dec_1g1_eco.toml`, DEF md5 23eb677a36d9d79693e33e7cb6a35f7d). The release bars (`--release`) passed on all four: r33 (1g0 ECO, at 037a3f7), r34 (1g0 base), r37 (1g1 base) and r38 (1g1 ECO), the last three at a09c819. `make signoff` from a clean clone of d998c55 with an empty HOME rebuilt the same four DEFs and passed both configurations of grade 1g0 (r35); at 1g1 (r39) it passed the base, and the ECO passed when `make signoff GRADE=1g1 ECO=eco1` ran again in the same clone, after the first ECO sign-off had failed only its faults item for lack of disk. `make hold-check` agrees with sign-off on all four layouts (r36). Release 1.2's figures stand beside release 1.3's in the table; release 1.2's own section follows below.
 
-| Target | Limit or goal | 1g0 base (r29) | 1g0 ECO 1 (r31) | 1g1 base (r30) | 1g1 ECO 1 (r32) |
-|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
-| Setup slack, SS, 5% OCV | > 0 | +44.0 ps | +44.0 ps | +19.8 ps | +19.9 ps |
-| Hold slack, worst corner | > 0 | +6.9 ps | +6.9 ps | +0.9 ps | +1.5 ps |
-| `clock_latency_ns` | at most 0.330 | 0.312 | 0.312 | 0.293 | 0.293 |
-| `clock_skew_ns` | at most 0.050 | 0.040 | 0.040 | 0.035 | 0.035 |
-| Logic and clock power, TT | 27.5 mW (1g0), 30.3 mW (1g1) | 26.71 mW | 26.89 mW | 29.39 mW | 29.61 mW |
-| Power, TT (SRAMs) | none | 80.5 mW (53.8) | 80.7 mW (53.8) | 88.4 mW (59.0) | 88.6 mW (59.0) |
-| Static IR drop, worst rail | 3% | 1.44% | 1.44% | 1.67% | 1.67% |
-| Placed cells (synthesized) | about 50,000 | 50,186 (37,656) | 50,186 (38,421) | 50,751 (39,209) | 50,751 (39,254) |
-| Utilization | 46% at the start | 47.7% | 47.7% | 47.9% | 47.9% |
-| Mutants caught (control) | 85% (70%) | 96.7% (100%) | 96.7% (100%) | 96.7% (100%) | 96.7% (100%) |
-| Range bin, search per frame | 512, 512 cycles | 512, 274 | 512, 274 | 512, 274 | 512, 274 |
-| cells added, moved; nets rerouted | 0, 0; the stage's count | - | 0, 0; 781 | - | 0, 0; 786 |
+Each figure is sign-off's, from the run in the column's head (release 1.2: r21 and r22 at 2a71291; release 1.3: r29 and r30 at cc818da, r31 and r32 at 7a7487e), except the rows marked as project checks, which come from `make signoff-level` or `make hold-check` on the same layout.
 
-Spares in every base: 1,614 cells (3.2% of the placed cells at 1g0), 153.4 um2, 1.7 uW of leakage at TT. Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure per macro. Grade 1g1's workload now runs at its period, 0.909 ns.
+| Target | Limit or goal | 1g0, 1.2 (r21) | 1g0 base, 1.3 (r29) | 1g0 ECO 1, 1.3 (r31) | 1g1, 1.2 (r22) | 1g1 base, 1.3 (r30) | 1g1 ECO 1, 1.3 (r32) |
+|---|---|---|---|---|---|---|---|
+| Verdict, `--record` | SIGNOFF PASS | PASS | PASS, 29 checks | PASS, 30 checks | PASS | PASS, 29 checks | PASS, 30 checks |
+| Verdict, `--release` | SIGNOFF PASS, record | PASS (r23) | PASS, 30 checks (r34) | PASS, 31 checks (r33) | PASS (r24) | PASS, 30 checks (r37) | PASS, 31 checks (r38) |
+| Setup slack, SS, 5% OCV | > 0 at 1.0 GHz (1g0), 1.1 GHz (1g1) | +47.3 ps | +44.0 ps | +44.0 ps | +8.4 ps | +19.8 ps | +19.9 ps |
+| Hold slack at SS, TT and FF, both modes | >= 0 | +8.1 ps (FF) | +6.9 ps (FF) | +6.9 ps (FF) | +3.9 ps (FF) | +0.9 ps (FF) | +1.5 ps (FF) |
+| `clock_latency_ns` | at most 0.330 | 0.314 | 0.312 | 0.312 | 0.295 | 0.293 | 0.293 |
+| `clock_skew_ns` | at most 0.050 | 0.045 | 0.040 | 0.040 | 0.037 | 0.035 | 0.035 |
+| Port register arrival against the mean | 50 ps (1g0), 45.5 ps (1g1) | 11.8 ps | 9.4 ps | 9.5 ps | 10.3 ps | 10.5 ps | 10.5 ps |
+| Clock slew | 60 ps | 31.0 ps | 32.5 ps | 32.5 ps | 31.7 ps | 30.5 ps | 30.5 ps |
+| Logic and clock power, workload at TT | at most 27.5 mW (1g0), 30.3 mW (1g1) | 26.23 mW | 26.71 mW | 26.89 mW | 29.71 mW (at 0.904 ns) | 29.39 mW | 29.61 mW |
+| Power, workload at TT (SRAMs) | none set | 80.1 mW (53.8) | 80.5 mW (53.8) | 80.7 mW (53.8) | 88.8 mW (59.1) | 88.4 mW (59.0) | 88.6 mW (59.0) |
+| Leakage at TT | none set | 1.049 mW | 1.050 mW | 1.050 mW | 1.051 mW | 1.053 mW | 1.053 mW |
+| Static IR drop, VDD / VSS | 3% per rail | 1.46% / 1.52% | 1.44% / 1.35% | 1.44% / 1.35% | 1.56% / 1.78% | 1.52% / 1.68% | 1.53% / 1.68% |
+| Range bin, search per frame | 512, 512 cycles | 512, 274 | 512, 274 | 512, 274 | 512, 274 | 512, 274 | 512, 274 |
+| SRAM read to egress beat (project check) | 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
+| Placed cells (synthesized) | about 50,000 | 46,738 (37,656) | 50,186 (37,656) | 50,186 (38,421) | 49,147 (39,209) | 50,751 (39,209) | 50,751 (39,254) |
+| SLVT share (project floorplan check) | at most 28% | 0% | 0 of 50,186 | 0 of 50,186 | 0% | 0 of 50,751 | 0 of 50,751 |
+| Outline, frozen | 63,400 to 63,470 um2, aspect 1.59 to 1.61 | 318.492 x 199.260 um | the same | the same | the same | the same | the same |
+| Utilization, start / placed | 46% when the outline was frozen | 45.61% / 47.2% | 45.61% / 47.7% | 45.61% / 47.7% | 45.86% / 47.6% | 45.86% / 47.9% | 45.86% / 47.9% |
+| DRC, LVS | stock classes only | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
+| Coverage, lines and branches | 90% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught (control) | 85% (70%) | 93.3% (100%) | 96.7% (100%) | 96.7% (100%) | 93.3% (100%) | 96.7% (100%) | 96.7% (100%) |
+| Faults caught | every listed fault | 11 of 11 | 13 of 13 | 15 of 15 | 11 of 11 | 13 of 13 | 15 of 15 |
+| Final netlist against the RTL (rtl item) | full proof | 8,428 of 8,428 registers | 8,428 of 8,428 | 8,428 of 8,428 (patched RTL) | 8,428 of 8,428 | 8,428 of 8,428 | 8,428 of 8,428 (patched RTL) |
+| Layout's FF hold against sign-off's, 20 worst endpoints (make hold-check) | within 5 ps | 1.60 ps | 4.03 ps (r36) | 3.99 ps (r36) | 1.71 ps | 3.86 ps (r36) | 3.26 ps (r36) |
+| Two-corner FF hold against FF alone, register to register (make hold-check) | within 1 ps | none differ by 0.01 ps | none differ (r36) | none differ (r36) | none differ by 0.01 ps | none differ (r36) | none differ (r36) |
+| Cells added, moved; nets rerouted | 0, 0; the stage's count | - | - | 0, 0; 781 | - | - | 0, 0; 786 |
+| Frozen base layers, pins, pin order, outline, clock tree | unchanged | - | - | unchanged | - | - | unchanged |
 
-Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure a macro (5 mW at 1.0 GHz, 5.5 mW at 1.1 GHz). Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. The bench counts range-bin cycles with a rounding that floating-point error breaks at 0.909 and 0.908 ns, so grade 1g1's workload for power runs at 0.904 ns, 0.55% under its period, which counts more power, not less (review finding F3). The run table and records are in [runs/](runs/), with report excerpts of r02 to r22.
+Spares in every base: 1,614 cells (3.2% of the placed cells at 1g0), 153.4 um2, 1.7 uW of leakage at TT. Power and IR drop are estimates, since the SRAM's power comes from its Liberty view and the specification's figure a macro (5 mW at 1.0 GHz, 5.5 mW at 1.1 GHz). Every SRAM read path rests on the macro's typical-only timing view, with a 10% derate. Grade 1g1's workload for power now runs at its period, 0.909 ns (release 1.2 ran it at 0.904 ns, review finding F3). The run table and records are in [runs/](runs/), with report excerpts of r02 to r39.
+
+Grade 1g1's margins beside release 1.2's (review of release 1.2): setup +8.4 ps in release 1.2, +19.8 ps on the base and +19.9 ps on the ECO layout; hold +3.9 ps, then +0.9 and +1.5 ps; logic and clock power 0.59 mW under the goal in release 1.2 (with the workload at 0.904 ns), 0.91 and 0.69 mW now.
 
 ## Release 1.3
 
@@ -49,7 +65,16 @@ How to build each level:
 
 The figures of release 1.3 are in the table at the top of this page, each from the sign-off run that its column names (r29 and r30 at cc818da, r31 and r32 at 7a7487e).
 
-CI ([.ci/run](.ci/run)) passed from a clean clone of 037a3f7 with an empty HOME in about 520 s, now with the ECO configurations' lock, design and bench items on the patched sources and `make eco1-test`; the lock item has nothing to judge outside the project's own tree.
+Runs: r27 (ECO routing method), r28 (spare plan and estimate), r29 to r32 (`--record`), r33, r34, r37 and r38 (`signoff run --release` on the four configurations), r35 and r39 (`make signoff` and `make signoff GRADE=1g1` from a clean clone of d998c55 with an empty HOME; each rebuilt the base and the ECO layout of its grade with the DEF md5 of r29 to r32; r35 passed both configurations in one make, and r39 passed the ECO in a second make in the same clone after a disk shortage failed its faults item), r36 (`make hold-check` on the four layouts, [runs/r36_hold_check.txt](runs/r36_hold_check.txt)). The base layouts were built at cc818da and the ECO layouts at 7a7487e; the commits after 7a7487e change documents, pictures, runs/ and tools/README.rst, and (92c3081, d998c55) only the order in which make runs the ECO's checks; the clean clones of d998c55 rebuilt the same four DEFs. The procedure r35 and r39 followed:
+
+    git clone <this repository> mimo_dec && cd mimo_dec && make signoff              # r35, grade 1g0
+    git clone <this repository> mimo_dec && cd mimo_dec && make signoff GRADE=1g1    # r39, grade 1g1
+
+In r35 and r39 each clone's build/ was a link to an empty folder of its own on the cache disk, and the two ran one after the other: sign-off's faults copy the project with the built files that the run reads, about 15 copies at once. Two earlier attempts ran out of disk with two such runs side by side, and r39's first ECO sign-off ran out with about 50 GB free (run table, release 1.3). Allow about 70 GB free for one run. Two earlier attempts also showed that a clean checkout reached the ECO's four-state reset checks before the patched sources and the ECO's netlist existed; 92c3081 and d998c55 make those checks wait for them.
+
+The flow reads the ASAP7 kit from `$FLOW_HOME/platforms/asap7`; FLOW_HOME must name the flow's install (CI's script sets it to /opt/orfs/flow when it is unset).
+
+CI ([.ci/run](.ci/run)) passed from a clean clone of d998c55 with an empty HOME in 520 s (037a3f7: about 520 s), now with the ECO configurations' lock, design and bench items on the patched sources and `make eco1-test`; the lock item has nothing to judge outside the project's own tree.
 
 ## Speed grades
 
@@ -94,7 +119,7 @@ Release 1.2 adds grade 1g1, the same function to the cycle at a core period of 0
 - RTL (commit f9d8dd2): the search's squarers are written as a carry-save tree in gates, so that sign-off's comparison of the final netlist with the RTL is a full proof at both grades, where release 1.1 left 140 compare points on random cycles; 7% more cells ([runs/r20_rtl_proof.rst](runs/r20_rtl_proof.rst), finding H2).
 - Route stage: on extracted wires after detailed routing, each ingress path under 10 ps of setup slack loses the hold buffer nearest its register where 5 ps of hold slack remain, and the joined nets are routed again (finding F2). 195 buffers came out at 1g1; none at 1g0.
 - `make hold-check` holds the layout's two-corner FF hold against FF alone within 1 ps and against sign-off within 5 ps, and `make hold-check-probe` shows it failing on release 1.0's layout read SS first ([runs/r19_hold_check_bound.rst](runs/r19_hold_check_bound.rst), finding H1).
-- The power workload of grade 1g1 runs at 0.904 ns (finding F3).
+- The power workload of grade 1g1 ran at 0.904 ns in release 1.2 (finding F3); release 1.3 runs it at 0.909 ns.
 
 Runs: r18 (analysis), r19 (hold check bounds), r20 (the RTL comparison), r21 and r22 (`make signoff SIGNOFF_ARGS=--record` at 2a71291 for 1g0 and 1g1), r23 and r24 (`signoff run --release` at 5701e89), r25 and r26 (`make signoff` from a clean clone of 5701e89 with an empty HOME). Excerpts are in runs/. Release 1.2 is commit 2a71291 for the design and its recorded figures; later commits change documents only. r25 took 25 min 30 s and r26 19 min 31 s, each ending SIGNOFF PASS on the DEF of r21 or r22. Two earlier attempts at r26 were lost to the machine, not to the design: one ran out of memory with three sign-off runs at once, after sign-off's gatesim item, and one lost its faults when the disk holding their project copies filled up; r26 is a third clean clone of the same commit, run alone.
 
@@ -137,8 +162,8 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Known weaknesses
 
-- Release 1.3 is only partly through its release bars. `signoff run signoff/mimo_dec_eco.toml --release` passed on grade 1g0's ECO layout (r33 at 037a3f7, 31 checks, record 19 of 19), but `--release` was not run on the other three configurations, and `make signoff` was not run from a clean clone for either grade, for lack of time in the session that made it. The ECO layouts of r31 and r32 were built from 7a7487e in the working tree.
-- `make hold-check` was not run on the release 1.3 layouts, so the agreement of the layout's FF hold with sign-off's is measured for release 1.2 only.
+- `make hold-check` on the release 1.3 layouts (r36) reads the layout's 20 worst FF hold endpoints within 3.26 to 4.03 ps of sign-off's, against the bound of 5 ps; release 1.2 read within 1.71 ps. The bound now has about 1 ps to spare, and the cause of the wider difference was not traced.
+- `make signoff` at grade 1g1 did not pass in one make from a clean clone: r39's ECO sign-off failed its faults item when fault copies ran out of disk, and passed when run again in the same clone. The faults' copies need about 70 GB free, which the project does not check before it starts.
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
 - The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
 - The scan path around the patch is kept by a walk through buffers and inverters from bit 0's output; two first layouts of ECO 1 got it wrong, and the chain tracers and sign-off's equiv, rtl and gate simulation caught them (record of ECO 1).
@@ -151,7 +176,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
 - The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
-- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); the layouts of releases 1.1 and 1.2 were checked by the single draws of their runs (r15 to r17, r21 to r26). A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
+- Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); the layouts of releases 1.1, 1.2 and 1.3 were checked by the draws of their runs (r15 to r17, r21 to r26, r29 to r39), with the command's default seed. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
 - Every bench case runs with `clk` at 1.0 ns in sign-off at both grades; grade 1g1's power workload runs at 0.909 ns. The bench passes all eleven runs at 0.909 ns when started by hand, which no check repeats.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
 - The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.2 were built by r21 and r22 at 2a71291; the views note names the commit at which each grade's part was generated.
