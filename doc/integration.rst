@@ -37,7 +37,7 @@ At the ports, ECO 1 changes one thing: an egress sample that the base would send
      - 1.44%
      - 1.67%
 
-Hold at the ingress of the ECO layouts, from ``make hold-check ECO=eco1`` (and ``GRADE=1g1``) in run r36, whose excerpt is ``runs/r36_hold_check.txt``: in the layout's FF session with the functional constraints, the least hold slack of a ``tdata`` bit is 27.07 ps at 1g0 (``s3_axis_tdata[75]``) and 1.73 ps at 1g1 (``s2_axis_tdata[65]``); ``tvalid`` and ``tlast`` keep at least 29.85 ps at 1g0 and 8.13 ps at 1g1. The same run held the layout's FF hold against the 20 worst endpoints of r31 and r32 within 3.99 ps and 3.26 ps (bound 5 ps), and no register-to-register endpoint moved against the FF-alone sessions. These are layout figures, not sign-off's; sign-off's worst hold at FF is +6.9 ps (r31) and +1.5 ps (r32) over the whole block. At 1g1 the ingress keeps under 2 ps in the block timed alone, so the parent should time it flat, as said for release 1.2 below.
+Hold at the ingress of the ECO layouts, from ``make hold-check ECO=eco1`` (and ``GRADE=1g1``) in run r36, whose excerpt is ``runs/r36_hold_check.txt``: in the layout's FF session with the functional constraints, the least hold slack of a ``tdata`` bit is 27.07 ps at 1g0 (``s3_axis_tdata[75]``) and 1.73 ps at 1g1 (``s2_axis_tdata[65]``); ``tvalid`` and ``tlast`` keep at least 29.85 ps at 1g0 and 8.13 ps at 1g1. The same run held the layout's FF hold against the 20 worst endpoints of r31 and r32 within 3.99 ps and 3.26 ps (bound 5 ps), and no register-to-register endpoint moved against the FF-alone sessions. These are layout figures, not sign-off's; sign-off's worst hold at FF is +6.9 ps (r31) and +1.5 ps (r32) over the whole block. At 1g1 the ingress keeps under 2 ps in the block timed alone, so the parent should time it flat, as said for release 1.2 below. Inside the block too, the sign-off command's notes on closing report hold 4 to 6 ps worse in flat timing at the top than in the block alone; grade 1g1's ECO layout keeps +1.5 ps at FF, less than that, so the parent's flat run at FF decides its hold, and that run has not been made.
 
 Outline
 -------
