@@ -74,7 +74,7 @@ In r35 and r39 each clone's build/ was a link to an empty folder of its own on t
 
 The flow reads the ASAP7 kit from `$FLOW_HOME/platforms/asap7`; FLOW_HOME must name the flow's install (CI's script sets it to /opt/orfs/flow when it is unset).
 
-CI ([.ci/run](.ci/run)) passed from a clean clone of d998c55 with an empty HOME in 520 s (037a3f7: about 520 s), now with the ECO configurations' lock, design and bench items on the patched sources and `make eco1-test`; the lock item has nothing to judge outside the project's own tree.
+CI ([.ci/run](.ci/run)) passed from a clean clone of 2752cba with an empty HOME in 418 s (d998c55 and 037a3f7: about 520 s each), now with the ECO configurations' lock, design and bench items on the patched sources and `make eco1-test`; the lock item has nothing to judge outside the project's own tree.
 
 ## Speed grades
 
