@@ -10,7 +10,23 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE); known grades: $(GRADES))
 endif
 export GRADE
-BASE_BUILD := $(if $(filter 1g0,$(GRADE)),build,build/$(GRADE))
+BASE_BUILD := $(if $(OUTLINE),build/$(OUTLINE),$(if $(filter 1g0,$(GRADE)),build,build/$(GRADE)))
+
+# outline: empty for release 1.3's, or compact for the derivative of release
+# 1.4, which builds ECO 1's function into a smaller die at grade 1g0 alone.
+# The derivative is a full layout of its own, in build/compact, from the
+# sources that ECO 1's patches make; no metal-only ECO runs on it.
+OUTLINES := compact
+OUTLINE ?=
+ifneq ($(filter-out $(OUTLINES),$(OUTLINE)),)
+$(error OUTLINE is $(OUTLINE); known outlines: $(OUTLINES))
+endif
+ifneq ($(OUTLINE),)
+ifneq ($(GRADE),1g0)
+$(error OUTLINE=$(OUTLINE) is built at grade 1g0 only)
+endif
+endif
+export OUTLINE
 
 # metal-only ECO: empty for the base, or eco1 (symmetric saturation)
 # An ECO builds in a folder inside its grade's and starts from that grade's
@@ -21,17 +37,25 @@ ECO ?=
 ifneq ($(filter-out $(ECOS),$(ECO)),)
 $(error ECO is $(ECO); known ECOs: $(ECOS))
 endif
+ifneq ($(OUTLINE),)
+ifneq ($(ECO),)
+$(error OUTLINE=$(OUTLINE) has ECO 1 built in; it takes no ECO)
+endif
+endif
 export ECO
 BUILD := $(if $(ECO),$(BASE_BUILD)/$(ECO),$(BASE_BUILD))
-SIGNOFF_CONFIG ?= signoff/mimo_dec$(if $(filter 1g1,$(GRADE)),_1g1)$(if $(ECO),_eco).toml
-DESIGN_JSON := $(if $(ECO),eco/$(ECO)/design.json,design.json)
-ECO_SRC := build/$(ECO)_src
+SIGNOFF_CONFIG ?= $(if $(OUTLINE),signoff/mimo_dec_$(OUTLINE).toml,signoff/mimo_dec$(if $(filter 1g1,$(GRADE)),_1g1)$(if $(ECO),_eco).toml)
+
+# patched sources: an ECO's, or ECO 1's for the derivative
+SRC_ECO := $(if $(OUTLINE),eco1,$(ECO))
+DESIGN_JSON := $(if $(SRC_ECO),eco/$(SRC_ECO)/design.json,design.json)
+ECO_SRC := build/$(SRC_ECO)_src
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 PYTHON_EXE ?= python3
 
-RTL_FILES := $(if $(ECO),$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(if $(SRC_ECO),$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
@@ -138,12 +162,40 @@ $(SYNTH_DIR)/mimo_dec.v: $(SYNTH_DIR)/inputs.md5
 	$(call run_synth,$(SYNTH_DIR))
 	cat $(SYNTH_DIR)/results.rpt
 
-ifeq ($(ECO),)
+# patched sources: the base's with the ECO's patches applied
+ifeq ($(SRC_ECO),)
 
 # the base has no patched sources
 .PHONY: eco-src
 eco-src:
 	@true
+
+else
+
+ECO_PATCHES := $(sort $(wildcard eco/$(SRC_ECO)/*.patch))
+ECO_COPIED := rtl tb model sim design.json
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES:$(ECO_SRC)/%=%) $(wildcard tb/* model/*.py sim/*.sv) design.json
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r $(ECO_COPIED) $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+$(RTL_FILES): $(ECO_SRC)/applied
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+# The four-state reset checks and the latency check read the patched
+# sources and the patched netlist, so they wait for them: in a clean
+# checkout the ECO's layout is built from the base database before anything
+# else has made either.
+xprop-rtl latency: $(ECO_SRC)/applied
+xprop-synth: $(SYNTH_DIR)/mimo_dec.v
+
+endif
+
+ifeq ($(ECO),)
 
 # floorplan, pins, power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/mimo_dec.v $(FUNC_SDC) flow/setup.tcl flow/rc.tcl \
@@ -206,28 +258,6 @@ $(FINAL_DIR)/final.def: $(FINAL_DIR)/inputs.md5
 	cat $(FINAL_DIR)/summary.rpt
 
 else
-
-# ECO sources: the base's with the ECO's patches applied
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := rtl tb model sim design.json
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES:$(ECO_SRC)/%=%) $(wildcard tb/* model/*.py sim/*.sv) design.json
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r $(ECO_COPIED) $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $(CURDIR)/$$patch || exit 1; done
-	touch $@
-
-$(RTL_FILES): $(ECO_SRC)/applied
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-# The four-state reset checks and the latency check read the patched
-# sources and the ECO's own netlist, so they wait for them: in a clean
-# checkout the ECO's layout is built from the base database before anything
-# else has made either.
-xprop-rtl latency: $(ECO_SRC)/applied
-xprop-synth: $(SYNTH_DIR)/mimo_dec.v
 
 # the ECO on the grade's routed base: the patch on spare cells, routing of
 # the changed nets alone with every other wire held, and the final database
@@ -299,7 +329,10 @@ eco-picture:
 	convert $(FINAL_DIR)/eco.svg -resize 1280x $(FINAL_DIR)/eco.png
 
 # Without ECO, signoff signs off the base and then every ECO of the grade.
-ifeq ($(ECO),)
+# The derivative's outline has ECO 1 built in and is signed off alone.
+ifneq ($(OUTLINE),)
+signoff: signoff-level
+else ifeq ($(ECO),)
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
