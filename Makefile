@@ -199,7 +199,7 @@ ifeq ($(ECO),)
 
 # floorplan, pins, power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/mimo_dec.v $(FUNC_SDC) flow/setup.tcl flow/rc.tcl \
-  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+  flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 FLOORPLAN_RUN = $(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN_DIR),NETLIST=$(SYNTH_DIR)/mimo_dec.v)
 
 $(FLOORPLAN_DIR)/inputs.md5: $(FLOORPLAN_INPUTS) FORCE
@@ -212,7 +212,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.md5
 # scan insertion and placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/rc.tcl \
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl \
-  flow/spares.tcl flow/spare_plan.txt
+  flow/outline.tcl flow/spares.tcl $(if $(OUTLINE),flow/spare_plan_$(OUTLINE).txt,flow/spare_plan.txt)
 PLACE_RUN = $(call run_pnr,flow/place.tcl,$(PLACE_DIR),DB=$(FLOORPLAN_DIR)/floorplan.odb)
 
 $(PLACE_DIR)/inputs.md5: $(PLACE_INPUTS) FORCE
@@ -225,7 +225,7 @@ $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.md5
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
 
 # clock tree, repair against the tree
-CTS_INPUTS := $(PLACE_DIR)/placed.def $(FUNC_SDC) flow/setup.tcl flow/rc.tcl flow/cts.tcl flow/clock_report.tcl
+CTS_INPUTS := $(PLACE_DIR)/placed.def $(FUNC_SDC) flow/setup.tcl flow/rc.tcl flow/outline.tcl flow/cts.tcl flow/clock_report.tcl
 CTS_RUN = $(call run_pnr,flow/cts.tcl,$(CTS_DIR),DB=$(PLACE_DIR)/placed.odb)
 
 $(CTS_DIR)/inputs.md5: $(CTS_INPUTS) FORCE
@@ -236,7 +236,7 @@ $(CTS_DIR)/cts.def: $(CTS_DIR)/inputs.md5
 	cat $(CTS_DIR)/summary.rpt
 
 # global and detailed routing
-ROUTE_INPUTS := $(CTS_DIR)/cts.def $(FUNC_SDC) flow/setup.tcl flow/rc.tcl flow/route.tcl
+ROUTE_INPUTS := $(CTS_DIR)/cts.def $(FUNC_SDC) flow/setup.tcl flow/rc.tcl flow/outline.tcl flow/route.tcl
 ROUTE_RUN = $(call run_pnr,flow/route.tcl,$(ROUTE_DIR),DB=$(CTS_DIR)/cts.odb)
 
 $(ROUTE_DIR)/inputs.md5: $(ROUTE_INPUTS) FORCE
@@ -349,7 +349,7 @@ signoff-level: $(FINAL_DIR)/mimo_dec.gds
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	python3 flow/check_floorplan.py --def $(FINAL_DIR)/final.def --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-	  --platform $(PLATFORM_DIR) > $(FINAL_DIR)/check_floorplan.rpt; \
+	  --platform $(PLATFORM_DIR) --outline "$(OUTLINE)" > $(FINAL_DIR)/check_floorplan.rpt; \
 	cat $(FINAL_DIR)/check_floorplan.rpt; grep -q '^FLOORPLAN PASS' $(FINAL_DIR)/check_floorplan.rpt || status=1; \
 	grep '^port registers within' $(FINAL_DIR)/clocks.rpt || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_RUN) || status=1; \
@@ -386,7 +386,7 @@ early: $(PLACE_DIR)/placed.def
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_DIR)/placed.def
 	python3 flow/check_floorplan.py --def $(PLACE_DIR)/placed.def --floorplan $(FLOORPLAN_DIR)/floorplan.def \
-	  --platform $(PLATFORM_DIR) | tee $(PLACE_DIR)/check_floorplan.rpt
+	  --platform $(PLATFORM_DIR) --outline "$(OUTLINE)" | tee $(PLACE_DIR)/check_floorplan.rpt
 	@grep -q '^FLOORPLAN PASS' $(PLACE_DIR)/check_floorplan.rpt
 
 # hand-off views of the final layout

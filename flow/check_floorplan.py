@@ -10,10 +10,20 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-ASPECT = 1.6
-# The outline was sized at RTL freeze for 46% start utilization and is frozen
-# since (specification, Floorplan); the utilization now follows the netlist.
-FROZEN_DIE_UM = (318.492, 199.26)
+# Each outline's own targets (specification, sections Floorplan and Compact
+# outline). The first outline was sized at RTL freeze for 46% start
+# utilization and is held to its aspect; the compact outline is held to the
+# bands of its floorplan: macro columns and rows, the central strip between
+# the inner columns, and the pin bands.
+OUTLINES = {
+    "release": {"die": (318.492, 199.26), "aspect": 1.6, "utilization": 46, "spare_plan": "spare_plan.txt"},
+    "compact": {"die": (236.79, 189.81), "aspect_range": (1.2, 1.6), "utilization": 65,
+                "spare_plan": "spare_plan_compact.txt",
+                "columns": {("w", "1"): 2.16, ("w", "0"): 53.406, ("e", "0"): 150.12, ("e", "1"): 201.366},
+                "rows": {"a": 2.16, "b": 103.68},
+                "central_strip": (87.736, 149.04),
+                "pin_bands": {"south": (87.736, 149.04), "north": (87.736, 149.04), "west": (87.24, 102.6)}},
+}
 SLVT_SHARE = 0.28
 CHAINS = 8
 CHAIN_SPREAD = 4
@@ -136,12 +146,21 @@ def area_of(sizes, master):
     return width * height
 
 
-def check_outline(design, sizes, floorplan, failures):
+def check_outline(design, sizes, floorplan, outline, failures):
     x1, y1, x2, y2 = design["die"]
     aspect = (x2 - x1) / (y2 - y1)
-    failures.check(abs(aspect / ASPECT - 1) <= 0.01, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.3f} (target {ASPECT})")
-    failures.check(all(abs(size - frozen) < 0.001 for size, frozen in zip((x2 - x1, y2 - y1), FROZEN_DIE_UM)),
-                   f"die equals the frozen outline, {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um")
+    die = outline["die"]
+    if "aspect" in outline:
+        failures.check(abs(aspect / outline["aspect"] - 1) <= 0.01,
+                       f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.3f} (target {outline['aspect']})")
+        failures.check(all(abs(size - frozen) < 0.001 for size, frozen in zip((x2 - x1, y2 - y1), die)),
+                       f"die equals the frozen outline, {die[0]} x {die[1]} um")
+    else:
+        low, high = outline["aspect_range"]
+        failures.check(low <= aspect <= high,
+                       f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.3f} ({low} to {high})")
+        failures.check(all(abs(size - want) < 0.001 for size, want in zip((x2 - x1, y2 - y1), die)),
+                       f"die equals the outline's table, {die[0]} x {die[1]} um, {die[0] * die[1]:.0f} um2")
     cx1, cy1, cx2, cy2 = core_box(design)
     core = (cx2 - cx1) * (cy2 - cy1)
 
@@ -161,13 +180,13 @@ def check_outline(design, sizes, floorplan, failures):
                 growth += area_of(sizes, f"SDFH{flop.group(1)}{flop.group(2)}") - area_of(sizes, master)
         start = (cells + growth + macros) / core
         print(f"info  start utilization {100 * start:.2f}% of the core, scan flops counted "
-              f"(46% when the outline was frozen)")
+              f"({outline['utilization']}% when the outline was {'frozen' if 'aspect' in outline else 'derived'})")
 
     placed = sum(area_of(sizes, c["master"]) for c in design["components"].values())
     print(f"info  placed utilization {100 * placed / core:.2f}% (cells, taps and macros over the core)")
 
 
-def check_macros(design, sizes, failures):
+def check_macros(design, sizes, outline, failures):
     x1, y1, x2, y2 = design["die"]
     middle_x = (x1 + x2) / 2
     middle_y = (y1 + y2) / 2
@@ -188,6 +207,11 @@ def check_macros(design, sizes, failures):
         failures.check((centre_x < middle_x) == (side == "w"), f"macro {name} on the {'west' if side == 'w' else 'east'} side")
         failures.check((centre_y < middle_y) == (group == "a"), f"macro {name} in the {'south' if group == 'a' else 'north'} row")
         failures.check(comp["status"] == "FIXED", f"macro {name} fixed")
+        if "columns" in outline:
+            want_x = outline["columns"][(side, half)]
+            want_y = outline["rows"][group]
+            failures.check(abs(comp["x"] - want_x) < 0.001 and abs(comp["y"] - want_y) < 0.001,
+                           f"macro {name} at ({comp['x']:.3f}, {comp['y']:.3f}), table ({want_x:.3f}, {want_y:.3f})")
         columns[(side, half)].append(centre_x)
         # keep-out round the macro
         box = (comp["x"], comp["y"], comp["x"] + width, comp["y"] + height)
@@ -198,7 +222,7 @@ def check_macros(design, sizes, failures):
     failures.check(outer_west and outer_east, "half 1 in the outer columns, half 0 in the inner columns")
 
 
-def check_pins(design, failures):
+def check_pins(design, outline, failures):
     x1, y1, x2, y2 = design["die"]
     edges = {}
     for name, pin in design["pins"].items():
@@ -226,13 +250,24 @@ def check_pins(design, failures):
         spans.append((min(xs), max(xs)) if xs else (0, 0))
     ordered = all(spans[i][1] < spans[i + 1][0] for i in range(3))
     failures.check(ordered, "ingress ports s0 to s3 in order from west to east")
+    for edge, (low, high) in outline.get("pin_bands", {}).items():
+        along = {n: design["pins"][n]["y" if edge == "west" else "x"] for n, e in edges.items() if e == edge}
+        outside = sorted(n for n, value in along.items() if not low <= value <= high)
+        failures.check(along and not outside, f"{len(along)} {edge} pins within {low} to {high} um"
+                       + (f" (not: {outside[:5]})" if outside else ""))
 
 
-def check_region(design, failures):
+def check_region(design, outline, failures):
     members = [n for n in design["components"] if CENTRAL_MEMBERS.match(n)]
     failures.check(bool(members), f"{len(members)} rotation and Hadamard cells")
     boxes = design["regions"].get("central", [])
     failures.check(bool(boxes), "central region defined")
+    if "central_strip" in outline and boxes:
+        low, high = outline["central_strip"]
+        x1, y1, x2, y2 = design["die"]
+        inside = all(low <= b[0] and b[2] <= high for b in boxes)
+        centred = any(b[0] <= (x1 + x2) / 2 <= b[2] and b[1] <= (y1 + y2) / 2 <= b[3] for b in boxes)
+        failures.check(inside and centred, f"central region within the strip {low} to {high} um, on the die centre")
     group = design["groups"].get("central", {"members": set()})
     outside = []
     ungrouped = []
@@ -364,10 +399,10 @@ SPARE_MASTERS = {"INV": "INVx1", "BUF2": "BUFx2", "BUF4": "BUFx4", "NAND2": "NAN
 SPARE_NAME = re.compile(r"^(spare_x\d+y\d+)_([A-Z0-9]+)_\d+$")
 
 
-def check_spares(design, flow_dir, failures):
+def check_spares(design, flow_dir, outline, failures):
     plan = {}
     sites = {}
-    for line in (flow_dir / "spare_plan.txt").read_text().splitlines():
+    for line in (flow_dir / outline["spare_plan"]).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         cluster, x, y, *fields = line.split()
@@ -419,7 +454,9 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the start utilization")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--flow", default=str(Path(__file__).parent), help="flow script folder")
+    parser.add_argument("--outline", default="", help="outline name, empty for the first outline")
     args = parser.parse_args()
+    outline = OUTLINES[args.outline or "release"]
 
     platform = Path(args.platform)
     lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -429,14 +466,14 @@ def main():
     floorplan = read_def(args.floorplan) if args.floorplan else None
 
     failures = Failures()
-    check_outline(design, sizes, floorplan, failures)
-    check_macros(design, sizes, failures)
-    check_pins(design, failures)
-    check_region(design, failures)
+    check_outline(design, sizes, floorplan, outline, failures)
+    check_macros(design, sizes, outline, failures)
+    check_pins(design, outline, failures)
+    check_region(design, outline, failures)
     check_layers(design, Path(args.flow), failures)
     check_thresholds(design, failures)
     check_chains(design, directions, failures)
-    check_spares(design, Path(args.flow), failures)
+    check_spares(design, Path(args.flow), outline, failures)
 
     if failures.items:
         print(f"FLOORPLAN FAIL: {len(failures.items)} targets missed")

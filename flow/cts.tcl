@@ -1,6 +1,7 @@
 # Clock tree: trunk, clock gates, trees for clk and ring_clk, then repair against the built tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/outline.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(DB)
@@ -44,7 +45,11 @@ set clock_pin [[$block findBTerm clk] getBBox]
 set trunk_y [lindex [on_rows 0 [expr {[$clock_pin yMin] / double($dbu)}]] 1]
 set trunk_net clk
 set index 0
-foreach x [list 85 [expr {$centre_x - 2}]] {
+set trunk_x {}
+foreach point [dict get $outline trunk] {
+  lappend trunk_x [expr {$point eq "centre" ? $centre_x - 2 : $point}]
+}
+foreach x $trunk_x {
   set buffer [insert_buffer -net $trunk_net -buffer_cell $trunk_master \
     -location [on_rows $x $trunk_y] -buffer_name clk_trunk_$index -net_name clk_trunk_out_$index]
   set trunk_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
@@ -125,10 +130,12 @@ set_propagated_clock [all_clocks]
 # before the core tree at FF, which leaves the crossings' hold about 20 ps
 # either way (the flow's timer gave them 30 ps with the trees matched at
 # FF), and keeps the ring tree within some 10 ps of the core tree at SS.
-# The aim lies 16 ps further below the core tree's mean at this stage,
-# because extraction after routing takes about 16 ps more off the core
-# tree, with its long wires, than off the ring tree at FF (r05: 24 against
-# 10 ps; the first layouts of release 1.1: 25 against 7 ps). The delay
+# The aim lies further below the core tree's mean at this stage by what
+# extraction after routing takes off the core tree, with its long wires,
+# beyond what it takes off the ring tree at FF: about 16 ps in the first
+# outline (r05: 24 against 10 ps; the first layouts of release 1.1: 25
+# against 7 ps), and 10 ps in the compact outline, whose trunk is one
+# stage (first routed trial: 12.8 against 3.0 ps). The delay
 # buffers are LVT like the rest of both trees. Scan chain 0 crosses through
 # a lockup latch, which holds its data for half a shift period and needs no
 # match.
@@ -136,7 +143,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 set ring_pin [[$block findBTerm ring_clk] getBBox]
 set ring_location [on_rows 3 [expr {[$ring_pin yMin] / double($dbu)}]]
-set ring_aim [expr {[mean_clock_arrival clk fast] - 16 - 10}]
+set ring_aim [expr {[mean_clock_arrival clk fast] - [dict get $outline ring_extraction] - 10}]
 set delays 0
 foreach {cell step} {BUFx4_ASAP7_75t_L 14 BUFx2_ASAP7_75t_L 5} {
   while {$ring_aim - [mean_clock_arrival ring_clk fast] > $step && $delays < 24} {
@@ -222,10 +229,11 @@ for {set index 0} {$index < 3} {incr index} {
 puts "chain 0: 3 shift-mode hold buffers in front of [lindex $chain_heads 0]"
 
 # repair at SS and FF
-# A hold margin of 10 ps covers the move from estimated to extracted wires
-# on the short paths.
+# The outline's hold margin covers the move from estimated to extracted
+# wires on the short paths, and for the compact outline also the hold
+# margin that it leaves for integration.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [dict get $outline hold_margin]
 detailed_placement
 check_placement
 

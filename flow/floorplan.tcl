@@ -1,6 +1,7 @@
 # Floorplan: outline, macros, central region, rows, taps, pins and power grid
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/outline.tcl
 set out $::env(STAGE_DIR)
 
 read_verilog $::env(NETLIST)
@@ -39,13 +40,13 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The outline was derived from the synthesized netlist at RTL freeze: cells
-# at scan size and macros at 46% of the core, 1.6 times as wide as tall,
-# with a margin of four rows round the core. It is fixed from then on, and
-# the derivation below is only reported, so that a later netlist shows how
-# far it has moved from the frozen figures.
-set die_width 318.492
-set die_height 199.260
+# Each outline was derived from a synthesized netlist: cells at scan size
+# and macros at the outline's utilization of the core, at its aspect, with
+# a margin of four rows round the core. It is fixed in the outline table,
+# and the derivation below is only reported, so that a later netlist shows
+# how far it has moved from the table's figures.
+set die_width [dict get $outline die_width]
+set die_height [dict get $outline die_height]
 set row_height 0.27
 set site_width 0.054
 set margin [expr {4 * $row_height}]
@@ -53,8 +54,8 @@ set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set core_area [expr {$core_width * $core_height}]
 
-set utilization 0.46
-set aspect 1.6
+set utilization [dict get $outline utilization]
+set aspect [dict get $outline aspect]
 set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set a [expr {$aspect}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
@@ -67,9 +68,9 @@ set lines [list \
   [format "std cell area      %10.1f um2" $cell_area] \
   [format "scan flop growth   %10.1f um2 (%d flops to SDFH)" $scan_area $flops] \
   [format "macro area         %10.1f um2" $macro_area] \
-  [format "core at 46%%        %10.1f um2" $core_target] \
+  [format "core at %2.0f%%        %10.1f um2" [expr {100 * $utilization}] $core_target] \
   [format "derived die        %10.3f x %.3f um" $derived_width $derived_height] \
-  [format "frozen die         %10.3f x %.3f um (aspect %.3f)" $die_width $die_height [expr {$die_width / $die_height}]] \
+  [format "%-18s %10.3f x %.3f um (aspect %.3f)" "$outline_name die" $die_width $die_height [expr {$die_width / $die_height}]] \
   [format "core               %10.3f x %.3f um, %.1f um2" $core_width $core_height $core_area] \
   [format "start utilization  %10.2f %%" [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $core_area}]]]
 set report [open $out/outline.rpt w]
@@ -107,8 +108,8 @@ foreach {layer x_offset x_pitch y_offset y_pitch} {
 # channel beside each outer column takes its read and write registers, and
 # the gap between the two macro rows carries the clock trunk.
 set macro_halo [expr {4 * $row_height}]
-set pin_channel 18.0
-set row_gap 16.0
+set pin_channel [dict get $outline pin_channel]
+set row_gap [dict get $outline row_gap]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -189,8 +190,8 @@ foreach inst [$block getInsts] {
 if {![llength $members]} {
   error "no rotation or Hadamard cell found for the central region"
 }
-set region_density 0.5
-set region_gap 12.0
+set region_density [dict get $outline region_density]
+set region_gap [dict get $outline region_gap]
 set region_x1 [snap [expr {$west_inner + $macro_width + $region_gap}] $site_width]
 set region_x2 [snap [expr {$east_inner - $region_gap}] $site_width]
 set region_height [expr {$member_area / $region_density / ($region_x2 - $region_x1)}]

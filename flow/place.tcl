@@ -2,6 +2,7 @@
 # spare cells, repair and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/outline.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(DB)

@@ -1,6 +1,7 @@
 # Routing: global route, repair on routed estimates, detailed route and antenna check
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/outline.tcl
 set out $::env(STAGE_DIR)
 
 read_db $::env(DB)
@@ -20,7 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin [dict get $outline hold_margin]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 check_placement

@@ -13,7 +13,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set spare_gates 0
 set spare_ties 0
-set plan [open $flow_dir/spare_plan.txt]
+set plan [open $flow_dir/[dict get $outline spare_plan]]
 while {[gets $plan line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue

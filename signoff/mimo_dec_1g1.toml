@@ -7,6 +7,9 @@ design = "design.json"
 build = "build/1g1"
 grade = "1g1"
 eco = ""
+outline = ""
+spare_cluster = "spare_x05y06"
+spare_clusters_says = "spare clusters 46 of 47 (missing: ['spare_x05y06'])"
 
 [files]
 synth = "$build/synth/mimo_dec.v"

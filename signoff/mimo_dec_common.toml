@@ -1,6 +1,8 @@
-# mimo_dec: the sign-off settings that both speed grades share
-# Each grade's configuration includes this file and sets [vars] build (its
-# build folder) and grade (its value of make's GRADE).
+# mimo_dec: the sign-off settings that every configuration shares
+# Each configuration includes this file and sets [vars] build (its build
+# folder), grade, eco and outline (its values of make's GRADE, ECO and
+# OUTLINE), and the spare cluster that the cluster fault drops, with the
+# floorplan check's line for it.
 
 [[crossing]]
 scheme = "reset"
@@ -54,7 +56,7 @@ output_ns = [0.0, 4.0]
 [[fault]]
 name = "central_cell_moved"
 build = "python3 tests/faults/move_central_cell.py --def $build/final/final.def"
-command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7"
+command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7 --outline '$outline'"
 says = "every rotation and Hadamard cell inside the central region (1 outside"
 needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
 
@@ -62,7 +64,7 @@ needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
 [[fault]]
 name = "scan_enable_cut"
 build = "python3 tests/faults/cut_scan_enable.py --netlist $build/final/mimo_dec.v"
-command = "make scan-shift GRADE=$grade ECO=$eco"
+command = "make scan-shift GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "SCAN FAIL"
 needs = ["$build/final/mimo_dec.v"]
 
@@ -70,30 +72,30 @@ needs = ["$build/final/mimo_dec.v"]
 [[fault]]
 name = "error_stop_without_reset"
 patch = "tests/faults/xprop_error_stop_reset.patch"
-build = "make eco-src ECO=$eco"
-command = "make xprop-rtl"
+build = "make eco-src ECO=$eco OUTLINE=$outline"
+command = "make xprop-rtl GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "XPROP FAIL: a control output was unknown after reset"
 
 # read-to-egress latency
 [[fault]]
 name = "egress_stages"
 patch = "tests/faults/latency_egress_stages.patch"
-build = "make eco-src ECO=$eco"
-command = "make latency"
+build = "make eco-src ECO=$eco OUTLINE=$outline"
+command = "make latency GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "LATENCY FAIL: 9 cycles from read to egress, limit 8"
 
 # SRAM model
 [[fault]]
 name = "sram_or_write"
 patch = "tests/faults/sram_or_write.patch"
-command = "make sram-model"
+command = "make sram-model GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "word written twice"
 
 # hand-off views: the abstract against the netlist, and a model's read-back
 [[fault]]
 name = "abstract_pin_dropped"
 build = "python3 tests/faults/drop_lef_pin.py --lef $build/views/mimo_dec.lef"
-command = "make views-check GRADE=$grade ECO=$eco"
+command = "make views-check GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "1 missing from the abstract ['ring_out_valid']"
 needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/views/mimo_dec_fast.lib",
   "$build/views/mimo_dec_shift_slow.lib", "$build/views/mimo_dec_shift_fast.lib",
@@ -103,7 +105,7 @@ needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/
 [[fault]]
 name = "model_cell_renamed"
 build = "python3 tests/faults/rename_lib_cell.py --lib $build/views/mimo_dec_slow.lib"
-command = "make views-check GRADE=$grade ECO=$eco"
+command = "make views-check GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "VIEWS FAIL: $build/views/mimo_dec_slow.lib does not read back"
 needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/views/mimo_dec_fast.lib",
   "$build/views/mimo_dec_shift_slow.lib", "$build/views/mimo_dec_shift_fast.lib",
@@ -114,7 +116,7 @@ needs = ["$build/views/mimo_dec.lef", "$build/views/mimo_dec_slow.lib", "$build/
 [[fault]]
 name = "final_gate_changed"
 build = "python3 tests/faults/and_to_or.py --netlist $build/final/mimo_dec.v"
-command = "make equiv-verdict GRADE=$grade ECO=$eco"
+command = "make equiv-verdict GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "EQUIV FAIL: $build/final/mimo_dec.v differs from the RTL"
 needs = ["$build/final/mimo_dec.v", "$build/synth/mimo_dec.v",
   "$build/synth/stages/adders.v",
@@ -136,32 +138,32 @@ needs = ["$build/final/mimo_dec.v", "$build/synth/mimo_dec.v",
 [[fault]]
 name = "natural_rows"
 patch = "tests/faults/r1_natural_rows.patch"
-build = "make eco-src ECO=$eco"
+build = "make eco-src ECO=$eco OUTLINE=$outline"
 fails = "bench:run/test=lags"
 
 [[fault]]
 name = "stall_without_reread"
 patch = "tests/faults/r3_stall_no_reread.patch"
-build = "make eco-src ECO=$eco"
+build = "make eco-src ECO=$eco OUTLINE=$outline"
 fails = "bench:run/test=backpressure"
 
 [[fault]]
 name = "tlast_resync"
 patch = "tests/faults/d1_tlast_resync.patch"
-build = "make eco-src ECO=$eco"
+build = "make eco-src ECO=$eco OUTLINE=$outline"
 fails = "bench:run/test=tlast"
 
 # spare cells: a cluster missing from the layout
 [[fault]]
 name = "spare_cluster_missing"
-build = "python3 tests/faults/drop_spare_cluster.py --def $build/final/final.def"
-command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7"
-says = "spare clusters 46 of 47 (missing: ['spare_x05y06'])"
+build = "python3 tests/faults/drop_spare_cluster.py --def $build/final/final.def --cluster $spare_cluster"
+command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7 --outline '$outline'"
+says = "$spare_cluster_says"
 needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
 
 # review finding F3: a range bin of 513 cycles
 [[fault]]
 name = "rangebin_extra_cycle"
 patch = "tests/faults/f3_rangebin_extra_cycle.patch"
-build = "make eco-src ECO=$eco"
+build = "make eco-src ECO=$eco OUTLINE=$outline"
 fails = "bench:run/test=workload"

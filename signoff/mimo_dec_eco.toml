@@ -8,6 +8,9 @@ build = "build/eco1"
 base = "build"
 grade = "1g0"
 eco = "eco1"
+outline = ""
+spare_cluster = "spare_x05y06"
+spare_clusters_says = "spare clusters 46 of 47 (missing: ['spare_x05y06'])"
 
 [files]
 synth = "$build/synth/mimo_dec.v"

@@ -1,0 +1,43 @@
+# mimo_dec in the compact outline (release 1.4): ECO 1's function built
+# into a full layout of its own at grade 1g0 (1.0 GHz)
+include = ["signoff/mimo_dec_compact.limits.toml", "signoff/mimo_dec_common.toml"]
+design = "eco/eco1/design.json"
+
+[vars]
+build = "build/compact"
+grade = "1g0"
+eco = ""
+outline = "compact"
+spare_cluster = "spare_x05y06"
+spare_clusters_says = "spare clusters"
+
+[files]
+synth = "$build/synth/mimo_dec.v"
+def = "$build/final/final.def"
+gds = "$build/final/mimo_dec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1g0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# release 1.3's goals at grade 1g0
+
+# the mean clock arrival at the port registers, worst clock and corner
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.330
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.050
+
+# logic and clock power at TT on the workload, the SRAMs left out
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.5
