@@ -166,7 +166,7 @@ Each probe needs ``make eco-trial`` first.
 Weaknesses
 ----------
 
-- Only the stand-in change was routed. No spare cell has been wired in, so the lead's netlist edit and this stage have not yet run together.
+- At this run the stage lacked a real patch. Release 1.2's layout has no spare cells and ECO 1's netlist edit did not exist yet, so only the stand-in change (``make eco-trial``) was routed. The edit and this stage first ran together in ECO 1 at both grades (r31 and r32), as described in the record *ECO 1: symmetric saturation on the spares of both grades*.
 - A changed net is routed whole, even where only one pin changed, so its old wiring is not kept.
 - The wiring check treats any change to a clock net's wiring as a fault, also for a clock net that the patch itself changed (a spare flop on a clock leaf, say). Such a patch fails until an exception is added.
 - The check compares wiring as the DEF writes it, so the same shapes written in other segments count as changed. That can only make it stricter.
