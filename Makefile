@@ -342,8 +342,19 @@ else
 signoff: signoff-level
 endif
 
-.PHONY: signoff-level
+# Sign-off's faults plant each fault in a copy of the project under
+# SIGNOFF_COPY_DIR, as many copies at once as the run has cores, so the free
+# space there and on the build's disk is checked before anything else runs.
+# The need is derived from the run, and SIGNOFF_DISK_NEED_GB can give one in
+# its place.
+SIGNOFF_COPY_DIR ?= /var/tmp
+SIGNOFF_DISK_NEED_GB ?=
+SIGNOFF_DISK_CHECK = python3 flow/check_disk.py --config $(SIGNOFF_CONFIG) --signoff-args '$(SIGNOFF_ARGS)' \
+  --build build --copies $(SIGNOFF_COPY_DIR) $(if $(SIGNOFF_DISK_NEED_GB),--need-gb $(SIGNOFF_DISK_NEED_GB))
+
+.PHONY: signoff-level signoff-disk-probe
 signoff-level: $(FINAL_DIR)/mimo_dec.gds
+	@$(SIGNOFF_DISK_CHECK)
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
@@ -354,6 +365,22 @@ signoff-level: $(FINAL_DIR)/mimo_dec.gds
 	grep '^port registers within' $(FINAL_DIR)/clocks.rpt || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_RUN) || status=1; \
 	exit $$status
+
+# probe: a need above the free space must stop signoff-level at the disk
+# check, before the project's checks and sign-off start (the layout is not
+# remade, and the time-out ends anything that starts after a missed stop)
+DISK_PROBE_DIR := $(BUILD)/disk_probe
+
+signoff-disk-probe:
+	rm -rf $(DISK_PROBE_DIR) && mkdir -p $(DISK_PROBE_DIR)
+	@free=$$(df -B1G --output=avail $(SIGNOFF_COPY_DIR) | tail -1 | tr -d ' '); need=$$((free + 1000)); \
+	! timeout 300 $(MAKE) --no-print-directory signoff-level -o $(FINAL_DIR)/mimo_dec.gds SIGNOFF_DISK_NEED_GB=$$need \
+	  SIGNOFF_RUN=disk_probe > $(DISK_PROBE_DIR)/make.log 2>&1 || { cat $(DISK_PROBE_DIR)/make.log; echo "probe: signoff-level passed with a need of $$need GB"; exit 1; }; \
+	grep -q "^DISK FAIL: need $$need.0 GB, free [0-9.]* GB on $(SIGNOFF_COPY_DIR)" $(DISK_PROBE_DIR)/make.log && \
+	  tail -n 1 $(DISK_PROBE_DIR)/make.log | grep -q 'signoff-level\] Error 1$$' && test ! -e $(SIGNOFF_DIR)/disk_probe && \
+	  ! grep -q -e '^signoff ' -e 'FLOORPLAN' -e 'SCAN ' -e 'EQUIV ' $(DISK_PROBE_DIR)/make.log || \
+	  { cat $(DISK_PROBE_DIR)/make.log; echo "probe: the disk check did not stop signoff-level on a need of $$need GB"; exit 1; }; \
+	echo "probe caught: $$(grep -m 1 '^DISK FAIL' $(DISK_PROBE_DIR)/make.log)"
 
 # equivalence of the placed netlist (scan held off) with the RTL
 $(EQUIV_DIR)/equivalent: $(PLACE_DIR)/placed.def $(SYNTH_DIR)/mimo_dec.v
