@@ -20,9 +20,10 @@ WHOLE_COPY = 3 * GB
 SMALL_FILE = 1 << 20
 
 # Each fault also writes into its copy while it runs, and a fault caught by
-# a bench run leaves that run in the sign-off folder. A faults run on release
-# 1.3's 1g0 base layout (at 8b2d843) saw at most 0.08 GB of the first and
-# 0.43 GB of the second, so we allow 0.5 GB for every fault and the clean run.
+# a bench run leaves that run in the sign-off folder. Faults runs on release
+# 1.3's base layouts of both grades (at 8b2d843) saw at most 0.08 GB of the
+# first and 0.43 GB of the second, so we allow 0.5 GB for every fault and the
+# clean run.
 FAULT_WRITES = 0.5 * GB
 
 INSTALLED = ["/opt", "/usr", "/etc", os.environ.get("PDK_ROOT", "/opt/pdk"), os.environ.get("FLOW_HOME", "/opt/orfs/flow")]

@@ -70,7 +70,9 @@ Runs: r27 (ECO routing method), r28 (spare plan and estimate), r29 to r32 (`--re
     git clone <this repository> mimo_dec && cd mimo_dec && make signoff              # r35, grade 1g0
     git clone <this repository> mimo_dec && cd mimo_dec && make signoff GRADE=1g1    # r39, grade 1g1
 
-In r35 and r39 each clone's build/ was a link to an empty folder of its own on the cache disk, and the two ran one after the other: sign-off's faults copy the project with the built files that the run reads, about 15 copies at once. Two earlier attempts ran out of disk with two such runs side by side, and r39's first ECO sign-off ran out with about 50 GB free (run table, release 1.3). Allow about 70 GB free for one run. Two earlier attempts also showed that a clean checkout reached the ECO's four-state reset checks before the patched sources and the ECO's netlist existed; 92c3081 and d998c55 make those checks wait for them.
+In r35 and r39 each clone's build/ was a link to an empty folder of its own on the cache disk, and the two ran one after the other: sign-off's faults copy the project with the built files that the run reads, about 15 copies at once. Two earlier attempts ran out of disk with two such runs side by side, and r39's first ECO sign-off ran out with about 50 GB free (run table, release 1.3). Two earlier attempts also showed that a clean checkout reached the ECO's four-state reset checks before the patched sources and the ECO's netlist existed; 92c3081 and d998c55 make those checks wait for them.
+
+`make signoff-level` checks the free space before anything else runs, on the build's disk and on /var/tmp, where sign-off makes its copies, and stops with both figures (`DISK FAIL: need N GB, free M GB on PATH`) when either is short. The need is one copy of the project for each fault that runs at once (one per core), plus 0.5 GB for every fault. A copy holds the whole project while that is 3 GB or less, and past that only the tracked files, the built files of 1 MB or less and the files that the configuration names. The 0.5 GB covers what a fault writes in its copy and the bench run that it may leave in the run's folder. Two runs of `signoff run --only faults -j 2` on release 1.3's base layouts at 8b2d843 saw at most 0.08 GB and 0.43 GB of these, and copies of the derived size: 0.38 GB at grade 1g0 with all four layouts in the build (4.26 GB), and the whole 2.16 GB at grade 1g1 with that grade's layouts alone. For the ECO's run the check then derives 15.0 GB and 40.3 GB. Fifteen faults need 53 GB at most, less than the 70 GB that was allowed before the check. That fits r39's shortage at about 50 GB free, though the size of r39's clone was not recorded. `SIGNOFF_DISK_NEED_GB` sets a need in place of the derived one, and `make signoff-disk-probe` shows a need above the free space stopping `signoff-level` before its checks and sign-off start.
 
 The flow reads the ASAP7 kit from `$FLOW_HOME/platforms/asap7`; FLOW_HOME must name the flow's install (CI's script sets it to /opt/orfs/flow when it is unset).
 
@@ -163,7 +165,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 ## Known weaknesses
 
 - `make hold-check` on the release 1.3 layouts (r36) reads the layout's 20 worst FF hold endpoints within 3.26 to 4.03 ps of sign-off's, against the bound of 5 ps; release 1.2 read within 1.71 ps. The bound now has about 1 ps to spare, and the cause of the wider difference was not traced.
-- `make signoff` at grade 1g1 did not pass in one make from a clean clone: r39's ECO sign-off failed its faults item when fault copies ran out of disk, and passed when run again in the same clone. The faults' copies need about 70 GB free, which the project does not check before it starts.
+- `make signoff` at grade 1g1 did not pass in one make from a clean clone: r39's ECO sign-off failed its faults item when fault copies ran out of disk, and passed when run again in the same clone. `make signoff-level` now stops before sign-off when the derived need is not free, but the check has not yet run in a whole `make signoff`. The need leaves out the run's own reports beside the faults and any other run that shares the disk, and the 0.5 GB that each fault writes was measured in two faults runs on the base layouts, where the two faults in the views did not run because those builds had no views, and the ECO's own two faults were not among them. The copy rule and /var/tmp are the sign-off command's, as its help and those runs show, so a new version of the command can change the need.
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
 - The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
 - The scan path around the patch is kept by a walk through buffers and inverters from bit 0's output; two first layouts of ECO 1 got it wrong, and the chain tracers and sign-off's equiv, rtl and gate simulation caught them (record of ECO 1).
