@@ -412,6 +412,101 @@ Power grid
 
 The macros draw 40 mW (5 mW each at full rate) and the logic an estimated 40 to 60 mW at the typical corner, about 140 mA at 0.70 V. The static drop limit is 3% per rail, 21 mV. Cell rails run on M1 and M2, with straps on M5 and M6 and a top mesh on M8 and M9 that carries the block's supply pins. M6 and M8 both run east to west, so upright M7 straps on a 20 um pitch join them. M5 straps cross each macro to reach its M4 supply stripes.
 
+Compact outline
+---------------
+
+From release 1.4 a derivative of the block, with ECO 1's function built in, is laid out again in a smaller die at grade 1g0. The first outline left most of its core empty: the eight SRAMs take 22,344 um2 and the cells about 6,500 um2 of a 62,349 um2 core. The compact outline must stay within 45,000 um2 of die (71% of the first) at an aspect between 1.2 and 1.6. It keeps the data flow, the pins' edges and orders, the macro arrangement and the power grid of the first outline, and gives its width to the central strip rather than to the pin channels.
+
+The outline is derived the same way as the first one, from the synthesized netlist of the patched RTL (build/compact, first placement trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells at scan size
+     - 6,155.5 um2 (5,543.0 um2 synthesized and 612.5 um2 of scan growth for 8,402 flops)
+   * - spares
+     - about 200 um2 (section Spare cells, compact outline)
+   * - macros
+     - 22,344.0 um2
+   * - core at 65%
+     - 43,845 um2 without spares
+   * - die
+     - 236.790 x 189.810 um (1.248:1), 44,945 um2
+   * - core
+     - 234.630 x 187.650 um, 44,028 um2, four rows (1.08 um) inside the die edge
+   * - starting utilization
+     - 64.7% of the core, cells at scan size and macros
+
+The height is set by the two macro rows and the row gap between them, 9.45 um less than in the first outline, and the width follows from the area.
+
+.. list-table:: Macro, halo and channel budget, west to east and south to north (um)
+   :header-rows: 1
+
+   * - Across the die
+     - Width
+     - Up the die
+     - Height
+   * - margin and halo, west edge
+     - 2.16
+     - margin and halo, south edge
+     - 2.16
+   * - outer macro column (half 1)
+     - 33.25
+     - south macro row (group A)
+     - 84.00
+   * - pin channel
+     - 8.01
+     - halo, row gap and halo
+     - 17.52
+   * - inner macro column (half 0)
+     - 33.25
+     - north macro row (group B)
+     - 84.00
+   * - halo, central strip, halo
+     - 83.44
+     - halo and margin, north edge
+     - 2.13
+   * - inner and outer east columns, channel, halo and margin
+     - 76.67
+     -
+     -
+
+The first outline's 18 um pin channels held no cells in placement (its placed layout of release 1.3, and the first compact trial): the read and write registers of the outer macros sit in the central strip, where their data goes. In the compact outline each channel is 8 um, enough for the outer macro's M4 pins to turn up to M5 and M6 and cross the inner macro, and the 20 um that this saves widen the central strip to 81.3 um between the inner columns' halos. The row gap stays at 16 um or more (17.5 um between the macros), since it carries the clock trunk and the 120 west pins.
+
+The ingress and egress bands span the central strip, so the pin pitch there is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Pitch
+     - Tracks a pin on each layer
+   * - north (egress, M5 and M7)
+     - 531
+     - 81.3 um
+     - 0.153 um
+     - 6.4 on M5, 4.8 on M7
+   * - south (ingress, M5 and M7)
+     - 524
+     - 81.3 um
+     - 0.155 um
+     - 6.5 on M5, 4.8 on M7
+   * - west (M4 and M6, in the row gap)
+     - 120
+     - 15.4 um
+     - 0.128 um
+     - 5.3 on M4, 4.0 on M6
+
+The central strip carries the data flow north and south and takes the macros' buses from both flanks. Across a cut through the strip at the die centre, the vertical layers offer 2,258 tracks on M3, 1,693 on M5 and 1,270 on M7, 5,221 in all, against about 2,100 signals (the ingress's write data to the north macros, the north macros' read data to the rotation, the egress data and the search), about 40%. Along each flank of the strip the horizontal layers offer about 3,500 M4 and 2,600 M6 tracks over the two macro rows' 168 um, against about 2,100 macro pins on that side (read and write data, masks, address and controls of four macros), about 34%. The first compact trial's global route used 15% of the die's tracks, with 5.8% of the die above the detailed router's fill and the tightest spot at the east inner macros' pin edge, and routed without violations.
+
+The logic and clock draw about 27 mW and the macros 54 mW at TT on the workload (first trial), 1.79 W/mm2 against 1.27 in the first outline. With the same grid the static drop should rise in proportion, from 1.44% and 1.35% (release 1.3, run r29) to about 2.0% and 1.9%, a third below the 3% limit. The grid therefore keeps the first outline's straps (M5 and M6 on 10.8 um, M7, M8 and M9 on 20 um), since a denser grid would take tracks from the central strip. Sign-off's drop on the derivative is given in the README.
+
+The central region holds every rotation and Hadamard cell at 60% density (50% in the first outline), 6 um clear of the inner columns' halos, centred on the die. The clock trunk has one buffer of its own at the die centre behind the tree builder's root buffer, since the centre lies 118 um from the clock pin; the four clock gates keep their column at the centre. The ring corner is the west end of the row gap, beside the ring and clock pins; the ring tree's delay allowance follows the compact trunk (flow/cts.tcl). The floorplan settings of both outlines stand in one table of the flow scripts, and the floorplan check holds the derivative to its own figures: the outline, the macro columns and rows and their orientation and keep-outs, the pin edges and bands, the central region, the chains, the routing layers and the spare clusters.
+
 Size
 ----
 

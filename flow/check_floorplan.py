@@ -19,10 +19,10 @@ OUTLINES = {
     "release": {"die": (318.492, 199.26), "aspect": 1.6, "utilization": 46, "spare_plan": "spare_plan.txt"},
     "compact": {"die": (236.79, 189.81), "aspect_range": (1.2, 1.6), "utilization": 65,
                 "spare_plan": "spare_plan_compact.txt",
-                "columns": {("w", "1"): 2.16, ("w", "0"): 53.406, ("e", "0"): 150.12, ("e", "1"): 201.366},
+                "columns": {("w", "1"): 2.16, ("w", "0"): 43.416, ("e", "0"): 160.11, ("e", "1"): 201.366},
                 "rows": {"a": 2.16, "b": 103.68},
-                "central_strip": (87.736, 149.04),
-                "pin_bands": {"south": (87.736, 149.04), "north": (87.736, 149.04), "west": (87.24, 102.6)}},
+                "central_strip": (77.746, 159.03),
+                "pin_bands": {"south": (77.746, 159.03), "north": (77.746, 159.03), "west": (87.24, 102.6)}},
 }
 SLVT_SHARE = 0.28
 CHAINS = 8

@@ -25,7 +25,7 @@ set outlines {
     die_height 189.810
     utilization 0.65
     aspect 1.25
-    pin_channel 18.0
+    pin_channel 8.0
     row_gap 16.0
     region_density 0.6
     region_gap 6.0
