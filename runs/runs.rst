@@ -478,3 +478,52 @@ Base layouts with spare cells at both grades, and ECO 1 on them (``signoff/mimo_
      - base SIGNOFF PASS (29 checks) on the DEF of r30; the ECO rebuilt the DEF of r32, and its sign-off failed only the faults item, where 3 of 15 fault copies ran out of disk (48 min 22 s, make exit 2). With disk freed, ``make signoff GRADE=1g1 ECO=eco1`` in the same clone: SIGNOFF PASS (30 checks, faults 15 of 15), make exit 0, 17 min 32 s (``r39_signoff_excerpt.txt``)
 
 Record of the ECO: ``r31_eco1.rst``. The base runs' ``make signoff-level`` ended with an error after sign-off's PASS, because the views note's layout table did not yet list their layouts (``flow/views_doc.py``); the table was completed at a26b78b.
+
+Release 1.4
+-----------
+
+The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make ... OUTLINE=compact``), and release 1.3's layouts rebuilt and checked again. Figures are sign-off's, from each run's report.json. Records: ``r41_compact_outline.rst`` (r40 to r43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - clock_latency_ns
+     - clock_skew_ns
+     - Logic and clock power, TT (mW)
+     - WNS setup, SS (ps)
+     - Hold, worst corner (ps)
+     - Verdict
+   * - r40 ``make gds`` and ``make gds ECO=eco1`` at both grades in a clean clone of 8b2d843
+     - release 1.3's four layouts
+     -
+     -
+     -
+     -
+     -
+     - DEF md5s of r29 to r32
+   * - r41 compact trial, 18 um channels, ring allowance 16 ps (scripts of f81f59b before the allowance entry)
+     - compact, no spares
+     - 0.257
+     - 0.039
+     - 26.55
+     - +40.8
+     - +2.7 (FF, shift)
+     - slack, electrical, clocks and power PASS (``r41_signoff_excerpt.txt``); hold 3.3 ps short of the 6 ps margin
+   * - r42 compact trial at f81f59b, ring allowance 10 ps
+     - compact, no spares
+     -
+     -
+     -
+     - +37.8
+     - +8.8 (FF)
+     - slack PASS (``r42_signoff_excerpt.txt``)
+   * - r43 compact trial at 0756845, 8 um channels
+     - compact, no spares
+     -
+     -
+     -
+     - +49.7
+     - +6.6 (FF)
+     - slack PASS (``r43_signoff_excerpt.txt``); outline frozen

@@ -41,3 +41,16 @@ max = 0.050
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 27.5
+
+# compact outline, frozen once a routed layout met timing inside the
+# locked goals (run r43): 236.79 x 189.81 um
+[[goal]]
+figure = "die_area_um2"
+min = 44940
+max = 44950
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.24
+max = 1.26
