@@ -691,3 +691,18 @@ eco-route-probe:
 	  test ! -f $(ECO_PROBE_DIR)/route/routed.def || \
 	  { tail -3 $(ECO_PROBE_DIR)/route/make.log; echo "probe: the stage did not stop on $$pin"; exit 1; }; \
 	echo "probe caught: no access to $$pin"
+
+# pictures of this level's routed layout and of release 1.3's 1g0 base at
+# one scale, for the README (PICTURE_BASE_DEF names the base's final DEF)
+PICTURE_RESOLUTION := 0.25
+PICTURE_BASE_DEF ?= build/final/final.def
+
+.PHONY: pictures
+pictures:
+	@test -f $(FINAL_DIR)/final.def && test -f $(PICTURE_BASE_DEF) || \
+	  { echo "pictures: $(FINAL_DIR)/final.def or $(PICTURE_BASE_DEF) not found"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/final.def IMAGE=$(FINAL_DIR)/scaled.png WIRES=1 RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit flow/image.tcl > $(FINAL_DIR)/scaled_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_BASE_DEF) IMAGE=$(FINAL_DIR)/scaled_base.png WIRES=1 RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit flow/image.tcl > $(FINAL_DIR)/scaled_base_image.log 2>&1
+	identify $(FINAL_DIR)/scaled.png $(FINAL_DIR)/scaled_base.png

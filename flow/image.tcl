@@ -21,4 +21,9 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width 2000 {*}$arguments $::env(IMAGE)
+# RESOLUTION (um per pixel) draws pictures of two layouts at the same scale
+if {[info exists ::env(RESOLUTION)]} {
+  save_image -resolution $::env(RESOLUTION) {*}$arguments $::env(IMAGE)
+} else {
+  save_image -width 2000 {*}$arguments $::env(IMAGE)
+}
