@@ -461,6 +461,13 @@ HOLD_CHECK_RUN = $(call run_pnr,flow/hold_check.tcl,$(HOLD_CHECK_DIR)/$(1),DB=$(
 HOLD_CHECK_FAILED = { status=1; grep -qs '^HOLD-CHECK FAIL' $(HOLD_CHECK_DIR)/$(1)/summary.rpt || \
   echo "HOLD-CHECK FAIL: session $(1) stopped, see $(HOLD_CHECK_DIR)/$(1)/hold_check.log"; }
 
+# sign-off's own FF hold, register to register apart from the port paths
+# The derivative keeps 6 ps on every register-to-register path, in both
+# modes, for the 4 to 6 ps that flat timing at the parent takes inside a
+# block. Port paths keep their budgets. Release 1.3 is reported unbounded.
+HOLD_REGISTER_BOUND ?= $(if $(OUTLINE),6)
+HOLD_SPLIT = python3 flow/hold_split.py --run $(1) $(if $(2),--bound $(2))
+
 .PHONY: hold-check
 hold-check: THREADS := 4
 hold-check:
@@ -472,8 +479,10 @@ hold-check:
 	  || $(call HOLD_CHECK_FAILED,both_func); \
 	$(call HOLD_CHECK_RUN,both_shift,REFERENCE=$(HOLD_CHECK_DIR)/fast_shift SDC_FILE=$(SHIFT_SDC) SIGNOFF_RUN=$(HOLD_CHECK_SIGNOFF)) \
 	  || $(call HOLD_CHECK_FAILED,both_shift); \
+	$(call HOLD_SPLIT,$(HOLD_CHECK_SIGNOFF),$(HOLD_REGISTER_BOUND)) > $(HOLD_CHECK_DIR)/hold_split.rpt || status=1; \
 	md5sum $(HOLD_CHECK_DB:.odb=.def) | tee $(HOLD_CHECK_DIR)/final_def.md5; \
 	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)); \
+	cat $(HOLD_CHECK_DIR)/hold_split.rpt; \
 	exit $$status
 
 # probe: release 1.0's layout with SS read first, against its sign-off run
@@ -497,6 +506,35 @@ hold-check-probe:
 	  { echo "probe: session both_$$mode did not fail on SS read first"; exit 1; }; \
 	done
 	@echo "probe caught: SS read first, $$(grep -ho 'endpoint .* against FF alone' $(HOLD_PROBE_DIR)/both_func/summary.rpt)"
+
+# probe of the register-to-register bound on a copy of a sign-off run's FF
+# hold reports: the copy passes as it is, fails once its worst
+# register-to-register check in the functional mode reads 5 ps, and fails
+# once a slack in its facts cannot be read
+HOLD_SPLIT_PROBE_RUN ?= $(HOLD_CHECK_SIGNOFF)
+HOLD_SPLIT_PROBE_DIR := $(BUILD)/hold_split_probe
+
+.PHONY: hold-split-probe
+hold-split-probe:
+	@test -d $(HOLD_SPLIT_PROBE_RUN)/timing || { echo "probe: no sign-off run in $(HOLD_SPLIT_PROBE_RUN)"; exit 1; }
+	rm -rf $(HOLD_SPLIT_PROBE_DIR) && mkdir -p $(HOLD_SPLIT_PROBE_DIR)
+	$(call HOLD_SPLIT,$(HOLD_SPLIT_PROBE_RUN),6) > $(HOLD_SPLIT_PROBE_DIR)/clean.rpt || \
+	  { cat $(HOLD_SPLIT_PROBE_DIR)/clean.rpt; echo "probe: the run itself does not pass 6 ps, so it cannot take the fault"; exit 1; }
+	@endpoint=$$(python3 runs/plant_hold_fault.py --run $(HOLD_SPLIT_PROBE_RUN) --out $(HOLD_SPLIT_PROBE_DIR)/slack \
+	  --fault slack --slack 5) || exit 1; \
+	! $(call HOLD_SPLIT,$(HOLD_SPLIT_PROBE_DIR)/slack,6) > $(HOLD_SPLIT_PROBE_DIR)/slack.rpt || \
+	  { echo "probe: the check passed $$endpoint at 5 ps"; exit 1; }; \
+	test "$$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/slack.rpt | cut -d' ' -f4-12)" = \
+	  "func: register to register +5.00 ps at $$endpoint from" || \
+	  { cat $(HOLD_SPLIT_PROBE_DIR)/slack.rpt; echo "probe: the check did not fail on $$endpoint alone"; exit 1; }; \
+	echo "probe caught: $$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/slack.rpt)"
+	@endpoint=$$(python3 runs/plant_hold_fault.py --run $(HOLD_SPLIT_PROBE_RUN) --out $(HOLD_SPLIT_PROBE_DIR)/garble \
+	  --fault garble) || exit 1; \
+	! $(call HOLD_SPLIT,$(HOLD_SPLIT_PROBE_DIR)/garble,6) > $(HOLD_SPLIT_PROBE_DIR)/garble.rpt || \
+	  { echo "probe: the check passed an unreadable slack at $$endpoint"; exit 1; }; \
+	grep -q "^HOLD SPLIT FAIL: func: .*sta.tsv:[0-9]*: 'n/a' is not a number$$" $(HOLD_SPLIT_PROBE_DIR)/garble.rpt || \
+	  { cat $(HOLD_SPLIT_PROBE_DIR)/garble.rpt; echo "probe: the check did not stop on the unreadable slack"; exit 1; }; \
+	echo "probe caught: $$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/garble.rpt)"
 
 # the clock trees stage by stage at SS on the final layout: each clock's
 # nearest and farthest sink traced back to its pin
