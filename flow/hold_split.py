@@ -100,11 +100,14 @@ def read_facts(path):
 
 
 def read_report(path):
-    """(endpoint pin, slack in ps) of each path in a hold report."""
+    """(endpoint pin, slack in ps) of each path in a hold report, and the
+    timer's messages ahead of the first path."""
     text = Path(path).read_text()
     blocks = re.split(r"^(?=Startpoint: )", text, flags=re.M)
-    if blocks[0].strip():
-        raise ParseError(f"{path}: text ahead of the first path")
+    messages = [line for line in blocks[0].splitlines() if line.strip()]
+    for line in messages:
+        if not re.match(r"^\[(?:WARNING|INFO) [A-Z]+-\d+\] ", line):
+            raise ParseError(f"{path}: line ahead of the first path not understood: {line}")
     paths = []
     for block in blocks[1:]:
         head = block.splitlines()[0]
@@ -117,7 +120,7 @@ def read_report(path):
         paths.append((arrival.group(1), number(slack[0], path) * 1000.0))
     if not paths:
         raise ParseError(f"{path}: no path")
-    return paths
+    return paths, messages
 
 
 def split_mode(folder):
@@ -125,7 +128,7 @@ def split_mode(folder):
     slacks = {}
     for check in checks:
         slacks.setdefault(check["endpoint"], []).append(check["slack"])
-    report = read_report(folder / "hold.rpt")
+    report, messages = read_report(folder / "hold.rpt")
     for endpoint, slack in report:
         if endpoint not in slacks:
             raise ParseError(f"{folder / 'hold.rpt'}: endpoint {endpoint} has no hold check in sta.tsv")
@@ -161,7 +164,7 @@ def split_mode(folder):
                 raise ParseError(f"{folder / 'sta.tsv'}: port {port} has no minimum {kind} delay")
     if not groups["register"]:
         raise ParseError(f"{folder / 'sta.tsv'}: no register-to-register hold check")
-    return groups, len(report)
+    return groups, len(report), messages
 
 
 def main():
@@ -178,7 +181,7 @@ def main():
     for mode in modes:
         folder = arguments.run / "timing" / mode / arguments.corner
         try:
-            groups, reported = split_mode(folder)
+            groups, reported, messages = split_mode(folder)
         except (OSError, ParseError) as error:
             print(f"HOLD SPLIT FAIL: {mode}: {error}")
             return 1
@@ -186,6 +189,8 @@ def main():
                            (("register", "register to register"), ("input", "from input ports"),
                             ("output", "to output ports")))
         print(f"mode {mode}, {arguments.corner}: {counts}; {reported} report paths agree with sta.tsv")
+        for message in messages:
+            print(f"  note: hold.rpt begins with {message}")
         for kind, label in (("register", "register to register"), ("input", "input port to register"),
                             ("output", "register to output port")):
             if not groups[kind]:
