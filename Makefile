@@ -536,6 +536,67 @@ hold-split-probe:
 	  { cat $(HOLD_SPLIT_PROBE_DIR)/garble.rpt; echo "probe: the check did not stop on the unreadable slack"; exit 1; }; \
 	echo "probe caught: $$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/garble.rpt)"
 
+# one FF hold path (HOLD_TRACE_FROM, a clock pin, to HOLD_TRACE_TO) stage
+# by stage in the layout's timer and in OpenROAD with sign-off's libraries,
+# each with the layout's parasitics and with those of the sign-off run
+# HOLD_TRACE_RUN; the pins are taken unexpanded, so a $ needs no escape
+HOLD_TRACE_RUN ?= $(HOLD_CHECK_SIGNOFF)
+HOLD_TRACE_DB ?= $(HOLD_CHECK_DB)
+HOLD_TRACE_SPEF ?= $(HOLD_CHECK_SPEF)
+HOLD_TRACE_DIR := $(BUILD)/hold_trace
+HOLD_TRACE_FF_LIBS := $(foreach vt,RVT LVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),\
+  AO_%_FF_nldm_211120.lib.gz INVBUF_%_FF_nldm_220122.lib.gz OA_%_FF_nldm_211120.lib.gz SEQ_%_FF_nldm_220123.lib \
+  SIMPLE_%_FF_nldm_211120.lib.gz))) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+HOLD_TRACE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+# Sign-off times some libraries from copies of its own, which the run keeps.
+HOLD_TRACE_SIGNOFF_LIBS = $(foreach lib,$(HOLD_TRACE_FF_LIBS),\
+  $(firstword $(wildcard $(HOLD_TRACE_RUN)/liberty$(abspath $(lib))) $(lib)))
+HOLD_TRACE_PINS = FROM='$(value HOLD_TRACE_FROM)' TO='$(value HOLD_TRACE_TO)'
+HOLD_TRACE_OPENROAD = env THREADS=$(THREADS) STAGE_DIR=$(HOLD_TRACE_DIR)/$(1) SDC_FILE=$(FUNC_SDC) $(HOLD_TRACE_PINS) \
+  LIBERTY="$(HOLD_TRACE_SIGNOFF_LIBS)" LEFS="$(HOLD_TRACE_LEFS)" DEF=$(HOLD_TRACE_DB:.odb=.def) SPEF=$(2) SPEF_ONCE=1 \
+  openroad -no_init -no_splash -threads $(THREADS) -exit runs/hold_trace.tcl > $(HOLD_TRACE_DIR)/$(1)/hold_trace.log 2>&1
+
+.PHONY: hold-trace
+hold-trace: THREADS := 4
+hold-trace:
+	@test -n '$(value HOLD_TRACE_FROM)' && test -n '$(value HOLD_TRACE_TO)' && test -d $(HOLD_TRACE_RUN)/parasitics || \
+	  { echo "hold-trace: set HOLD_TRACE_FROM and HOLD_TRACE_TO, and HOLD_TRACE_RUN to a sign-off run"; exit 1; }
+	rm -rf $(HOLD_TRACE_DIR) && mkdir -p $(addprefix $(HOLD_TRACE_DIR)/,layout layout_signoff_rc openroad openroad_layout_rc)
+	$(call run_pnr,runs/hold_trace.tcl,$(HOLD_TRACE_DIR)/layout,DB=$(HOLD_TRACE_DB) SPEF=$(HOLD_TRACE_SPEF) $(HOLD_TRACE_PINS))
+	$(call run_pnr,runs/hold_trace.tcl,$(HOLD_TRACE_DIR)/layout_signoff_rc,DB=$(HOLD_TRACE_DB) \
+	  SPEF=$(HOLD_TRACE_RUN)/parasitics/FF.spef $(HOLD_TRACE_PINS))
+	$(call HOLD_TRACE_OPENROAD,openroad,$(HOLD_TRACE_RUN)/parasitics/FF.spef)
+	$(call HOLD_TRACE_OPENROAD,openroad_layout_rc,$(HOLD_TRACE_SPEF))
+	python3 runs/hold_path_compare.py --first $(HOLD_TRACE_DIR)/layout/path.rpt \
+	  --second $(HOLD_TRACE_DIR)/openroad/path.rpt > $(HOLD_TRACE_DIR)/stages.rpt
+	python3 runs/spef_compare.py --first $(HOLD_TRACE_SPEF) --second $(HOLD_TRACE_RUN)/parasitics/FF.spef \
+	  --nets $(HOLD_TRACE_DIR)/layout/nets.txt > $(HOLD_TRACE_DIR)/nets.rpt
+	@for session in layout layout_signoff_rc openroad openroad_layout_rc; do \
+	  echo "$$session: $$(head -1 $(HOLD_TRACE_DIR)/$$session/path.rpt)"; done
+	@sed -n '/^clock paths part/,$$p' $(HOLD_TRACE_DIR)/stages.rpt
+
+# the final layout extracted again with other settings (EXTRACT_TRIAL_ARGS,
+# and a script EXTRACT_TRIAL_HOOK sourced ahead of the extraction), and the
+# path of hold-trace timed on it in the layout's timer
+EXTRACT_TRIAL_DIR ?= $(BUILD)/extract_trial
+EXTRACT_TRIAL_ENV = DB=$(HOLD_TRACE_DB) EXTRACT_ARGS='$(EXTRACT_TRIAL_ARGS)' \
+  $(if $(EXTRACT_TRIAL_HOOK),TRIAL_HOOK=$(EXTRACT_TRIAL_HOOK)) $(if $(EXTRACTION_VERSION),EXTRACTION_VERSION=$(EXTRACTION_VERSION))
+
+.PHONY: extract-trial
+extract-trial: THREADS := 4
+extract-trial:
+	@test -n '$(value HOLD_TRACE_FROM)' && test -n '$(value HOLD_TRACE_TO)' && test -d $(HOLD_TRACE_RUN)/parasitics || \
+	  { echo "extract-trial: set HOLD_TRACE_FROM and HOLD_TRACE_TO, and HOLD_TRACE_RUN to a sign-off run"; exit 1; }
+	rm -rf $(EXTRACT_TRIAL_DIR) && mkdir -p $(EXTRACT_TRIAL_DIR)/path
+	$(call run_pnr,runs/extract_trial.tcl,$(EXTRACT_TRIAL_DIR),$(EXTRACT_TRIAL_ENV))
+	$(call run_pnr,runs/hold_trace.tcl,$(EXTRACT_TRIAL_DIR)/path,DB=$(HOLD_TRACE_DB) SPEF=$(EXTRACT_TRIAL_DIR)/trial.spef \
+	  $(HOLD_TRACE_PINS))
+	python3 runs/spef_compare.py --first $(EXTRACT_TRIAL_DIR)/trial.spef --second $(HOLD_TRACE_RUN)/parasitics/FF.spef \
+	  --nets $(EXTRACT_TRIAL_DIR)/path/nets.txt > $(EXTRACT_TRIAL_DIR)/nets.rpt
+	@echo "trial '$(EXTRACT_TRIAL_ARGS)' $(notdir $(EXTRACT_TRIAL_HOOK)) $(EXTRACTION_VERSION): $$(head -1 $(EXTRACT_TRIAL_DIR)/path/path.rpt);" \
+	  "$$(grep '^total cap' $(EXTRACT_TRIAL_DIR)/nets.rpt)" | tee $(EXTRACT_TRIAL_DIR)/trial.rpt
+
 # the clock trees stage by stage at SS on the final layout: each clock's
 # nearest and farthest sink traced back to its pin
 CLOCK_STAGES_DIR := $(BUILD)/clock_stages
