@@ -37,7 +37,31 @@ At the ports, ECO 1 changes one thing: an egress sample that the base would send
      - 1.44%
      - 1.67%
 
-Hold at the ingress of the ECO layouts, from ``make hold-check ECO=eco1`` (and ``GRADE=1g1``) in run r36, whose excerpt is ``runs/r36_hold_check.txt``: in the layout's FF session with the functional constraints, the least hold slack of a ``tdata`` bit is 27.07 ps at 1g0 (``s3_axis_tdata[75]``) and 1.73 ps at 1g1 (``s2_axis_tdata[65]``); ``tvalid`` and ``tlast`` keep at least 29.85 ps at 1g0 and 8.13 ps at 1g1. The same run held the layout's FF hold against the 20 worst endpoints of r31 and r32 within 3.99 ps and 3.26 ps (bound 5 ps), and no register-to-register endpoint moved against the FF-alone sessions. These are layout figures, not sign-off's; sign-off's worst hold at FF is +6.9 ps (r31) and +1.5 ps (r32) over the whole block. At 1g1 the ingress keeps under 2 ps in the block timed alone, so the parent should time it flat, as said for release 1.2 below. Inside the block too, the sign-off command's notes on closing report hold 4 to 6 ps worse in flat timing at the top than in the block alone; grade 1g1's ECO layout keeps +1.5 ps at FF, less than that, so the parent's flat run at FF decides its hold, and that run has not been made.
+Hold at the ingress of the ECO layouts, from ``make hold-check ECO=eco1`` (and ``GRADE=1g1``) in run r36, whose excerpt is ``runs/r36_hold_check.txt``: in the layout's FF session with the functional constraints, the least hold slack of a ``tdata`` bit is 27.07 ps at 1g0 (``s3_axis_tdata[75]``) and 1.73 ps at 1g1 (``s2_axis_tdata[65]``); ``tvalid`` and ``tlast`` keep at least 29.85 ps at 1g0 and 8.13 ps at 1g1. The same run held the layout's FF hold against the 20 worst endpoints of r31 and r32 within 3.99 ps and 3.26 ps (bound 5 ps), and no register-to-register endpoint moved against the FF-alone sessions. These are layout figures, not sign-off's; sign-off's worst hold at FF is +6.9 ps (r31) and +1.5 ps (r32) over the whole block.
+
+Sign-off's figure is that of its worst endpoint, and at 1g1 that endpoint is an ingress port path, whose hold counts from the minimum input delay of 0 ps that the parent must meet at the port (section Hold at the ingress below). Split by kind of path, sign-off's FF hold reports of the ECO layouts read as follows, the same in the functional and the shift mode (run d1-a, a timing run of sign-off on each layout with the DEF md5 above; record "Runs d1-a to d1-c: FF hold by kind of path, and the derivative's bound"):
+
+.. list-table:: Sign-off's FF hold of the ECO layouts by kind of path (ps)
+   :header-rows: 1
+
+   * - Kind of path
+     - 1g0
+     - 1g1
+     - The parent's budget
+   * - register to register
+     - +6.88 (``u_cube_write.write_a_west[148]``, scan input)
+     - +8.04 (``u_ingress3.entry_data[2][43]``, scan input)
+     - none, inside the block
+   * - input port to register
+     - +11.29 (``ring_in_data[1]``); ingress +24.73 (``s3_axis_tdata[118]``)
+     - +1.51 (``s2_axis_tdata[65]``, ingress)
+     - minimum input delay 0 ps
+   * - register to output port
+     - +45.19 (``m_axis_tdata[246]``)
+     - +47.04 (``m_axis_tdata[197]``)
+     - minimum output delay 0 ps
+
+The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone. That concerns the register-to-register paths, which keep +6.88 ps at 1g0 and +8.04 ps at 1g1, more than that. At 1g1 the ingress keeps under 2 ps behind its budget in the block timed alone, so the parent should time the ingress flat, as said for release 1.2 below; that run has not been made.
 
 Outline
 -------
