@@ -488,6 +488,13 @@ HOLD_CHECK_RUN = $(call run_pnr,flow/hold_check.tcl,$(HOLD_CHECK_DIR)/$(1),DB=$(
 HOLD_CHECK_FAILED = { status=1; grep -qs '^HOLD-CHECK FAIL' $(HOLD_CHECK_DIR)/$(1)/summary.rpt || \
   echo "HOLD-CHECK FAIL: session $(1) stopped, see $(HOLD_CHECK_DIR)/$(1)/hold_check.log"; }
 
+# sign-off's own FF hold, register to register apart from the port paths
+# The derivative keeps 6 ps on every register-to-register path, in both
+# modes, for the 4 to 6 ps that flat timing at the parent takes inside a
+# block. Port paths keep their budgets. Release 1.3 is reported unbounded.
+HOLD_REGISTER_BOUND ?= $(if $(OUTLINE),6)
+HOLD_SPLIT = python3 flow/hold_split.py --run $(1) $(if $(2),--bound $(2))
+
 .PHONY: hold-check
 hold-check: THREADS := 4
 hold-check:
@@ -499,8 +506,10 @@ hold-check:
 	  || $(call HOLD_CHECK_FAILED,both_func); \
 	$(call HOLD_CHECK_RUN,both_shift,REFERENCE=$(HOLD_CHECK_DIR)/fast_shift SDC_FILE=$(SHIFT_SDC) SIGNOFF_RUN=$(HOLD_CHECK_SIGNOFF)) \
 	  || $(call HOLD_CHECK_FAILED,both_shift); \
+	$(call HOLD_SPLIT,$(HOLD_CHECK_SIGNOFF),$(HOLD_REGISTER_BOUND)) > $(HOLD_CHECK_DIR)/hold_split.rpt || status=1; \
 	md5sum $(HOLD_CHECK_DB:.odb=.def) | tee $(HOLD_CHECK_DIR)/final_def.md5; \
 	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)); \
+	cat $(HOLD_CHECK_DIR)/hold_split.rpt; \
 	exit $$status
 
 # probe: release 1.0's layout with SS read first, against its sign-off run
@@ -524,6 +533,96 @@ hold-check-probe:
 	  { echo "probe: session both_$$mode did not fail on SS read first"; exit 1; }; \
 	done
 	@echo "probe caught: SS read first, $$(grep -ho 'endpoint .* against FF alone' $(HOLD_PROBE_DIR)/both_func/summary.rpt)"
+
+# probe of the register-to-register bound on a copy of a sign-off run's FF
+# hold reports: the copy passes as it is, fails once its worst
+# register-to-register check in the functional mode reads 5 ps, and fails
+# once a slack in its facts cannot be read
+HOLD_SPLIT_PROBE_RUN ?= $(HOLD_CHECK_SIGNOFF)
+HOLD_SPLIT_PROBE_DIR := $(BUILD)/hold_split_probe
+
+.PHONY: hold-split-probe
+hold-split-probe:
+	@test -d $(HOLD_SPLIT_PROBE_RUN)/timing || { echo "probe: no sign-off run in $(HOLD_SPLIT_PROBE_RUN)"; exit 1; }
+	rm -rf $(HOLD_SPLIT_PROBE_DIR) && mkdir -p $(HOLD_SPLIT_PROBE_DIR)
+	$(call HOLD_SPLIT,$(HOLD_SPLIT_PROBE_RUN),6) > $(HOLD_SPLIT_PROBE_DIR)/clean.rpt || \
+	  { cat $(HOLD_SPLIT_PROBE_DIR)/clean.rpt; echo "probe: the run itself does not pass 6 ps, so it cannot take the fault"; exit 1; }
+	@endpoint=$$(python3 runs/plant_hold_fault.py --run $(HOLD_SPLIT_PROBE_RUN) --out $(HOLD_SPLIT_PROBE_DIR)/slack \
+	  --fault slack --slack 5) || exit 1; \
+	! $(call HOLD_SPLIT,$(HOLD_SPLIT_PROBE_DIR)/slack,6) > $(HOLD_SPLIT_PROBE_DIR)/slack.rpt || \
+	  { echo "probe: the check passed $$endpoint at 5 ps"; exit 1; }; \
+	test "$$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/slack.rpt | cut -d' ' -f4-12)" = \
+	  "func: register to register +5.00 ps at $$endpoint from" || \
+	  { cat $(HOLD_SPLIT_PROBE_DIR)/slack.rpt; echo "probe: the check did not fail on $$endpoint alone"; exit 1; }; \
+	echo "probe caught: $$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/slack.rpt)"
+	@endpoint=$$(python3 runs/plant_hold_fault.py --run $(HOLD_SPLIT_PROBE_RUN) --out $(HOLD_SPLIT_PROBE_DIR)/garble \
+	  --fault garble) || exit 1; \
+	! $(call HOLD_SPLIT,$(HOLD_SPLIT_PROBE_DIR)/garble,6) > $(HOLD_SPLIT_PROBE_DIR)/garble.rpt || \
+	  { echo "probe: the check passed an unreadable slack at $$endpoint"; exit 1; }; \
+	grep -q "^HOLD SPLIT FAIL: func: .*sta.tsv:[0-9]*: 'n/a' is not a number$$" $(HOLD_SPLIT_PROBE_DIR)/garble.rpt || \
+	  { cat $(HOLD_SPLIT_PROBE_DIR)/garble.rpt; echo "probe: the check did not stop on the unreadable slack"; exit 1; }; \
+	echo "probe caught: $$(grep '^HOLD SPLIT FAIL' $(HOLD_SPLIT_PROBE_DIR)/garble.rpt)"
+
+# one FF hold path (HOLD_TRACE_FROM, a clock pin, to HOLD_TRACE_TO) stage
+# by stage in the layout's timer and in OpenROAD with sign-off's libraries,
+# each with the layout's parasitics and with those of the sign-off run
+# HOLD_TRACE_RUN; the pins are taken unexpanded, so a $ needs no escape
+HOLD_TRACE_RUN ?= $(HOLD_CHECK_SIGNOFF)
+HOLD_TRACE_DB ?= $(HOLD_CHECK_DB)
+HOLD_TRACE_SPEF ?= $(HOLD_CHECK_SPEF)
+HOLD_TRACE_DIR := $(BUILD)/hold_trace
+HOLD_TRACE_FF_LIBS := $(foreach vt,RVT LVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),\
+  AO_%_FF_nldm_211120.lib.gz INVBUF_%_FF_nldm_220122.lib.gz OA_%_FF_nldm_211120.lib.gz SEQ_%_FF_nldm_220123.lib \
+  SIMPLE_%_FF_nldm_211120.lib.gz))) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+HOLD_TRACE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+# Sign-off times some libraries from copies of its own, which the run keeps.
+HOLD_TRACE_SIGNOFF_LIBS = $(foreach lib,$(HOLD_TRACE_FF_LIBS),\
+  $(firstword $(wildcard $(HOLD_TRACE_RUN)/liberty$(abspath $(lib))) $(lib)))
+HOLD_TRACE_PINS = FROM='$(value HOLD_TRACE_FROM)' TO='$(value HOLD_TRACE_TO)'
+HOLD_TRACE_OPENROAD = env THREADS=$(THREADS) STAGE_DIR=$(HOLD_TRACE_DIR)/$(1) SDC_FILE=$(FUNC_SDC) $(HOLD_TRACE_PINS) \
+  LIBERTY="$(HOLD_TRACE_SIGNOFF_LIBS)" LEFS="$(HOLD_TRACE_LEFS)" DEF=$(HOLD_TRACE_DB:.odb=.def) SPEF=$(2) SPEF_ONCE=1 \
+  openroad -no_init -no_splash -threads $(THREADS) -exit runs/hold_trace.tcl > $(HOLD_TRACE_DIR)/$(1)/hold_trace.log 2>&1
+
+.PHONY: hold-trace
+hold-trace: THREADS := 4
+hold-trace:
+	@test -n '$(value HOLD_TRACE_FROM)' && test -n '$(value HOLD_TRACE_TO)' && test -d $(HOLD_TRACE_RUN)/parasitics || \
+	  { echo "hold-trace: set HOLD_TRACE_FROM and HOLD_TRACE_TO, and HOLD_TRACE_RUN to a sign-off run"; exit 1; }
+	rm -rf $(HOLD_TRACE_DIR) && mkdir -p $(addprefix $(HOLD_TRACE_DIR)/,layout layout_signoff_rc openroad openroad_layout_rc)
+	$(call run_pnr,runs/hold_trace.tcl,$(HOLD_TRACE_DIR)/layout,DB=$(HOLD_TRACE_DB) SPEF=$(HOLD_TRACE_SPEF) $(HOLD_TRACE_PINS))
+	$(call run_pnr,runs/hold_trace.tcl,$(HOLD_TRACE_DIR)/layout_signoff_rc,DB=$(HOLD_TRACE_DB) \
+	  SPEF=$(HOLD_TRACE_RUN)/parasitics/FF.spef $(HOLD_TRACE_PINS))
+	$(call HOLD_TRACE_OPENROAD,openroad,$(HOLD_TRACE_RUN)/parasitics/FF.spef)
+	$(call HOLD_TRACE_OPENROAD,openroad_layout_rc,$(HOLD_TRACE_SPEF))
+	python3 runs/hold_path_compare.py --first $(HOLD_TRACE_DIR)/layout/path.rpt \
+	  --second $(HOLD_TRACE_DIR)/openroad/path.rpt > $(HOLD_TRACE_DIR)/stages.rpt
+	python3 runs/spef_compare.py --first $(HOLD_TRACE_SPEF) --second $(HOLD_TRACE_RUN)/parasitics/FF.spef \
+	  --nets $(HOLD_TRACE_DIR)/layout/nets.txt > $(HOLD_TRACE_DIR)/nets.rpt
+	@for session in layout layout_signoff_rc openroad openroad_layout_rc; do \
+	  echo "$$session: $$(head -1 $(HOLD_TRACE_DIR)/$$session/path.rpt)"; done
+	@sed -n '/^clock paths part/,$$p' $(HOLD_TRACE_DIR)/stages.rpt
+
+# the final layout extracted again with other settings (EXTRACT_TRIAL_ARGS,
+# and a script EXTRACT_TRIAL_HOOK sourced ahead of the extraction), and the
+# path of hold-trace timed on it in the layout's timer
+EXTRACT_TRIAL_DIR ?= $(BUILD)/extract_trial
+EXTRACT_TRIAL_ENV = DB=$(HOLD_TRACE_DB) EXTRACT_ARGS='$(EXTRACT_TRIAL_ARGS)' \
+  $(if $(EXTRACT_TRIAL_HOOK),TRIAL_HOOK=$(EXTRACT_TRIAL_HOOK)) $(if $(EXTRACTION_VERSION),EXTRACTION_VERSION=$(EXTRACTION_VERSION))
+
+.PHONY: extract-trial
+extract-trial: THREADS := 4
+extract-trial:
+	@test -n '$(value HOLD_TRACE_FROM)' && test -n '$(value HOLD_TRACE_TO)' && test -d $(HOLD_TRACE_RUN)/parasitics || \
+	  { echo "extract-trial: set HOLD_TRACE_FROM and HOLD_TRACE_TO, and HOLD_TRACE_RUN to a sign-off run"; exit 1; }
+	rm -rf $(EXTRACT_TRIAL_DIR) && mkdir -p $(EXTRACT_TRIAL_DIR)/path
+	$(call run_pnr,runs/extract_trial.tcl,$(EXTRACT_TRIAL_DIR),$(EXTRACT_TRIAL_ENV))
+	$(call run_pnr,runs/hold_trace.tcl,$(EXTRACT_TRIAL_DIR)/path,DB=$(HOLD_TRACE_DB) SPEF=$(EXTRACT_TRIAL_DIR)/trial.spef \
+	  $(HOLD_TRACE_PINS))
+	python3 runs/spef_compare.py --first $(EXTRACT_TRIAL_DIR)/trial.spef --second $(HOLD_TRACE_RUN)/parasitics/FF.spef \
+	  --nets $(EXTRACT_TRIAL_DIR)/path/nets.txt > $(EXTRACT_TRIAL_DIR)/nets.rpt
+	@echo "trial '$(EXTRACT_TRIAL_ARGS)' $(notdir $(EXTRACT_TRIAL_HOOK)) $(EXTRACTION_VERSION): $$(head -1 $(EXTRACT_TRIAL_DIR)/path/path.rpt);" \
+	  "$$(grep '^total cap' $(EXTRACT_TRIAL_DIR)/nets.rpt)" | tee $(EXTRACT_TRIAL_DIR)/trial.rpt
 
 # the clock trees stage by stage at SS on the final layout: each clock's
 # nearest and farthest sink traced back to its pin
