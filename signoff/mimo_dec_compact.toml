@@ -51,6 +51,5 @@ max = 44950
 
 [[goal]]
 figure = "die_aspect"
-value = "die_width_um / die_height_um"
 min = 1.24
 max = 1.26
