@@ -471,9 +471,12 @@ views-check:
 	cat $(VIEWS_CHECK_DIR)/check_views.rpt
 
 # the generated parts of doc/views.rst, and the views' README.txt
+# Each grade has its own parts, and the derivative's outline has its own.
+VIEWS_PART := $(or $(OUTLINE),$(GRADE))
+
 .PHONY: views-doc
 views-doc:
-	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst --grade $(GRADE) \
+	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst --grade $(VIEWS_PART) \
 	  --readme $(VIEWS_DIR)/README.txt
 
 # hold at FF on the final layout, with the fast corner alone and with both

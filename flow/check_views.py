@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views of mimo_dec to the synthesized ports, the die and each other."""
+"""Holds the hand-off views of mimo_dec to the synthesized ports, the final DEF and each other."""
 
 import argparse
 import copy
@@ -75,6 +75,31 @@ def die_size(path):
     if units is None or outline is None or len(outline) != 4:
         raise SystemExit(f"{path}: no UNITS or two-point DIEAREA")
     return (outline[2] - outline[0]) / units, (outline[3] - outline[1]) / units
+
+
+def def_pins(path):
+    """{pin: [(layer, x0, y0, x1, y1)]} of a DEF's PINS section, in microns from the die's lower left corner."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \)", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not section:
+        raise SystemExit(f"{path}: no UNITS, DIEAREA or PINS section")
+    scale = int(units.group(1))
+    left, bottom = int(die.group(1)), int(die.group(2))
+    pins = {}
+    for entry in re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]:
+        name = entry.split()[0]
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+) ;", entry)
+        shapes = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not place or not shapes or place.group(3) != "N":
+            raise SystemExit(f"{path}: pin {name} has no shape or place, or is not placed N")
+        x, y = int(place.group(1)) - left, int(place.group(2)) - bottom
+        pins[name] = [(layer, (x + int(x0)) / scale, (y + int(y0)) / scale, (x + int(x1)) / scale,
+                       (y + int(y1)) / scale) for layer, x0, y0, x1, y1 in shapes]
+    if len(pins) != int(section.group(1)):
+        raise SystemExit(f"{path}: PINS declares {section.group(1)} pins, {len(pins)} read")
+    return pins
 
 
 def read_abstract(path):
@@ -367,6 +392,22 @@ def run_checks(views, failures):
     no_shape = sorted(name for name in ports if name in pins and not rects.get(name))
     failures.check("boundary", not inside and not no_shape,
                    f"signal pins on the boundary ({len(inside)} off it {inside[:5]}, {len(no_shape)} without a shape)")
+
+    # The pin tables of the integration notes come from the final DEF, so
+    # every signal pin of the abstract must have the DEF's shape and layer.
+    placed = views["def_pins"]
+    moved = []
+    for name in ports:
+        if name not in pins:
+            continue
+        shapes = placed.get(name, [])
+        expected = {tuple(round(value, 3) for value in shape[1:]) for shape in shapes}
+        found = {tuple(round(value, 3) for value in rect) for rect in rects.get(name, [])}
+        layers = {shape[0] for shape in shapes}
+        if not expected or found != expected or pin_layers.get(name) != layers:
+            moved.append(name)
+    failures.check("pin places", not moved,
+                   f"signal pins at the final DEF's shapes and layers ({len(moved)} differ {moved[:5]})")
     signal_layers = {f"M{index}" for index in range(1, 8)}
     failures.check("obstructions", signal_layers <= obstructions,
                    f"obstructions on M1 to M7 ({sorted(obstructions & signal_layers)})")
@@ -443,6 +484,9 @@ def probes(views):
          lambda v: v["abstract"][1].update(rst_n="output")),
         ("boundary", "rst_n's shape inside the die",
          lambda v: v["abstract"][2].update(rst_n=[(10.0, 10.0, 10.1, 10.1)])),
+        ("pin places", "rst_n one M4 track (0.048 um) north of its place in the DEF",
+         lambda v: v["abstract"][2].update(rst_n=[(x0, y0 + 0.048, x1, y1 + 0.048)
+                                                  for x0, y0, x1, y1 in v["abstract"][2]["rst_n"]])),
         ("obstructions", "no obstruction on M3",
          lambda v: v["abstract"][4].discard("M3")),
         ("open supply layers", "the writer's fully blocked abstract (M8 and M9 obstructed)",
@@ -500,7 +544,8 @@ def run_probes(views):
     uncovered = sorted(baseline.checked - {key for key, _, _ in found})
     missed = []
     for key, description, change in found:
-        bad = copy.deepcopy(views)
+        # No probe changes the DEF's pins, so the copies share them.
+        bad = copy.deepcopy(views, {id(views["def_pins"]): views["def_pins"]})
         change(bad)
         failures = Failures(quiet=True)
         run_checks(bad, failures)
@@ -538,6 +583,7 @@ def main():
         "ports": netlist_ports(arguments.netlist),
         "abstract": read_abstract(arguments.lef),
         "die": die_size(arguments.def_file),
+        "def_pins": def_pins(arguments.def_file),
         "models": {"func": (read_model(arguments.slow_lib), read_model(arguments.fast_lib))},
         "libraries": {"func": (library_name(arguments.slow_lib), library_name(arguments.fast_lib))},
         "needs": read_reset_paths(arguments.reset_paths) if arguments.reset_paths else None,

@@ -13,6 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_views  # noqa: E402
 
 # final DEF checksums of the recorded layouts
+# A layout that is not listed stops the note, so the derivative's parts are
+# filled only once its sign-off run is added here.
 LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05", "32850633dccf3291d95a70f0c82c3216": "r15",
            "a490eb47d3fdc3b346ba240d43bce9f9": "r21", "6ac0625af46ea2db42418cb9d4a210e6": "r22",
            "a94a726a871a4a6e7e5a73fded8b7e9f": "r29", "8036a31965a7ea7d95765a9cad8d1a09": "r30",
@@ -32,7 +34,8 @@ FILES = (
     ("mimo_dec_func.sdc", "constraints", "both", "func"),
     ("mimo_dec_shift.sdc", "constraints", "both", "shift"),
 )
-# a generated part: ".. generated: GRADE PART" up to ".. end generated"
+# a generated part: ".. generated: GRADE PART" up to ".. end generated", where
+# GRADE is 1g0, 1g1 or the derivative's outline (compact)
 MARKER = re.compile(r"(^\.\. generated: (\w+) (\w+)\n)(.*?)(^\.\. end generated\n)", re.M | re.S)
 
 
@@ -193,7 +196,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, type=Path, help="final DEF the views came from")
     parser.add_argument("--note", required=True, type=Path, help="doc/views.rst")
     parser.add_argument("--readme", required=True, type=Path)
-    parser.add_argument("--grade", required=True, help="speed grade whose parts are filled: 1g0 or 1g1")
+    parser.add_argument("--grade", required=True,
+                        help="whose parts are filled: a speed grade (1g0, 1g1) or the derivative's outline (compact)")
     arguments = parser.parse_args()
     views = arguments.views
     work = views / "work"
@@ -216,7 +220,7 @@ def main():
     note = arguments.note.read_text()
     found = [match.group(3) for match in MARKER.finditer(note) if match.group(2) == arguments.grade]
     if sorted(found) != sorted(parts):
-        raise SystemExit(f"{arguments.note}: generated parts of grade {arguments.grade} {found}, expected {sorted(parts)}")
+        raise SystemExit(f"{arguments.note}: generated parts of {arguments.grade} {found}, expected {sorted(parts)}")
     note = MARKER.sub(lambda match: match.group(1) + "\n" + parts[match.group(3)] + "\n" + match.group(5)
                       if match.group(2) == arguments.grade else match.group(0), note)
     arguments.note.write_text(note)
