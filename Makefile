@@ -471,13 +471,16 @@ views-check:
 	cat $(VIEWS_CHECK_DIR)/check_views.rpt
 
 # the generated parts of doc/views.rst, and the views' README.txt
-# Each grade has its own parts, and the derivative's outline has its own.
+# Each grade has its own parts, and the derivative's outline has parts of
+# its own in both notes: the views' tables and the integration notes' pin
+# tables.
 VIEWS_PART := $(or $(OUTLINE),$(GRADE))
 
 .PHONY: views-doc
 views-doc:
 	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst --grade $(VIEWS_PART) \
 	  --readme $(VIEWS_DIR)/README.txt
+	$(if $(OUTLINE),python3 flow/pin_table.py --def $(FINAL_DIR)/final.def --note doc/integration.rst --part $(OUTLINE))
 
 # hold at FF on the final layout, with the fast corner alone and with both
 # corners as the layout stages load them, in each mode; the two-corner
