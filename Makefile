@@ -472,15 +472,16 @@ views-check:
 
 # the generated parts of doc/views.rst, and the views' README.txt
 # Each grade has its own parts, and the derivative's outline has parts of
-# its own in both notes: the views' tables and the integration notes' pin
-# tables.
+# its own in both notes. The pin tables of the integration notes are written
+# first, because they need no recorded run, and the views note stops on a
+# final DEF that no recorded run names.
 VIEWS_PART := $(or $(OUTLINE),$(GRADE))
 
 .PHONY: views-doc
 views-doc:
+	$(if $(OUTLINE),python3 flow/pin_table.py --def $(FINAL_DIR)/final.def --note doc/integration.rst --part $(OUTLINE))
 	python3 flow/views_doc.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/final.def --note doc/views.rst --grade $(VIEWS_PART) \
 	  --readme $(VIEWS_DIR)/README.txt
-	$(if $(OUTLINE),python3 flow/pin_table.py --def $(FINAL_DIR)/final.def --note doc/integration.rst --part $(OUTLINE))
 
 # hold at FF on the final layout, with the fast corner alone and with both
 # corners as the layout stages load them, in each mode; the two-corner
