@@ -214,4 +214,6 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make signoff       # base and then every ECO from a clean checkout, each with the sign-off command and the project's checks
                        # (SIGNOFF_ARGS=--record or --release, run folder SIGNOFF_RUN, default full)
 
+With `OUTLINE=compact` the targets build and check release 1.4's derivative at grade 1g0, in build/compact/ with signoff/mimo_dec_compact.toml. `make views OUTLINE=compact` writes its views into build/compact/views, and `make views-check OUTLINE=compact` runs their checks again. `make views-doc OUTLINE=compact`, which `make views` runs last, writes the outline, pin and supply strap tables of the integration notes' section Release 1.4 from the final DEF (flow/pin_table.py) and then the derivative's parts of the views note (section Compact outline). It fills the views note only once the layout's sign-off run is listed with its DEF md5 in flow/views_doc.py, and stops on any other layout. CI runs the derivative's lock, design and bench items, `make ci-flow OUTLINE=compact` and `make scan-shift OUTLINE=compact` on its placed netlist after release 1.3's steps. From a clean clone of 88b0830 with an empty HOME it passed in 746 s, with the machine shared with other runs.
+
 Required tools: the sign-off command `signoff`, Verilator, Python 3 with numpy, OpenROAD, KLayout and ImageMagick (the ECO pictures), and the team's synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst). CI runs [.ci/run](.ci/run).
