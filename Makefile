@@ -212,7 +212,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.md5
 # scan insertion and placement
 PLACE_INPUTS := $(FLOORPLAN_DIR)/floorplan.odb $(FUNC_SDC) flow/setup.tcl flow/rc.tcl \
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl \
-  flow/outline.tcl flow/spares.tcl $(if $(OUTLINE),flow/spare_plan_$(OUTLINE).txt,flow/spare_plan.txt)
+  flow/outline.tcl flow/spares.tcl flow/spare_flops.tcl $(if $(OUTLINE),flow/spare_plan_$(OUTLINE).txt,flow/spare_plan.txt)
 PLACE_RUN = $(call run_pnr,flow/place.tcl,$(PLACE_DIR),DB=$(FLOORPLAN_DIR)/floorplan.odb)
 
 $(PLACE_DIR)/inputs.md5: $(PLACE_INPUTS) FORCE

@@ -17,6 +17,14 @@ source $flow_dir/rc.tcl
 # nets (a single rotation amount register steers about 1,000 mux inputs).
 set_max_fanout 24 [current_design]
 
+# spare flops, where the outline's plan has them
+set handle [open $flow_dir/[dict get $outline spare_plan]]
+set spare_plan_text [read $handle]
+close $handle
+if {[regexp -line {^spare_\S+ .*\mFLOPR?=} $spare_plan_text]} {
+  source $flow_dir/spare_flops.tcl
+}
+
 # The scan_en tree is built by location after the first placement, so
 # the placer's own repair leaves that net alone until then.
 set_dont_touch [get_nets scan_en]

@@ -87,6 +87,18 @@ proc units_of {flops} {
 # The ring flops sit in the west corner and open chain 0, whose scan_in pin
 # is on the west edge, and one lockup latch passes that chain to clk.
 set units [concat [units_of $ring_flops] [units_of $core_flops]]
+
+# Spare flops take their place by location like any other flop, but none
+# opens chain 0: the tree stage puts that chain's hold buffers in front of
+# the ring node's first flop. Where a spare would come first, the first
+# flop of the design moves ahead of it.
+if {[info exists spare_flops] && [llength $spare_flops]} {
+  set first 0
+  while {[lindex $units $first 0] in $spare_flops} {
+    incr first
+  }
+  set units [linsert [lreplace $units $first $first] 0 [lindex $units $first]]
+}
 set total [expr {[llength $ring_flops] + [llength $core_flops]}]
 set chains {}
 set chain {}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Derives the spare-cell plan from a placed layout and writes flow/spare_plan.txt.
+"""Derives the spare-cell plan of an outline from a placed layout without spares.
 
-Usage: spare_plan.py --def PLACED.def --floorplan FLOORPLAN.def --out flow/spare_plan.txt
+Usage: spare_plan.py --def PLACED.def --floorplan FLOORPLAN.def [--outline compact] --out flow/spare_plan_OUTLINE.txt
 """
 import argparse
 import collections
@@ -60,8 +60,18 @@ GROUPS = {
 # each cluster's tie cells drive at most this many spare inputs
 TIE_FANOUT = 24
 
+# spare flops, in the outlines that have them
+# Each cluster gets one, and a cluster that finds fewer than FLOPS_IN_REACH
+# flops of its own clock within REACH um of its site takes more until it
+# does. A cluster whose grid cell holds mostly ring_clk registers gets
+# ring_clk flops (FLOPR), every other cluster clk flops (FLOP).
+FLOP_OUTLINES = ("compact",)
+FLOPS_IN_REACH = 4
+REACH = 30.0
+FLOP_MASTER = "SDFHx1"
+
 INPUTS = {"INV": 1, "BUF2": 1, "BUF4": 1, "NAND2": 2, "NOR2": 2, "AND2": 2, "OR2": 2, "XOR2": 2,
-          "XNOR2": 2, "AOI21": 3, "OAI21": 3, "AND4": 4, "OR4": 4, "MUX2": 4}
+          "XNOR2": 2, "AOI21": 3, "OAI21": 3, "AND4": 4, "OR4": 4, "MUX2": 4, "FLOP": 1, "FLOPR": 1}
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
@@ -85,14 +95,107 @@ def read_def(path):
     return die, cells, blockages
 
 
+def read_def_extras(path):
+    """The central region's box and the registers on ring_clk."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    region = re.search(r"^\s*- central \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M)
+    ring_clock = re.search(r"^\s*- ring_clk \((.*?);", text[text.index("\nNETS"):], re.M | re.S)
+    if not region or not ring_clock:
+        sys.exit(f"spare plan: {path} has no central region or no ring_clk net")
+    ring = {inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", "(" + ring_clock.group(1)) if pin == "CLK"}
+    return [int(v) / units for v in region.groups()], ring
+
+
+def bands_of(die, blockages, region):
+    """The floorplan's bands, from the macros' keep-outs and the central region."""
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
+    strip = (max(b[2] for b in blockages if b[2] < middle_x), min(b[0] for b in blockages if b[0] > middle_x))
+    gap = (max(b[3] for b in blockages if b[3] < middle_y), min(b[1] for b in blockages if b[1] > middle_y))
+    edges = sorted({(b[0], b[2]) for b in blockages})
+    channels = [(left[1], right[0]) for left, right in zip(edges, edges[1:])
+                if right[0] > left[1] and not (left[1] == strip[0] and right[0] == strip[1])]
+    return {"strip": strip, "gap": gap, "channels": channels, "region": region}
+
+
+def band_of(bands, x, y, clock):
+    if clock == "ring_clk":
+        return "ring corner"
+    if bands["strip"][0] <= x <= bands["strip"][1]:
+        if y < bands["region"][1]:
+            return "ingress band"
+        if y > bands["region"][3]:
+            return "egress band"
+        return "central region"
+    if bands["gap"][0] <= y <= bands["gap"][1]:
+        return "row gap"
+    if any(low <= x <= high for low, high in bands["channels"]):
+        return "pin channels"
+    return "elsewhere"
+
+
 def base_type(master):
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def plan_flops(args, logic, sites, plan, grid_of, blockages, die):
+    """Adds FLOP or FLOPR to every cluster and returns the plan's header line for them."""
+    region, _ = read_def_extras(args.floorplan)
+    _, ring = read_def_extras(args.def_file)
+    bands = bands_of(die, blockages, region)
+    print(f"bands: central strip x {bands['strip'][0]:.3f} to {bands['strip'][1]:.3f} um, row gap y "
+          f"{bands['gap'][0]:.3f} to {bands['gap'][1]:.3f} um, pin channels x "
+          + ", ".join(f"{low:.3f} to {high:.3f}" for low, high in bands["channels"])
+          + f" um, central region ({region[0]:.3f}, {region[1]:.3f}) to ({region[2]:.3f}, {region[3]:.3f}) um")
+
+    # the design's flops: threshold, and clock by grid cell
+    flops = [(name, master, x, y) for name, master, x, y in logic if master.startswith("SDFH")]
+    thresholds = collections.Counter(re.sub(r"^.*_ASAP7_75t_", "", master) for _, master, _, _ in flops)
+    vt = thresholds.most_common(1)[0][0]
+    print(f"design flops {len(flops)}: " + ", ".join(f"{k}VT {v}" for k, v in sorted(thresholds.items()))
+          + f"; spare flops {FLOP_MASTER}_ASAP7_75t_{vt}")
+    domains = collections.defaultdict(collections.Counter)
+    for name, _, x, y in flops:
+        domains[grid_of(x, y)]["ring_clk" if name in ring else "clk"] += 1
+    print(f"ring_clk flops {sum(c['ring_clk'] for c in domains.values())} of {len(flops)}")
+    clock = {site: "ring_clk" if domains[site]["ring_clk"] > domains[site]["clk"] else "clk" for site in sites}
+
+    count = {site: 1 for site in sites}
+
+    def in_reach(site):
+        return sum(count[other] for other in sites if clock[other] == clock[site]
+                   and math.hypot(sites[other][0] - sites[site][0], sites[other][1] - sites[site][1]) <= REACH)
+
+    for site in sorted(sites):
+        while in_reach(site) < FLOPS_IN_REACH:
+            count[site] += 1
+    for site in sites:
+        plan[site]["FLOPR" if clock[site] == "ring_clk" else "FLOP"] = count[site]
+        plan[site]["_band"] = band_of(bands, *sites[site], clock[site])
+        plan[site]["_reach"] = in_reach(site)
+        plan[site]["_domains"] = domains[site]
+
+    # every band, and the fewest flops in reach of any of its clusters
+    by_band = collections.defaultdict(list)
+    for site in sites:
+        by_band[plan[site]["_band"]].append(site)
+    for band, members in sorted(by_band.items()):
+        fewest = min(plan[site]["_reach"] for site in members)
+        print(f"band {band}: {len(members)} clusters, {sum(count[site] for site in members)} flops, "
+              f"at least {fewest} in reach of each cluster")
+        if band == "elsewhere":
+            sys.exit(f"spare plan: clusters outside every band: {members}")
+        if fewest < FLOPS_IN_REACH:
+            sys.exit(f"spare plan: band {band} has a cluster with {fewest} flops in reach")
+    return [f"# FLOP: {FLOP_MASTER}_ASAP7_75t_{vt} on clk, FLOPR: the same on ring_clk; scan flops with D tied low"]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--outline", default="release")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -172,27 +275,41 @@ def main():
             plan[site].setdefault("_values", collections.Counter())[group] += 1
         print(f"group {group}: {len(values)} values, {len(values) * sum(VALUE_KIT.values())} gates")
 
+    flop_lines = []
+    if args.outline in FLOP_OUTLINES:
+        flop_lines = plan_flops(args, logic, sites, plan, grid_of, blockages, die)
+
     # the plan
     lines = ["# Spare-cell plan, generated by flow/spare_plan.py from a placed layout. Do not edit.",
              f"# grid {COLUMNS} x {ROWS}, pitch {pitch_x:.3f} x {pitch_y:.3f} um",
-             "# cluster x_um y_um then TYPE=count (LVT cells; TIELO ties the inputs)"]
+             "# cluster x_um y_um then TYPE=count (LVT cells; TIELO ties the inputs)"] + flop_lines
     gates = 0
     ties = 0
+    spare_flops = 0
     for site in sorted(plan):
         entry = plan[site]
         kinds = {k: v for k, v in entry.items() if not k.startswith("_")}
         inputs = sum(INPUTS[k] * v for k, v in kinds.items())
         tie = math.ceil(inputs / TIE_FANOUT)
-        gates += sum(kinds.values())
+        flop_count = kinds.get("FLOP", 0) + kinds.get("FLOPR", 0)
+        gates += sum(kinds.values()) - flop_count
+        spare_flops += flop_count
         ties += tie
         name = f"spare_x{site[0]:02d}y{site[1]:02d}"
         fields = " ".join(f"{k}={v}" for k, v in kinds.items()) + f" TIELO={tie}"
         lines.append(f"{name} {sites[site][0]:.3f} {sites[site][1]:.3f} {fields}")
         served = entry.get("_values", {})
+        flops = ""
+        if "_band" in entry:
+            domains = entry["_domains"]
+            flops = (f", {flop_count} flops; {entry['_band']} ({domains['clk']} clk and {domains['ring_clk']} "
+                     f"ring_clk flops), {entry['_reach']} spare flops in reach")
         print(f"{name} at ({sites[site][0]:6.1f}, {sites[site][1]:6.1f}) {density[site]:5d} cells, "
-              f"{entry['_kits']} kit(s), values {dict(served)}, {sum(kinds.values())} gates, {tie} ties")
-    print(f"total: {len(plan)} clusters, {gates} gates and {ties} tie cells, "
-          f"{100.0 * (gates + ties) / len(logic):.2f}% of the placed cells")
+              f"{entry['_kits']} kit(s), values {dict(served)}, {sum(kinds.values()) - flop_count} gates, "
+              f"{tie} ties{flops}")
+    flops = f", {spare_flops} flops" if spare_flops else ""
+    print(f"total: {len(plan)} clusters, {gates} gates{flops} and {ties} tie cells, "
+          f"{100.0 * (gates + spare_flops + ties) / len(logic):.2f}% of the placed cells")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 
