@@ -391,15 +391,135 @@ def check_chains(design, directions, failures):
                        f"chains balanced within {CHAIN_SPREAD} flops ({min(lengths)} to {max(lengths)})")
     plain = sorted(n for n, c in components.items() if c["master"].startswith("DFF"))
     failures.check(not plain, f"no flop without scan" + (f" (found {plain[:3]})" if plain else ""))
+    return seen
 
 
 SPARE_MASTERS = {"INV": "INVx1", "BUF2": "BUFx2", "BUF4": "BUFx4", "NAND2": "NAND2x1", "NOR2": "NOR2x1",
                  "AND2": "AND2x2", "OR2": "OR2x2", "XOR2": "XOR2x1", "XNOR2": "XNOR2x1", "AOI21": "AOI21x1",
-                 "OAI21": "OAI21x1", "AND4": "AND4x1", "OR4": "OR4x1", "MUX2": "AO22x1", "TIELO": "TIELOx1"}
+                 "OAI21": "OAI21x1", "AND4": "AND4x1", "OR4": "OR4x1", "MUX2": "AO22x1", "FLOP": "SDFHx1",
+                 "FLOPR": "SDFHx1", "TIELO": "TIELOx1"}
 SPARE_NAME = re.compile(r"^(spare_x\d+y\d+)_([A-Z0-9]+)_\d+$")
 
+# Spare gates are LVT; spare flops take the threshold of most of the
+# design's flops, and the clock of the logic round their cluster.
+SPARE_THRESHOLD = {"FLOP": "R", "FLOPR": "R"}
+FLOP_CLOCKS = {"FLOP": "clk", "FLOPR": "ring_clk"}
+PASS_THROUGH = re.compile(r"(BUF|HB|INV|CKINV)")
+TT_LIBRARIES = (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SEQ", "220123"), ("SIMPLE", "211120"))
+LEAKAGE_UNITS = {"1pW": 1e-12, "1nW": 1e-9, "1uW": 1e-6, "1mW": 1e-3}
 
-def check_spares(design, flow_dir, outline, failures):
+
+def read_leakage(platform):
+    """Leakage at TT in W of every cell and of the SRAM, from Liberty.
+
+    A cell's figure is its cell_leakage_power, or else its leakage_power group
+    without a condition, or else the mean of its conditional groups, each on VDD.
+    """
+    paths = [platform / "lib" / "NLDM" / f"asap7sc7p5t_{group}_{vt}_TT_nldm_{release}.lib"
+             for group, release in TT_LIBRARIES for vt in ("RVT", "LVT", "SLVT")]
+    paths.append(platform / "lib" / "NLDM" / "fakeram7_256x256.lib")
+    leakage = {}
+    for path in paths:
+        if not path.exists():
+            path = path.with_name(path.name + ".gz")
+        if not path.exists():
+            raise FileNotFoundError(f"no TT Liberty {path}")
+        opener = gzip.open if path.name.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"?(\w+)"?', text)
+        if not unit or unit.group(1) not in LEAKAGE_UNITS:
+            raise ValueError(f"{path}: no leakage unit")
+        scale = LEAKAGE_UNITS[unit.group(1)]
+        for part in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = part[:part.index(")")].strip().strip('"')
+            own = re.search(r"^\s*cell_leakage_power\s*:\s*([-+.e\d]+)", part, re.M)
+            if own:
+                leakage[name] = float(own.group(1)) * scale
+                continue
+            states = []
+            default = None
+            for body in re.findall(r"leakage_power\s*\(\)\s*\{(.*?)\}", part, re.S):
+                pg = re.search(r"related_pg_pin\s*:\s*(\w+)", body)
+                if pg and pg.group(1) != "VDD":
+                    continue
+                value = float(re.search(r"value\s*:\s*([-+.e\d]+)", body).group(1)) * scale
+                if "when" in body:
+                    states.append(value)
+                else:
+                    default = value
+            if default is not None or states:
+                leakage[name] = default if default is not None else sum(states) / len(states)
+    return leakage
+
+
+def spare_master(kind):
+    return f"{SPARE_MASTERS.get(kind, '?')}_ASAP7_75t_{SPARE_THRESHOLD.get(kind, 'L')}"
+
+
+def connectivity(design, directions):
+    """Driver and loads of every net, and the net on every instance pin."""
+    components = design["components"]
+    driver = {}
+    loads = defaultdict(list)
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for inst, pin in net["connections"]:
+            if inst == "PIN":
+                loads[net_name].append((inst, pin))
+                continue
+            pin_net[(inst, pin)] = net_name
+            if directions.get(components[inst]["master"], {}).get(pin) == "OUTPUT":
+                driver[net_name] = (inst, pin)
+            else:
+                loads[net_name].append((inst, pin))
+    return driver, loads, pin_net
+
+
+def source_port(net, design, driver, pin_net):
+    """The port that a net comes from through buffers and inverters, and the first other cell met."""
+    components = design["components"]
+    for _ in range(256):
+        if net is None:
+            return None, "an open pin"
+        ports = [pin for inst, pin in design["nets"].get(net, {"connections": []})["connections"] if inst == "PIN"]
+        if net not in driver:
+            return (ports[0], None) if ports else (None, f"undriven net {net}")
+        inst, _ = driver[net]
+        master = components[inst]["master"]
+        if not PASS_THROUGH.match(master):
+            return None, f"{inst} ({master})"
+        net = pin_net.get((inst, "A"))
+    return None, "a loop"
+
+
+def scan_loads(net, design, loads, pin_net):
+    """Loads reached from a net through buffers and inverters that are neither a scan input nor scan_out."""
+    components = design["components"]
+    others = []
+    queue = [net]
+    seen = set()
+    while queue:
+        current = queue.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in loads[current]:
+            if inst == "PIN":
+                if not pin.startswith("scan_out"):
+                    others.append(pin)
+                continue
+            master = components[inst]["master"]
+            if pin == "SI" or (master.startswith("DLL") and pin == "D"):
+                continue
+            if PASS_THROUGH.match(master) and pin == "A":
+                queue.append(pin_net.get((inst, "Y")))
+                continue
+            others.append(f"{inst}/{pin}")
+    return others
+
+
+def check_spares(design, flow_dir, outline, sizes, directions, leakage, chained, failures):
     plan = {}
     sites = {}
     for line in (flow_dir / outline["spare_plan"]).read_text().splitlines():
@@ -408,44 +528,125 @@ def check_spares(design, flow_dir, outline, failures):
         cluster, x, y, *fields = line.split()
         sites[cluster] = (float(x), float(y))
         plan[cluster] = {k: int(v) for k, v in (f.split("=") for f in fields)}
+    components = design["components"]
+    driver, loads, pin_net = connectivity(design, directions)
     found = collections.defaultdict(collections.Counter)
     wrong_master = []
     spread = collections.defaultdict(float)
-    for name, comp in design["components"].items():
+    cluster_area = collections.Counter()
+    cluster_leakage = collections.Counter()
+    type_area = collections.Counter()
+    type_leakage = collections.Counter()
+    flops = {}
+    for name, comp in components.items():
         match = SPARE_NAME.match(name)
         if not match:
             continue
         cluster, kind = match.groups()
         found[cluster][kind] += 1
-        if comp["master"] != f"{SPARE_MASTERS.get(kind, '?')}_ASAP7_75t_L":
+        if comp["master"] != spare_master(kind):
             wrong_master.append(name)
         if cluster in sites and comp["x"] is not None:
             spread[cluster] = max(spread[cluster], abs(comp["x"] - sites[cluster][0]) + abs(comp["y"] - sites[cluster][1]))
-    used = collections.Counter()
+        area = area_of(sizes, comp["master"]) if comp["master"] in sizes else 0.0
+        cluster_area[cluster] += area
+        cluster_leakage[cluster] += leakage.get(comp["master"], 0.0)
+        type_area[kind] += area
+        type_leakage[kind] += leakage.get(comp["master"], 0.0)
+        if kind in FLOP_CLOCKS:
+            flops[name] = (cluster, kind)
+
+    # a gate is in use once a pin leaves the tie net, a flop once its D does
+    used = set()
     for net, body in design["nets"].items():
         if "_low_" in net:
             continue
         for inst, pin in body["connections"]:
             match = SPARE_NAME.match(inst)
-            if match and match.group(2) != "TIELO":
-                used[(match.group(1), inst)] += 1
+            if match and match.group(2) not in ("TIELO", *FLOP_CLOCKS):
+                used.add((match.group(1), inst))
+    for name, (cluster, _) in flops.items():
+        if not re.match(rf"{cluster}_low_\d+$", pin_net.get((name, "D"), "")):
+            used.add((cluster, name))
     used_by_cluster = collections.Counter(cluster for cluster, _ in used)
+
     totals = collections.Counter()
     for cluster in sorted(plan):
         totals.update(found[cluster])
         counts = " ".join(f"{k}={found[cluster][k]}" for k in plan[cluster])
         print(f"info  {cluster} at ({sites[cluster][0]:.1f}, {sites[cluster][1]:.1f}): {counts}, "
-              f"{used_by_cluster[cluster]} in use, spread {spread[cluster]:.1f} um")
+              f"{used_by_cluster[cluster]} in use, spread {spread[cluster]:.1f} um, "
+              f"{cluster_area[cluster]:.2f} um2, {cluster_leakage[cluster] * 1e9:.1f} nW")
     missing = [c for c in plan if not found[c]]
     short = [c for c in plan if found[c] and any(found[c][k] != v for k, v in plan[c].items())]
     extra = sorted(set(found) - set(plan))
     failures.check(not missing, f"spare clusters {len(plan) - len(missing)} of {len(plan)}" + (f" (missing: {missing[:5]})" if missing else ""))
     failures.check(not short, "every spare cluster holds its planned types and counts" + (f" (not: {short[:5]})" if short else ""))
     failures.check(not extra, "no spare outside the plan" + (f" (found: {extra[:5]})" if extra else ""))
-    failures.check(not wrong_master, "every spare keeps its planned LVT cell" + (f" (not: {wrong_master[:5]})" if wrong_master else ""))
-    gates = sum(v for k, v in totals.items() if k != "TIELO")
-    print(f"info  spares: {gates} gates and {totals['TIELO']} tie cells in {len(found)} clusters, {len(used)} gates in use; "
-          + ", ".join(f"{k} {totals[k]}" for k in SPARE_MASTERS))
+    failures.check(not wrong_master, "every spare keeps its planned cell" + (f" (not: {wrong_master[:5]})" if wrong_master else ""))
+
+    # spare flops: chain, clock, tied data input, scan-only output
+    planned_flops = sum(v for fields in plan.values() for k, v in fields.items() if k in FLOP_CLOCKS)
+    if planned_flops:
+        off_chain = sorted(name for name in flops if name not in chained)
+        failures.check(not off_chain, f"spare flops on a scan chain {len(flops) - len(off_chain)} of {len(flops)}"
+                       + (f" (off: {off_chain[:5]})" if off_chain else ""))
+        wrong_clock = []
+        for name, (cluster, kind) in sorted(flops.items()):
+            port, stop = source_port(pin_net.get((name, "CLK")), design, driver, pin_net)
+            if port != FLOP_CLOCKS[kind]:
+                wrong_clock.append(f"{name} from {port or stop}")
+        failures.check(not wrong_clock, "every spare flop on its cluster's clock, ungated (FLOP clk, FLOPR ring_clk)"
+                       + (f" (not: {wrong_clock[:3]})" if wrong_clock else ""))
+        untied = []
+        for name, (cluster, _) in sorted(flops.items()):
+            net = pin_net.get((name, "D"), "")
+            tie = driver.get(net, ("", ""))[0]
+            if not (re.match(rf"{cluster}_low_\d+$", net) and re.match(rf"{cluster}_TIELO_\d+$", tie)):
+                untied.append(f"{name} on {net or 'no net'}")
+        failures.check(not untied, "every spare flop's D tied low by its cluster's tie cells"
+                       + (f" (not: {untied[:3]})" if untied else ""))
+        no_enable = []
+        for name in sorted(flops):
+            port, stop = source_port(pin_net.get((name, "SE")), design, driver, pin_net)
+            if port != "scan_en":
+                no_enable.append(f"{name} from {port or stop}")
+        failures.check(not no_enable, "every spare flop's SE on scan_en"
+                       + (f" (not: {no_enable[:3]})" if no_enable else ""))
+        functional = []
+        for name in sorted(flops):
+            others = scan_loads(pin_net.get((name, "QN")), design, loads, pin_net)
+            if others:
+                functional.append(f"{name} to {others[0]}")
+        failures.check(not functional, "every spare flop's QN feeds only scan inputs or scan_out"
+                       + (f" (not: {functional[:3]})" if functional else ""))
+
+    # report by type, and the spares' share of the placed cells
+    print(f"info  spares by type: {'type':<6} {'cell':<22} {'count':>6} {'area um2':>9} {'leakage nW':>11}")
+    for kind in SPARE_MASTERS:
+        if totals[kind]:
+            print(f"info                  {kind:<6} {spare_master(kind):<22} {totals[kind]:>6} "
+                  f"{type_area[kind]:>9.2f} {type_leakage[kind] * 1e9:>11.1f}")
+    cells = [c for c in components.values()
+             if not is_tap(c["master"]) and not c["master"].startswith(("FILLER", "DECAP", "fakeram"))]
+    unknown = sorted({c["master"] for c in cells if c["master"] not in leakage})
+    failures.check(not unknown, "every placed cell has a TT leakage in Liberty" + (f" (not: {unknown[:3]})" if unknown else ""))
+    all_area = sum(area_of(sizes, c["master"]) for c in cells)
+    all_leakage = sum(leakage.get(c["master"], 0.0) for c in cells)
+    macro_leakage = sum(leakage.get(c["master"], 0.0) for c in components.values() if c["master"].startswith("fakeram"))
+    spare_count = sum(totals.values())
+    spare_area = sum(type_area.values())
+    spare_leakage = sum(type_leakage.values())
+    gates = sum(v for k, v in totals.items() if k != "TIELO" and k not in FLOP_CLOCKS)
+    flop_count = sum(totals[k] for k in FLOP_CLOCKS)
+    print(f"info  spares: {gates} gates, {flop_count} flops and {totals['TIELO']} tie cells in "
+          f"{sum(1 for counts in found.values() if counts)} clusters, "
+          f"{len(used)} in use")
+    print(f"info  spare share of the placed cells (taps, fill and SRAMs aside): {spare_count} of {len(cells)} cells "
+          f"({100 * spare_count / max(len(cells), 1):.2f}%), {spare_area:.1f} of {all_area:.1f} um2 "
+          f"({100 * spare_area / max(all_area, 1e-9):.2f}%), {spare_leakage * 1e6:.2f} of {all_leakage * 1e6:.2f} uW "
+          f"of leakage at TT ({100 * spare_leakage / max(all_leakage, 1e-18):.2f}%; "
+          f"{100 * spare_leakage / max(all_leakage + macro_leakage, 1e-18):.3f}% with the SRAMs' {macro_leakage * 1e6:.1f} uW)")
 
 
 def main():
@@ -472,8 +673,13 @@ def main():
     check_region(design, outline, failures)
     check_layers(design, Path(args.flow), failures)
     check_thresholds(design, failures)
-    check_chains(design, directions, failures)
-    check_spares(design, Path(args.flow), outline, failures)
+    chained = check_chains(design, directions, failures)
+    try:
+        leakage = read_leakage(platform)
+    except (OSError, ValueError) as error:
+        failures.check(False, f"TT leakage read from Liberty ({error})")
+        leakage = {}
+    check_spares(design, Path(args.flow), outline, sizes, directions, leakage, chained, failures)
 
     if failures.items:
         print(f"FLOORPLAN FAIL: {len(failures.items)} targets missed")
