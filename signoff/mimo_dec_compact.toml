@@ -8,8 +8,9 @@ build = "build/compact"
 grade = "1g0"
 eco = ""
 outline = "compact"
-spare_cluster = "spare_x05y06"
-spare_clusters_says = "spare clusters"
+spare_cluster = "spare_x01y04"
+spare_clusters_says = "spare clusters 44 of 45 (missing: ['spare_x01y04'])"
+spare_flop = "spare_x05y06_FLOP_0"
 
 [files]
 synth = "$build/synth/mimo_dec.v"
@@ -41,3 +42,19 @@ max = 0.050
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 27.5
+
+# spare flops: one left off its chain, in the final DEF (floorplan check)
+# and in the final netlist (chain tracer of the scan shift)
+[[fault]]
+name = "spare_flop_off_chain"
+build = "python3 tests/faults/unchain_spare_flop.py --def $build/final/final.def --flop $spare_flop"
+command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7 --outline '$outline'"
+says = "spare flops on a scan chain 55 of 56 (off: ['$spare_flop'])"
+needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
+
+[[fault]]
+name = "spare_flop_off_chain_netlist"
+build = "python3 tests/faults/unchain_spare_flop.py --netlist $build/final/mimo_dec.v --flop $spare_flop"
+command = "make scan-shift GRADE=$grade ECO=$eco OUTLINE=$outline"
+says = "CHAIN FAULT: 1 scan flops on no chain, such as $spare_flop"
+needs = ["$build/final/mimo_dec.v"]
