@@ -407,6 +407,56 @@ Before the plan was fixed, its class-one fix was estimated at SS on placed trial
 
 A class-one fix therefore goes behind the scale registers and in front of the search's and ingress registers, where it fits at both grades. The scale registers' inputs keep only 37 to 43 ps at the end of the shift, round and saturate logic, against about 170 ps for the five gate levels of a decode on adjacent spares, so a fix there cannot close. The fix's delay grows to 400 to 650 ps where a value has to take spares from a second or third cluster, 40 to 90 um away, since an INVx1 or AND4x1 then drives a long wire. The ingress fix at 1g1 keeps only 28 ps for that reason.
 
+Spare flops of the compact outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The compact outline of release 1.4 derives its plan again from its own placement, on the same 12 by 8 grid (19.55 by 23.46 um there), with the three classes above, and adds a fourth: a control fix that needs up to four new registers anywhere in the core, such as a sticky status bit. Every cluster therefore holds spare flops, one or more, so that each cluster finds at least four flops of its own clock within 30 um of its site. They are SDFHx1 RVT scan flops, the cell and threshold of most of the design's flops.
+
+A spare flop is an ordinary scan flop that does nothing: D is tied low by its cluster's tie cells, SE is on ``scan_en``, it is stitched into the chains by location like every other flop, and QN feeds only the next scan input. Its clock pin is a plain sink of the tree, on the root of its clock and never behind a clock gate, and it carries no dont_touch, which would stop the tree builder. A fix that uses one only rewires D and QN, so it changes no clock wiring and no scan order. A fix behind a clock gate uses a control kit's AO22 as the flop's hold multiplexer.
+
+Each cluster's flops take the clock of the registers around it. The three clusters whose grid cells hold mostly ``ring_clk`` registers, at the west end of the row gap and at the mouth of the west pin channel, get ``ring_clk`` flops (FLOPR in the plan), which go on chain 0 with the ring node's registers, ahead of its lockup latch. A ``clk`` flop there would make an unsynchronized crossing for a ring node fix. Every other cluster gets ``clk`` flops (FLOP). The plan from run s1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Clusters
+     - Spare flops
+     - Clock
+     - Fewest flops within 30 um of a cluster
+   * - ingress band
+     - 12
+     - 14
+     - ``clk``
+     - 4
+   * - central region
+     - 8
+     - 8
+     - ``clk``
+     - 5
+   * - egress band
+     - 12
+     - 14
+     - ``clk``
+     - 4
+   * - pin channels
+     - 5
+     - 6
+     - ``clk``
+     - 4
+   * - row gap
+     - 5
+     - 6
+     - ``clk``
+     - 4
+   * - ring corner
+     - 3
+     - 8
+     - ``ring_clk``
+     - 4
+
+The 56 flops come to 20.4 um2 and 15 nW of leakage at TT, and their clocking to about 0.13 mW of the 26.2 mW of logic and clock power on the workload (run s1). With them the compact outline's spares are 1,652 cells, 3.3% of the placed cells. The floorplan check fails a spare flop that is off its chain, on another clock or behind a gate, not tied low on D, not on ``scan_en``, or whose QN reaches anything but a scan input.
+
 Power grid
 ----------
 
