@@ -149,7 +149,7 @@ What was checked
 Placement and tree:
 
 - The place stage made the 56 flops before the first placement on the root nets ``clk`` and ``ring_clk``, held them on their sites through both global placements and legalized them with the spare gates (``spare flops: 56 made on their clusters' sites``, ``spares: 1416 gates, 56 flops and 180 tie cells placed``). The chains stayed balanced: 1,057 or 1,058 flops each, 8,458 in all.
-- The tree builder took them as ordinary sinks, with no ODB error: ``Clock net "clk" has 8323 sinks`` and ``Clock net "ring_clk" has 144 sinks`` (the ring node's 135 registers, the eight FLOPR and the lockup latch). In the final DEF every spare flop's clock pin is on a ``clkbuf_leaf_`` net.
+- The tree builder took them as ordinary sinks and reported no error: its log counts 8,323 sinks on ``clk`` and 144 on ``ring_clk`` (the ring node's 135 registers, the eight FLOPR and the lockup latch). In the final DEF every spare flop's clock pin is on a ``clkbuf_leaf_`` net.
 - Repair and the tree stage's legalization left them as they were placed: all 56 keep SDFHx1_ASAP7_75t_R and their connections, and 13 moved by legalization, at most 2.16 um (the dont_touch gates: 453 of 1,596, at most 3.51 um).
 - Timing in the flow's own timer: setup WNS -5.8 ps at placement (+29.8 ps without spares, a ``u_search`` path that placement moved), +12.3 ps after the tree stage and +19.7 ps on the final layout, hold +7.8 ps.
 
@@ -169,7 +169,7 @@ Each of the five flop items was seen to fail on a DEF of this layout with one fa
 
 Scan shift (``make scan-shift OUTLINE=compact``, on the final netlist): the chain tracer finds ``scan flops on chains: 8458 of 8458`` and the shift bench ends ``SCAN PASS`` with every chain's bits matching. The 56 spare flops are on the chains as 14, 5, 6, 6, 4, 5, 6 and 10 of chains 0 to 7 (chain 0 with the eight FLOPR).
 
-Equivalence (the project's eqcheck job, scan held off, registers free in mode replace): ``make equiv OUTLINE=compact`` on the placed netlist and ``make equiv-final OUTLINE=compact`` on the final netlist both end ``Verdict: EQUIVALENT (exit 0)``, with 2,731 of 2,731 compare points compared, none open and no instance dropped. The candidate holds 8,757 state elements against 8,701 in the same job on the placement without spares; the 56 more are the spare flops, which were kept in the comparison and needed no setting, since with ``scan_en`` at 0 nothing reads them.
+Equivalence with the RTL, in the project's own job (scan held off, registers compared freely rather than one to one, as in every release): ``make equiv OUTLINE=compact`` on the placed netlist and ``make equiv-final OUTLINE=compact`` on the final netlist both proved the netlist equivalent, with 2,731 of 2,731 compare points compared, none left open and no instance dropped (each run's report.json). The netlist holds 8,757 state elements against 8,701 in the same job on the placement without spares. The 56 more are the spare flops, which stayed in the comparison and needed no setting: with ``scan_en`` at 0 nothing reads them, so the proof says as much as before and shows that the spares change no output. Sign-off's own equiv and rtl items, which compare register by register, passed on the final netlist at 36cae0b (``signoff run signoff/mimo_dec_compact.toml --only equiv,rtl``): against the synthesized netlist 8,449 of 8,449 registers' next states and 8,402 of 8,402 clocks, against the RTL 8,473 of 8,473 next states and 8,426 of 8,426 clocks, each with 583 of 583 outputs and 2,136 of 2,136 macro inputs, and no setting for the spares.
 
 Faults (``signoff/mimo_dec_compact.toml``), each command run by hand on a copy of the final DEF or netlist with the fault planted, and on the clean copy:
 
@@ -200,7 +200,7 @@ Release 1.3 in this worktree, with every change of this run: ``make gds`` and ``
 Not done, and weaknesses
 ------------------------
 
-- No whole sign-off ran on this layout: only its power and faults items. The compact floorplan and tree are still being tuned, and the plan has to be derived again from the placement of the outline that is finally taken.
+- No whole sign-off ran on this layout: only its power, faults, equiv and rtl items. The compact floorplan and tree are still being tuned, and the plan has to be derived again from the placement of the outline that is finally taken.
 - The shared missing-cluster fault expects ``$spare_cluster_says``, a name that no configuration sets (they set ``spare_clusters_says``), so that fault fails in every configuration until the two agree.
 - ``runs/power_groups.py`` fails on any layout with spare cells (``fits no group``), release 1.3's included; it needs a group for them.
 - The shift bench alone passes a netlist with a flop left off its chain, since the chain it shifts through is still whole; only the chain tracer catches it.
