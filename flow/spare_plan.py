@@ -69,6 +69,7 @@ FLOP_OUTLINES = ("compact",)
 FLOPS_IN_REACH = 4
 REACH = 30.0
 FLOP_MASTER = "SDFHx1"
+FLOP_THRESHOLD = "R"
 
 INPUTS = {"INV": 1, "BUF2": 1, "BUF4": 1, "NAND2": 2, "NOR2": 2, "AND2": 2, "OR2": 2, "XOR2": 2,
           "XNOR2": 2, "AOI21": 3, "OAI21": 3, "AND4": 4, "OR4": 4, "MUX2": 4, "FLOP": 1, "FLOPR": 1}
@@ -155,6 +156,8 @@ def plan_flops(args, logic, sites, plan, grid_of, blockages, die):
     vt = thresholds.most_common(1)[0][0]
     print(f"design flops {len(flops)}: " + ", ".join(f"{k}VT {v}" for k, v in sorted(thresholds.items()))
           + f"; spare flops {FLOP_MASTER}_ASAP7_75t_{vt}")
+    if vt != FLOP_THRESHOLD:
+        sys.exit(f"spare plan: most flops are {vt}VT, and flow/spare_flops.tcl makes {FLOP_THRESHOLD}VT spare flops")
     domains = collections.defaultdict(collections.Counter)
     for name, _, x, y in flops:
         domains[grid_of(x, y)]["ring_clk" if name in ring else "clk"] += 1
