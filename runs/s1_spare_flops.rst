@@ -195,7 +195,7 @@ Faults (``signoff/mimo_dec_compact.toml``), each command run by hand on a copy o
 
 Sign-off's faults item then ran at 03354f7 with the views of ``make views OUTLINE=compact`` built first (``signoff run signoff/mimo_dec_compact.toml --only faults``): 14 of 15 passed, the two new ones among them (``the command exited with 1 and printed "spare flops on a scan chain 55 of 56 (off: ['spare_x05y06_FLOP_0'])"``, ``the command exited with 2 and printed 'CHAIN FAULT: 1 scan flops on no chain, such as spare_x05y06_FLOP_0'``). ``spare_cluster_missing`` failed with ``did not print '$spare_cluster_says'``: the shared fault entry names ``$spare_cluster_says``, while every configuration's [vars] holds ``spare_clusters_says``, so the line is never substituted, in release 1.3's configurations too. Run again through a configuration that includes the compact one and adds ``spare_cluster_says`` with the same line, the item passed 15 of 15.
 
-Release 1.3 in this worktree, with every change of this run: ``make gds`` and ``make gds GRADE=1g1`` gave final DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f and 8036a31965a7ea7d95765a9cad8d1a09, those of r29 and r30.
+Release 1.3 with every change of this run: ``make gds`` and ``make gds GRADE=1g1`` at 684ccd3, whose place stage ran again on the changed scripts, gave final DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f and 8036a31965a7ea7d95765a9cad8d1a09, those of r29 and r30.
 
 Not done, and weaknesses
 ------------------------
