@@ -1,7 +1,7 @@
 Run s1: the compact outline's spare plan, with spare flops
 ==========================================================
 
-The compact outline of release 1.4 (``OUTLINE=compact``) was first laid out with an empty spare plan. This run derived its plan from that placement, with release 1.3's three classes of fix and spare flops as a fourth, built the layout with them, and checked the flops in the chains, the clock tree, equivalence and power. Its layout was built from the flow of commit 76a7ff4 (final DEF md5 0f437efbe3287eb8736f5acad4b6c17c, final netlist md5 fa5c5477832a7dafecc0f14961544d83); the place stage run again at 03354f7 gave the same placed DEF (md5 d04e89a7d937a3b1dd7955871101d52b), and the stages after it were not rerun. The figures below come from that layout unless a line says otherwise.
+The compact outline of release 1.4 (``OUTLINE=compact``) was first laid out with an empty spare plan. This run derived its plan from that placement, with release 1.3's three classes of fix and spare flops as a fourth, built the layout with them, and checked the flops in the chains, the clock tree, equivalence and power. Its layout was built from the flow of commit 76a7ff4 (final DEF md5 0f437efbe3287eb8736f5acad4b6c17c, final netlist md5 fa5c5477832a7dafecc0f14961544d83); the place stage, run again at 03354f7, gave the same placed DEF (md5 d04e89a7d937a3b1dd7955871101d52b), so the stages after it did not run again. The figures below come from that layout unless a line says otherwise.
 
 Derivation
 ----------
