@@ -158,7 +158,7 @@ fails = "bench:run/test=tlast"
 name = "spare_cluster_missing"
 build = "python3 tests/faults/drop_spare_cluster.py --def $build/final/final.def --cluster $spare_cluster"
 command = "python3 flow/check_floorplan.py --def $build/final/final.def --floorplan $build/floorplan/floorplan.def --platform $FLOW_HOME/platforms/asap7 --outline '$outline'"
-says = "$spare_cluster_says"
+says = "$spare_clusters_says"
 needs = ["$build/final/final.def", "$build/floorplan/floorplan.def"]
 
 # review finding F3: a range bin of 513 cycles
