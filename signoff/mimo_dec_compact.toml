@@ -9,7 +9,7 @@ grade = "1g0"
 eco = ""
 outline = "compact"
 spare_cluster = "spare_x01y04"
-spare_clusters_says = "spare clusters 44 of 45 (missing: ['spare_x01y04'])"
+spare_clusters_says = "spare clusters 48 of 49 (missing: ['spare_x01y04'])"
 spare_flop = "spare_x05y06_FLOP_0"
 
 [files]
