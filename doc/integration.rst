@@ -39,7 +39,7 @@ At the ports, ECO 1 changes one thing: an egress sample that the base would send
 
 Hold at the ingress of the ECO layouts, from ``make hold-check ECO=eco1`` (and ``GRADE=1g1``) in run r36, whose excerpt is ``runs/r36_hold_check.txt``: in the layout's FF session with the functional constraints, the least hold slack of a ``tdata`` bit is 27.07 ps at 1g0 (``s3_axis_tdata[75]``) and 1.73 ps at 1g1 (``s2_axis_tdata[65]``); ``tvalid`` and ``tlast`` keep at least 29.85 ps at 1g0 and 8.13 ps at 1g1. The same run held the layout's FF hold against the 20 worst endpoints of r31 and r32 within 3.99 ps and 3.26 ps (bound 5 ps), and no register-to-register endpoint moved against the FF-alone sessions. These are layout figures, not sign-off's; sign-off's worst hold at FF is +6.9 ps (r31) and +1.5 ps (r32) over the whole block.
 
-Sign-off's figure is that of its worst endpoint, and at 1g1 that endpoint is an ingress port path, whose hold counts from the minimum input delay of 0 ps that the parent must meet at the port (section Hold at the ingress below). Split by kind of path, sign-off's FF hold reports of the ECO layouts read as follows, the same in the functional and the shift mode (run d1-a, a timing run of sign-off on each layout with the DEF md5 above; record "Runs d1-a to d1-c: FF hold by kind of path, and the derivative's bound"):
+Sign-off's figure is that of its worst endpoint, and at 1g1 that endpoint is an ingress port path, whose hold counts from the minimum input delay of 0 ps that the parent must meet at the port (section Hold at the ingress below). Split by kind of path, sign-off's FF hold reports of the ECO layouts read as follows, the same in the functional and the shift mode (run r45, a timing run of sign-off on each layout with the DEF md5 above; record "Runs r45 to r47: FF hold by kind of path, and the derivative's bound"):
 
 .. list-table:: Sign-off's FF hold of the ECO layouts by kind of path (ps)
    :header-rows: 1

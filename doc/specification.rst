@@ -414,7 +414,7 @@ The compact outline of release 1.4 derives its plan again from its own placement
 
 A spare flop is an ordinary scan flop that does nothing: D is tied low by its cluster's tie cells, SE is on ``scan_en``, it is stitched into the chains by location like every other flop, and QN feeds only the next scan input. Its clock pin is a plain sink of the tree, on the root of its clock and never behind a clock gate, and it carries no dont_touch, which would stop the tree builder. A fix that uses one only rewires D and QN, so it changes no clock wiring and no scan order. A fix behind a clock gate uses a control kit's AO22 as the flop's hold multiplexer.
 
-Each cluster's flops take the clock of the registers around it. The three clusters whose grid cells hold mostly ``ring_clk`` registers, at the west end of the row gap and at the mouth of the west pin channel, get ``ring_clk`` flops (FLOPR in the plan), which go on chain 0 with the ring node's registers, ahead of its lockup latch. A ``clk`` flop there would make an unsynchronized crossing for a ring node fix. Every other cluster gets ``clk`` flops (FLOP). The plan from run s1:
+Each cluster's flops take the clock of the registers around it. The three clusters whose grid cells hold mostly ``ring_clk`` registers, at the west end of the row gap and at the mouth of the west pin channel, get ``ring_clk`` flops (FLOPR in the plan), which go on chain 0 with the ring node's registers, ahead of its lockup latch. A ``clk`` flop there would make an unsynchronized crossing for a ring node fix. Every other cluster gets ``clk`` flops (FLOP). The plan from run r49:
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ Each cluster's flops take the clock of the registers around it. The three cluste
      - ``ring_clk``
      - 4
 
-The 56 flops come to 20.4 um2 and 15 nW of leakage at TT, and their clocking to about 0.13 mW of the 26.2 mW of logic and clock power on the workload (run s1). With them the compact outline's spares are 1,652 cells, 3.3% of the placed cells. The floorplan check fails a spare flop that is off its chain, on another clock or behind a gate, not tied low on D, not on ``scan_en``, or whose QN reaches anything but a scan input.
+The 56 flops come to 20.4 um2 and 15 nW of leakage at TT, and their clocking to about 0.13 mW of the 26.2 mW of logic and clock power on the workload (run r49). With them the compact outline's spares are 1,652 cells, 3.3% of the placed cells. The floorplan check fails a spare flop that is off its chain, on another clock or behind a gate, not tied low on D, not on ``scan_en``, or whose QN reaches anything but a scan input.
 
 Power grid
 ----------

@@ -1,4 +1,4 @@
-Runs d1-a to d1-c: FF hold by kind of path, and the derivative's bound
+Runs r45 to r47: FF hold by kind of path, and the derivative's bound
 ======================================================================
 
 Sign-off gives one hold figure for the whole block, the least slack over every check, and release 1.3's README and integration notes set grade 1g1's +0.9 ps (base) and +1.5 ps (ECO 1) against the 4 to 6 ps that, by the sign-off command's notes on closing, flat timing at a parent takes off hold inside a block. A flat parent re-times the paths inside the block, from register to register. A path from a port is different: its hold counts from the minimum input or output delay that the block's constraints assume, and that delay is the parent's budget at the port. We therefore split sign-off's own FF hold reports by kind of path, on release 1.3's four layouts, and made ``make hold-check`` hold the release 1.4 derivative to 6 ps register to register.
@@ -14,14 +14,14 @@ The four layouts were rebuilt at 8b2d843 in a clone of their own, and their DEFs
    * - Run
      - What ran
      - Excerpt
-   * - d1-a
+   * - r45
      - ``signoff run signoff/CONFIG.toml --only slack`` on each layout, then ``python3 flow/hold_split.py --run FOLDER``
-     - ``d1_hold_split.txt``
-   * - d1-b
-     - ``make hold-check`` on each layout against its d1-a run, at 33893eb
-     - ``d1_hold_check.txt``
-   * - d1-c
-     - ``make hold-split-probe`` on d1-a's 1g0 base run, and ``make hold-check OUTLINE=compact`` on a copy of that run with one slack lowered
+     - ``r45_hold_split.txt``
+   * - r46
+     - ``make hold-check`` on each layout against its r45 run, at 33893eb
+     - ``r46_hold_check.txt``
+   * - r47
+     - ``make hold-split-probe`` on r45's 1g0 base run, and ``make hold-check OUTLINE=compact`` on a copy of that run with one slack lowered
      - below
 
 .. list-table:: Layouts and sign-off folders (in the clone's build folder)
@@ -58,7 +58,7 @@ Results
 
 Both modes gave the same figures on every layout. Slacks are sign-off's, at FF, in ps.
 
-.. list-table:: FF hold by kind of path, functional and shift mode (d1-a)
+.. list-table:: FF hold by kind of path, functional and shift mode (r45)
    :header-rows: 1
 
    * - Layout
@@ -82,7 +82,7 @@ Both modes gave the same figures on every layout. Slacks are sign-off's, at FF, 
      - +1.51, the same path
      - the same
 
-.. list-table:: Other port paths (d1-a, both modes)
+.. list-table:: Other port paths (r45, both modes)
    :header-rows: 1
 
    * - Layout
@@ -101,19 +101,19 @@ Both modes gave the same figures on every layout. Slacks are sign-off's, at FF, 
      - +1.51, ``s2_axis_tdata[65]``
      - +47.04, ``m_axis_tdata[197]``
 
-Every port has a minimum delay of 0 ps in both modes. For an input that means the parent must not let it change before the block's mean ``clk`` arrival at its port registers, which sign-off puts 192.5 ps after the ``clk`` pin's edge at FF on the 1g0 layouts and 184.9 ps on the 1g1 layouts (its reference pin in d1-a). The slack in the table is what the block keeps behind that. For an output, the parent's capture may need no hold beyond that mean arrival.
+Every port has a minimum delay of 0 ps in both modes. For an input that means the parent must not let it change before the block's mean ``clk`` arrival at its port registers, which sign-off puts 192.5 ps after the ``clk`` pin's edge at FF on the 1g0 layouts and 184.9 ps on the 1g1 layouts (its reference pin in r45). The slack in the table is what the block keeps behind that. For an output, the parent's capture may need no hold beyond that mean arrival.
 
 So grade 1g1's +0.9 and +1.5 ps belong to the ingress port paths, whose hold is the parent's budget of 0 ps at the port. Inside the block, register to register, 1g1 keeps +8.04 ps and 1g0 +6.85 and +6.88 ps, above the 4 to 6 ps that flat timing at the parent may take. At 1g0 the worst hold of the block is register to register, a scan hop whose launch and capture clocks part at the third buffer of the core trunk.
 
 The derivative's bound
 ----------------------
 
-``make hold-check`` now runs the split on its sign-off run (``HOLD_CHECK_SIGNOFF``) after its four sessions, writes ``hold_split.rpt``, and fails if the split fails. With ``OUTLINE=compact`` the split takes a bound of 6 ps (``HOLD_REGISTER_BOUND``), so the derivative fails unless every register-to-register path keeps 6 ps at FF in both modes. Port paths keep their budgets, as before. Release 1.3's layouts are reported without a bound, and in d1-b all four passed with r36's agreement figures unchanged (4.03, 3.99, 3.86 and 3.26 ps on sign-off's 20 worst endpoints, and no register-to-register endpoint moved against the FF-alone sessions). They would pass the bound too.
+``make hold-check`` now runs the split on its sign-off run (``HOLD_CHECK_SIGNOFF``) after its four sessions, writes ``hold_split.rpt``, and fails if the split fails. With ``OUTLINE=compact`` the split takes a bound of 6 ps (``HOLD_REGISTER_BOUND``), so the derivative fails unless every register-to-register path keeps 6 ps at FF in both modes. Port paths keep their budgets, as before. Release 1.3's layouts are reported without a bound, and in r46 all four passed with r36's agreement figures unchanged (4.03, 3.99, 3.86 and 3.26 ps on sign-off's 20 worst endpoints, and no register-to-register endpoint moved against the FF-alone sessions). They would pass the bound too.
 
 The probe
 ---------
 
-``make hold-split-probe`` takes a sign-off run (``HOLD_SPLIT_PROBE_RUN``), checks that the split passes 6 ps on it as it is, and then runs the split on two copies of its FF reports made by ``runs/plant_hold_fault.py``. In the first, the worst register-to-register check of the functional mode reads 5 ps, in ``sta.tsv``, its worst-hold record and ``hold.rpt`` alike; the split must fail on that endpoint alone. In the second, one slack in ``sta.tsv`` reads ``n/a``; the split must stop on that line. On d1-a's 1g0 base run (d1-c):
+``make hold-split-probe`` takes a sign-off run (``HOLD_SPLIT_PROBE_RUN``), checks that the split passes 6 ps on it as it is, and then runs the split on two copies of its FF reports made by ``runs/plant_hold_fault.py``. In the first, the worst register-to-register check of the functional mode reads 5 ps, in ``sta.tsv``, its worst-hold record and ``hold.rpt`` alike; the split must fail on that endpoint alone. In the second, one slack in ``sta.tsv`` reads ``n/a``; the split must stop on that line. On r45's 1g0 base run (r47):
 
 ::
 
@@ -121,7 +121,7 @@ The probe
       from u_cube_write.write_a_west[140]$_DFFE_PP_/QN, under 6 ps
     probe caught: HOLD SPLIT FAIL: func: build/hold_split_probe/garble/timing/func/FF/sta.tsv:26313: 'n/a' is not a number
 
-The whole target was also seen to fail once. ``make hold-check OUTLINE=compact`` on the 1g0 base's layout, against a copy of d1-a's run whose worst register-to-register slack in the functional mode reads 5.9 ps, passed both sessions' comparison with sign-off (+4.98 ps against the 5 ps bound) and failed on the split alone, with make's exit status 2:
+The whole target was also seen to fail once. ``make hold-check OUTLINE=compact`` on the 1g0 base's layout, against a copy of r45's run whose worst register-to-register slack in the functional mode reads 5.9 ps, passed both sessions' comparison with sign-off (+4.98 ps against the 5 ps bound) and failed on the split alone, with make's exit status 2:
 
 ::
 

@@ -1,7 +1,7 @@
-Run d1-d: why the layout reads more FF hold than sign-off
+Run r48: why the layout reads more FF hold than sign-off
 =========================================================
 
-``make hold-check`` looks up sign-off's 20 worst FF hold endpoints in the layout's own timing and fails on a difference over 5 ps. Release 1.2 read within 1.71 ps, and release 1.3 within 3.26 to 4.03 ps (r36). The largest difference is at ``u_cube_write.write_a_west[148]$_DFFE_PP_/SI`` on the 1g0 base, a scan hop from ``write_a_west[140]``: sign-off reads +6.85 ps there (d1-a) and the layout +10.88 ps (d1-b). We traced that path on the 1g0 base (DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f, rebuilt at 8b2d843) against d1-a's sign-off folder ``signoff/hold_d1_1g0_base``. The figures are in ``d1_hold_trace.txt``.
+``make hold-check`` looks up sign-off's 20 worst FF hold endpoints in the layout's own timing and fails on a difference over 5 ps. Release 1.2 read within 1.71 ps, and release 1.3 within 3.26 to 4.03 ps (r36). The largest difference is at ``u_cube_write.write_a_west[148]$_DFFE_PP_/SI`` on the 1g0 base, a scan hop from ``write_a_west[140]``: sign-off reads +6.85 ps there (r45) and the layout +10.88 ps (r46). We traced that path on the 1g0 base (DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f, rebuilt at 8b2d843) against r45's sign-off folder ``signoff/hold_d1_1g0_base``. The figures are in ``r48_hold_trace.txt``.
 
 Cause
 -----
@@ -124,7 +124,7 @@ To see what is left once the extractions agree, ``make hold-check`` ran on the s
      - 20 worst endpoints, largest
      - Register to register under 20 ps at sign-off (2,989 endpoints)
      - Port paths under 20 ps at sign-off (40)
-   * - the layout's (d1-b)
+   * - the layout's (r46)
      - +4.03, ``write_a_west[148]``
      - -1.56 to +4.03, median +0.41
      - -9.45 to +0.28
@@ -133,7 +133,7 @@ To see what is left once the extractions agree, ``make hold-check`` ran on the s
      - -0.21 to +0.07, median 0.00
      - -10.30 to +0.09
 
-With the layout's own parasitics, 300 of those 2,989 endpoints read over 1 ps more than sign-off, 25 over 2 ps and 7 over 3 ps. The same comparison on the other layouts of d1-b, register to register under 20 ps, gives up to +3.99 ps on the 1g0 ECO layout, +4.95 ps on the 1g1 base (``u_cube.h1_b_e.u_macro/wd_in[28]``, 18.99 ps at sign-off) and +4.71 ps on the 1g1 ECO layout. Port paths under 20 ps reach +4.42 ps at 1g1 (``u_ingress1.port_data[125]``, 5.76 ps at sign-off). Sign-off's 20 worst endpoints, which the hold check compares, sampled less than that at 1g1 (3.86 and 3.26 ps in r36 and d1-b).
+With the layout's own parasitics, 300 of those 2,989 endpoints read over 1 ps more than sign-off, 25 over 2 ps and 7 over 3 ps. The same comparison on the other layouts of r46, register to register under 20 ps, gives up to +3.99 ps on the 1g0 ECO layout, +4.95 ps on the 1g1 base (``u_cube.h1_b_e.u_macro/wd_in[28]``, 18.99 ps at sign-off) and +4.71 ps on the 1g1 ECO layout. Port paths under 20 ps reach +4.42 ps at 1g1 (``u_ingress1.port_data[125]``, 5.76 ps at sign-off). Sign-off's 20 worst endpoints, which the hold check compares, sampled less than that at 1g1 (3.86 and 3.26 ps in r36 and r46).
 
 What this means for the derivative
 ----------------------------------

@@ -1,4 +1,4 @@
-Run s1: the compact outline's spare plan, with spare flops
+Run r49: the compact outline's spare plan, with spare flops
 ==========================================================
 
 The compact outline of release 1.4 (``OUTLINE=compact``) was first laid out with an empty spare plan. This run derived its plan from that placement, with release 1.3's three classes of fix and spare flops as a fourth, built the layout with them, and checked the flops in the chains, the clock tree, equivalence and power. Its layout was built from the flow of commit 76a7ff4 (final DEF md5 0f437efbe3287eb8736f5acad4b6c17c, final netlist md5 fa5c5477832a7dafecc0f14961544d83); the place stage, run again at 03354f7, gave the same placed DEF (md5 d04e89a7d937a3b1dd7955871101d52b), so the stages after it did not run again. The figures below come from that layout unless a line says otherwise.
@@ -6,7 +6,7 @@ The compact outline of release 1.4 (``OUTLINE=compact``) was first laid out with
 Derivation
 ----------
 
-``flow/spare_plan.py --outline compact`` read the placement without spares (place stage of f81f59b, placed DEF md5 a803855a4e502ff6c0ac7d081e1d3c87, 41,578 placed cells) and wrote ``flow/spare_plan_compact.txt``. Its whole output is ``s1_spare_plan_derivation.txt``. The grid stays at 12 by 8 cells, which on the compact core are 19.55 by 23.46 um, so a cluster serves about as many cells as in release 1.3 (a mean of 923 against 875). The lines that set the plan:
+``flow/spare_plan.py --outline compact`` read the placement without spares (place stage of f81f59b, placed DEF md5 a803855a4e502ff6c0ac7d081e1d3c87, 41,578 placed cells) and wrote ``flow/spare_plan_compact.txt``. Its whole output is ``r49_spare_plan_derivation.txt``. The grid stays at 12 by 8 cells, which on the compact core are 19.55 by 23.46 um, so a cluster serves about as many cells as in release 1.3 (a mean of 923 against 875). The lines that set the plan:
 
 ::
 
@@ -63,7 +63,7 @@ In the layout the eight FLOPR sit on chain 0 among the ring node's registers, ah
 Spares by cluster and type
 --------------------------
 
-The floorplan check on the final DEF reports every cluster with its counts, spread, area and leakage; its spare lines are in ``s1_spare_report.txt``. By type:
+The floorplan check on the final DEF reports every cluster with its counts, spread, area and leakage; its spare lines are in ``r49_spare_report.txt``. By type:
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The same report on release 1.3's 1g0 layout reads 1,614 of 50,186 cells (3.22%),
 Clock power
 -----------
 
-Sign-off's power check ran on this layout at 03354f7 (``signoff run signoff/mimo_dec_compact.toml --only power``, 4 of 4 items passed, ``power_mw`` 79.841, ``macro_power_mw`` 53.661, ``clock_power_mw`` 3.827). ``make power-groups`` then ran its session (``flow/power_groups.tcl``) on that run's layout, parasitics and workload, whose tables agree with sign-off's power of every spare flop within 1%. Its own summary (``runs/power_groups.py``) stopped on ``spare_x00y03_AND2_0 (AND2x2_ASAP7_75t_L) fits no group``, since it has no group for spare cells, so the spare flops were summed from the session's tables by ``runs/spare_flop_power.py`` (output in ``s1_spare_flop_power.txt``), in uW:
+Sign-off's power check ran on this layout at 03354f7 (``signoff run signoff/mimo_dec_compact.toml --only power``, 4 of 4 items passed, ``power_mw`` 79.841, ``macro_power_mw`` 53.661, ``clock_power_mw`` 3.827). ``make power-groups`` then ran its session (``flow/power_groups.tcl``) on that run's layout, parasitics and workload, whose tables agree with sign-off's power of every spare flop within 1%. Its own summary (``runs/power_groups.py``) stopped on ``spare_x00y03_AND2_0 (AND2x2_ASAP7_75t_L) fits no group``, since it has no group for spare cells, so the spare flops were summed from the session's tables by ``runs/spare_flop_power.py`` (output in ``r49_spare_flop_power.txt``), in uW:
 
 .. list-table::
    :header-rows: 1

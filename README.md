@@ -174,7 +174,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - Grade 1g1 closes with thin margins: in release 1.3 its base keeps +19.8 ps of setup and only +0.9 ps of hold at FF (r30; release 1.2 had +8.4 and +3.9 ps in r22), and 0.91 mW on logic and clock power; the ECO layout reads as listed in section Release 1.3. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
 - The goals pass with thin margins at 1g0: 16 ps on `clock_latency_ns` and 5 ps on `clock_skew_ns` in release 1.2 (r21), against 17 and 8 ps in release 1.1 (r15); at 1g1 35 and 13 ps (r22). The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
 - The ring tree's match rests on two measured figures: extraction takes about 16 ps more off the core tree than off the ring tree at FF, and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). Both were measured on the layouts of r05 and release 1.1; a changed floorplan or tree needs them measured again.
-- Hold at FF is +6.9 ps at 1g0 (r29, r31) and +0.9 ps (base, r30) and +1.5 ps (ECO 1, r32) at 1g1 after 10 ps of hold uncertainty; release 1.2 had +8.1 and +3.9 ps (r21, r22). Split by kind of path (run d1-a, [runs/d1_hold_split.rst](runs/d1_hold_split.rst)), grade 1g1's figures belong to an ingress port path (`s2_axis_tdata[65]` into `u_ingress2.port_data[65]`), whose hold is the parent's budget at the port: a minimum input delay of 0 ps, which the parent must meet (integration notes, Hold at the ingress). Register to register, sign-off's FF hold is +6.85 ps (base) and +6.88 ps (ECO 1) at 1g0 and +8.04 ps on both 1g1 layouts, in both modes, more than the 4 to 6 ps that the sign-off command's notes on closing report flat timing at the top to take off hold inside a block. Flat timing in the parent has not been run.
+- Hold at FF is +6.9 ps at 1g0 (r29, r31) and +0.9 ps (base, r30) and +1.5 ps (ECO 1, r32) at 1g1 after 10 ps of hold uncertainty; release 1.2 had +8.1 and +3.9 ps (r21, r22). Split by kind of path (run r45, [runs/r45_hold_split.rst](runs/r45_hold_split.rst)), grade 1g1's figures belong to an ingress port path (`s2_axis_tdata[65]` into `u_ingress2.port_data[65]`), whose hold is the parent's budget at the port: a minimum input delay of 0 ps, which the parent must meet (integration notes, Hold at the ingress). Register to register, sign-off's FF hold is +6.85 ps (base) and +6.88 ps (ECO 1) at 1g0 and +8.04 ps on both 1g1 layouts, in both modes, more than the 4 to 6 ps that the sign-off command's notes on closing report flat timing at the top to take off hold inside a block. Flat timing in the parent has not been run.
 - The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
 - The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
