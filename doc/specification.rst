@@ -414,7 +414,7 @@ The compact outline of release 1.4 derives its plan again from its own placement
 
 A spare flop is an ordinary scan flop that does nothing: D is tied low by its cluster's tie cells, SE is on ``scan_en``, it is stitched into the chains by location like every other flop, and QN feeds only the next scan input. Its clock pin is a plain sink of the tree, on the root of its clock and never behind a clock gate, and it carries no dont_touch, which would stop the tree builder. A fix that uses one only rewires D and QN, so it changes no clock wiring and no scan order. A fix behind a clock gate uses a control kit's AO22 as the flop's hold multiplexer.
 
-Each cluster's flops take the clock of the registers around it. The three clusters whose grid cells hold mostly ``ring_clk`` registers, at the west end of the row gap and at the mouth of the west pin channel, get ``ring_clk`` flops (FLOPR in the plan), which go on chain 0 with the ring node's registers, ahead of its lockup latch. A ``clk`` flop there would make an unsynchronized crossing for a ring node fix. Every other cluster gets ``clk`` flops (FLOP). The plan from run r49:
+Each cluster's flops take the clock of the registers around it. The four clusters whose grid cells hold mostly ``ring_clk`` registers, at the west end of the row gap, get ``ring_clk`` flops (FLOPR in the plan), which go on chain 0 with the ring node's registers, ahead of its lockup latch. A ``clk`` flop there would make an unsynchronized crossing for a ring node fix. Every other cluster gets ``clk`` flops (FLOP). The 8 um pin channels hold no cells, so no cluster sits in them, and the row gap's clusters at their mouths serve them. The plan of the frozen outline, from its own placement (run r50; run r49 derived the first plan on the 18 um trial):
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +425,8 @@ Each cluster's flops take the clock of the registers around it. The three cluste
      - Clock
      - Fewest flops within 30 um of a cluster
    * - ingress band
-     - 12
      - 14
+     - 16
      - ``clk``
      - 4
    * - central region
@@ -435,27 +435,22 @@ Each cluster's flops take the clock of the registers around it. The three cluste
      - ``clk``
      - 5
    * - egress band
-     - 12
-     - 14
-     - ``clk``
-     - 4
-   * - pin channels
-     - 5
-     - 6
+     - 16
+     - 16
      - ``clk``
      - 4
    * - row gap
-     - 5
-     - 6
+     - 7
+     - 8
      - ``clk``
      - 4
    * - ring corner
-     - 3
+     - 4
      - 8
      - ``ring_clk``
      - 4
 
-The 56 flops come to 20.4 um2 and 15 nW of leakage at TT, and their clocking to about 0.13 mW of the 26.2 mW of logic and clock power on the workload (run r49). With them the compact outline's spares are 1,652 cells, 3.3% of the placed cells. The floorplan check fails a spare flop that is off its chain, on another clock or behind a gate, not tied low on D, not on ``scan_en``, or whose QN reaches anything but a scan input.
+The 56 flops come to 20.4 um2 and 15 nW of leakage at TT, and their clocking to about 0.13 mW of the 26.2 mW of logic and clock power on the workload (run r49). With them the compact outline's spares are 49 clusters of 1,486 gates, 56 flops and 191 tie cells, 1,733 cells, 3.45% of the 50,164 placed cells, 180.0 um2 (2.48% of the cell area) and 1.73 uW of leakage at TT (run r50). The floorplan check fails a spare flop that is off its chain, on another clock or behind a gate, not tied low on D, not on ``scan_en``, or whose QN reaches anything but a scan input.
 
 Power grid
 ----------
@@ -477,7 +472,7 @@ The outline is derived the same way as the first one, from the synthesized netli
    * - cells at scan size
      - 6,155.5 um2 (5,543.0 um2 synthesized and 612.5 um2 of scan growth for 8,402 flops)
    * - spares
-     - about 200 um2 (section Spare cells, compact outline)
+     - 180.0 um2 (section Spare cells, spare flops of the compact outline)
    * - macros
      - 22,344.0 um2
    * - core at 65%

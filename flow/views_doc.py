@@ -18,7 +18,8 @@ import check_views  # noqa: E402
 LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05", "32850633dccf3291d95a70f0c82c3216": "r15",
            "a490eb47d3fdc3b346ba240d43bce9f9": "r21", "6ac0625af46ea2db42418cb9d4a210e6": "r22",
            "a94a726a871a4a6e7e5a73fded8b7e9f": "r29", "8036a31965a7ea7d95765a9cad8d1a09": "r30",
-           "c0153ea3be3dfef6df36b5af2a77d06c": "r31", "23eb677a36d9d79693e33e7cb6a35f7d": "r32"}
+           "c0153ea3be3dfef6df36b5af2a77d06c": "r31", "23eb677a36d9d79693e33e7cb6a35f7d": "r32",
+           "db2de903ed57592813d59fc86d5c1956": "r51"}
 SOURCES = ("flow", "constraints", "tools", "Makefile")
 MODELS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 FILES = (
