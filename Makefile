@@ -349,7 +349,7 @@ endif
 # its place.
 SIGNOFF_COPY_DIR ?= /var/tmp
 SIGNOFF_DISK_NEED_GB ?=
-SIGNOFF_DISK_CHECK = python3 flow/check_disk.py --config $(SIGNOFF_CONFIG) --signoff-args '$(SIGNOFF_ARGS)' \
+SIGNOFF_DISK_CHECK = python3 flow/check_disk.py --config $(SIGNOFF_CONFIG) --signoff-args='$(SIGNOFF_ARGS)' \
   --build build --copies $(SIGNOFF_COPY_DIR) $(if $(SIGNOFF_DISK_NEED_GB),--need-gb $(SIGNOFF_DISK_NEED_GB))
 
 .PHONY: signoff-level signoff-disk-probe
