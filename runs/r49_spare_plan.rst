@@ -1,5 +1,5 @@
-Run r49: the compact outline's spare plan, with spare flops
-==========================================================
+Runs r49 and r50: the compact outline's spare plan, with spare flops
+====================================================================
 
 The compact outline of release 1.4 (``OUTLINE=compact``) was first laid out with an empty spare plan. This run derived its plan from that placement, with release 1.3's three classes of fix and spare flops as a fourth, built the layout with them, and checked the flops in the chains, the clock tree, equivalence and power. Its layout was built from the flow of commit 76a7ff4 (final DEF md5 0f437efbe3287eb8736f5acad4b6c17c, final netlist md5 fa5c5477832a7dafecc0f14961544d83); the place stage, run again at 03354f7, gave the same placed DEF (md5 d04e89a7d937a3b1dd7955871101d52b), so the stages after it did not run again. The figures below come from that layout unless a line says otherwise.
 
@@ -197,13 +197,37 @@ Sign-off's faults item then ran at 03354f7 with the views of ``make views OUTLIN
 
 Release 1.3 with every change of this run: ``make gds`` and ``make gds GRADE=1g1`` at 684ccd3, whose place stage ran again on the changed scripts, gave final DEF md5 a94a726a871a4a6e7e5a73fded8b7e9f and 8036a31965a7ea7d95765a9cad8d1a09, those of r29 and r30.
 
+Derived again on the frozen outline (r50)
+-----------------------------------------
+
+r49 derived the plan from the first compact trial, whose pin channels were 18 um. The outline was then frozen with 8 um channels (r43), so the plan was derived again, in the same way, from the frozen outline's own placement without spares (place stage of 4c661b4 with an empty plan, placed DEF md5 b65e4c8983be6d8be263787978b80450, output ``r50_spare_plan_derivation.txt``), and the layout built on it (``make gds OUTLINE=compact``, final DEF md5 db2de903ed57592813d59fc86d5c1956):
+
+::
+
+  grid 12 x 8, pitch 19.55 x 23.46 um, 49 sites with 40 cells or more, mean 845 cells a site
+  band central region: 8 clusters, 8 flops, at least 5 in reach of each cluster
+  band egress band: 16 clusters, 16 flops, at least 4 in reach of each cluster
+  band ingress band: 14 clusters, 16 flops, at least 4 in reach of each cluster
+  band ring corner: 4 clusters, 8 flops, at least 4 in reach of each cluster
+  band row gap: 7 clusters, 8 flops, at least 4 in reach of each cluster
+  total: 49 clusters, 1486 gates, 56 flops and 191 tie cells, 4.17% of the placed cells
+
+The 8 um channels hold no placed cells, so no cluster sits in them; the row gap's clusters at their mouths are within reach. The floorplan check on the final DEF (``r50_spare_report.txt``):
+
+::
+
+  info  spares: 1486 gates, 56 flops and 191 tie cells in 49 clusters, 0 in use
+  info  spare share of the placed cells (taps, fill and SRAMs aside): 1733 of 50164 cells (3.45%), 180.0 of 7265.6 um2 (2.48%), 1.73 of 27.18 uW of leakage at TT (6.35%; 0.163% with the SRAMs' 1031.2 uW)
+
+The missing-cluster fault keeps ``spare_x01y04`` (now ``spare clusters 48 of 49``), and the flop fault keeps ``spare_x05y06_FLOP_0``. The whole sign-off of this layout (``make signoff OUTLINE=compact``, run folder pre2, without ``--record``) passed every item but the record, with faults 15 of 15, setup +34.2 ps at SS, FF hold +7.77 ps register to register (``u_cube.h1_a_w.u_macro/wd_in[131]``) and logic and clock power 26.26 mW (``r50_signoff_excerpt.txt``). In the layout's own timer, setup was +42.3 ps at placement, +28.5 ps after the tree stage and +27.0 ps on the final layout. The flops' clock power was not measured again on this layout; r49's figure (0.13 mW) stands as the estimate.
+
 Not done, and weaknesses
 ------------------------
 
-- No whole sign-off ran on this layout: only its power, faults, equiv and rtl items. The compact floorplan and tree are still being tuned, and the plan has to be derived again from the placement of the outline that is finally taken.
-- The shared missing-cluster fault expects ``$spare_cluster_says``, a name that no configuration sets (they set ``spare_clusters_says``), so that fault fails in every configuration until the two agree.
+- r49's layout ran only sign-off's power, faults, equiv and rtl items; the frozen outline's layout of r50 ran the whole sign-off.
+- The shared missing-cluster fault expected ``$spare_cluster_says``, a name that no configuration set; it now reads ``spare_clusters_says``, and passed in r50.
 - ``runs/power_groups.py`` fails on any layout with spare cells (``fits no group``), release 1.3's included; it needs a group for them.
 - The shift bench alone passes a netlist with a flop left off its chain, since the chain it shifts through is still whole; only the chain tracer catches it.
 - The floorplan check follows buffers and inverters from a spare flop's QN, so a QN that feeds a spare inverter whose output is open passes. A fix that uses the flop drives something beyond that inverter, which the check flags.
 - The spare flops' clock power leaves out the tree above the leaf buffers.
-- ``make views OUTLINE=compact`` built and checked the views (``PROBES PASS (28)``), but its last step, the views note, stops because the layout is no recorded run (``is no recorded layout; add its run to LAYOUTS``).
+- ``make views OUTLINE=compact`` built and checked the views (``PROBES PASS (28)``), but its last step, the views note, stopped because the layout was no recorded run; r50's layout is listed for its record run.

@@ -527,3 +527,67 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +49.7
      - +6.6 (FF)
      - slack PASS (``r43_signoff_excerpt.txt``); outline frozen
+   * - r44 whole sign-off at 87876f9, no ``--record``
+     - compact, no spares, views not built
+     - 0.257
+     - 0.033
+     - 25.98
+     - +49.7
+     - +6.6 (FF)
+     - every item PASS but goals (an aspect goal whose formula bore the figure's name), three faults that needed the views and the compact spare plan, and record (``r44_signoff_excerpt.txt``); IR 2.23%
+   * - r45 ``signoff run --only slack`` on release 1.3's four rebuilt layouts
+     - release 1.3, all four
+     -
+     -
+     -
+     -
+     - +6.85, +6.88, +8.04 and +8.04 register to register (FF)
+     - hold split by kind of path (``r45_hold_split.txt``, record ``r45_hold_split.rst``)
+   * - r46 ``make hold-check`` against r45 at 33893eb
+     - release 1.3, all four
+     -
+     -
+     -
+     -
+     -
+     - HOLD-CHECK PASS, the agreement of r36 again (``r46_hold_check.txt``)
+   * - r47 ``make hold-split-probe`` and ``make hold-check OUTLINE=compact`` on a planted copy
+     - 1g0 base of release 1.3
+     -
+     -
+     -
+     -
+     -
+     - both fail as planted, on a register-to-register slack of 5 ps and 5.9 ps
+   * - r48 trace of the hold check's agreement
+     - 1g0 base of release 1.3
+     -
+     -
+     -
+     -
+     -
+     - the layout's extraction, 0.05 ps left with sign-off's parasitics (``r48_hold_trace.rst``)
+   * - r49 compact spare plan with flops, first derivation (18 um channel trial), power, faults, equiv and rtl items
+     - compact trial with spares
+     -
+     -
+     - 26.18
+     -
+     -
+     - faults 14 of 15 (the shared cluster fault named an unset variable), equiv and rtl PASS (``r49_spare_plan.rst``)
+   * - r50 ``make signoff OUTLINE=compact`` at 4c661b4, no ``--record``, plan derived again on the frozen outline
+     - compact, final DEF db2de903...
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - every item PASS but record, faults 15 of 15 (``r50_signoff_excerpt.txt``)
+   * - r51 ``make signoff OUTLINE=compact SIGNOFF_ARGS=--record`` at 6fe6313
+     - compact, final DEF db2de903...
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 29 checks, record written (``r51_signoff_excerpt.txt``); the project's checks passed (disk, scan shift, four-state reset, latency, equivalence of the final netlist, views with 29 probes, floorplan)

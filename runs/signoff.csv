@@ -50,6 +50,23 @@ mimo_dec_1g1_eco,setup_slack_ns,0.019895
 mimo_dec_1g1_eco,synth_cells,39254
 mimo_dec_1g1_eco,timed_endpoints,39644
 mimo_dec_1g1_eco,wire_length_um,670421
+mimo_dec_compact,bench_rangebin_cycles,512
+mimo_dec_compact,bench_search_cycles,274
+mimo_dec_compact,cell_area_um2,7265.59
+mimo_dec_compact,core_area_um2,44028.3
+mimo_dec_compact,die_area_um2,44945.1
+mimo_dec_compact,die_aspect,1.24751
+mimo_dec_compact,excepted_endpoints,114
+mimo_dec_compact,exceptions,20
+mimo_dec_compact,hold_slack_ns,0.007765
+mimo_dec_compact,logic_power_mw,26.2555
+mimo_dec_compact,max_delays_ns,11
+mimo_dec_compact,period_ns,1
+mimo_dec_compact,power_mw,79.9993
+mimo_dec_compact,setup_slack_ns,0.034175
+mimo_dec_compact,synth_cells,38421
+mimo_dec_compact,timed_endpoints,39756
+mimo_dec_compact,wire_length_um,566427
 mimo_dec_eco,bench_rangebin_cycles,512
 mimo_dec_eco,bench_search_cycles,274
 mimo_dec_eco,cell_area_um2,7281.54
