@@ -233,3 +233,91 @@ Open:
 * The spare plan has no flops, so a register fix is not metal-only (specification, section Spare cells).
 * The search clock gate held open survives the mutants and stays argued.
 * The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").
+
+Release 1.4
+-----------
+
+Release 1.4 lays the block out again, with ECO 1's function built in, in a compact outline at grade 1g0, with spare flops and a hold margin for integration, and closes the findings of the release 1.3 review. The plan for it was reviewed before the outline was derived (findings C1 to C5). The release 1.3 review's findings are named D1 to D6 below; they are not the first review's D1 and D2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A first routed layout above 45,000 um2 frozen as a narrow area goal can never pass the locked maximum, so no further attempt and no release bar could pass.
+     - high
+     - The outline is frozen only after a routed layout met timing inside the locked area and aspect goals (r43, 44,945 um2, aspect 1.248); a layout above 45,000 um2 would have counted as an attempt.
+     - The narrow goals in the derivative's configuration (die area 44,940 to 44,950 um2, aspect 1.24 to 1.26), sign-off's goals item in r51 and r52.
+   * - C2
+     - The locked list of open items (one row ``*``) copied into the project as its own list would stand open for every failure, and sign-off refuses a second list.
+     - high
+     - The locked row stays in the lock. The project keeps ``signoff/pending`` as its one list, empty at this release.
+     - Sign-off's lock item on all five configurations (CI, r51).
+   * - C3
+     - The layout's timer reads up to 4.03 ps more FF hold than sign-off, so a 6 ps margin in its own report can be 2 ps in sign-off's.
+     - medium
+     - The 6 ps is judged on sign-off's FF hold reports in both modes, register to register. The layout's hold repair margin for the compact outline is 11 ps, 6 ps plus the largest agreement measured on release 1.3's layouts (4.95 ps at 1g1, r48).
+     - ``make hold-check OUTLINE=compact`` on r51 (register to register +7.77 ps); the bound seen to fail on a planted report (r47).
+   * - C4
+     - The shared fault table and ``make signoff`` knew only the grade and the ECO, so the derivative's faults would have checked release 1.3's build, four bench faults would not have remade the derivative's patched sources, the cluster fault expected release 1.3's grid, and ``make signoff OUTLINE=compact`` would have run ECO 1 again.
+     - medium
+     - Every make command of the fault table passes ``OUTLINE=$outline`` (and the grade and ECO), each configuration names its own cluster and expected line, and ``make signoff OUTLINE=compact`` signs off the derivative alone.
+     - Sign-off's faults item on the derivative: 15 of 15 (r51).
+   * - C5
+     - A ring node fix needs a ``ring_clk`` register; a ``clk`` spare flop would make an unsynchronized crossing, and moving its clock pin would change clock wiring.
+     - low
+     - Each cluster's spare flops take the clock of the registers around them: eight ``ring_clk`` flops in the four ring corner clusters, on chain 0 ahead of its lockup latch; a fix behind a clock gate uses an AO22 of the control kit as hold multiplexer.
+     - The spare plan's record (r49, r50), the floorplan check's clock item, and the scan shift on the final netlist.
+   * - D1
+     - Grade 1g1's +0.9 and +1.5 ps of FF hold were set against the 4 to 6 ps that flat timing takes inside a block, but those endpoints are ingress port paths, whose hold is the parent's budget at the port.
+     - medium
+     - Sign-off's FF hold split by kind of path: register to register +6.85, +6.88, +8.04 and +8.04 ps on release 1.3's four layouts, and the worst port paths beside the parent's budget (minimum input delay 0 ps). The README and the integration notes give the split.
+     - Runs r45 and r46; ``make hold-check`` reports the split on every layout.
+   * - D2
+     - The hold check's agreement with sign-off widened to 3.26 to 4.03 ps without a traced cause.
+     - medium
+     - Traced to the layout tool's parasitic extraction: with sign-off's parasitics the layout's timer agrees within 0.05 ps, and no setting of the layout's extraction closes the gap (r48). The layout's session cannot be mended there, so the derivative's hold repair margin carries the gap instead (C3). The bound stays at 5 ps.
+     - Run r48; ``make hold-check OUTLINE=compact`` on r51 (agreement within 1.66 ps ps).
+   * - D3
+     - ``make signoff`` started sign-off's fault copies without knowing that the disk could hold them, and r39 lost its faults item.
+     - medium
+     - ``make signoff-level`` checks the free space against the run's need (copies at once times the size of one copy, plus 0.5 GB a fault) before anything else, and fails at once with both figures.
+     - ``make signoff-disk-probe`` (need above the free space: fails before sign-off starts); the check's PASS line in @CLEAN@.
+   * - D4
+     - The spare plan had no flops, so a fix that needs a register was not metal-only.
+     - medium
+     - 56 spare scan flops in the compact plan, stitched by location, ordinary sinks of the tree, D tied low (specification, section Spare cells).
+     - The floorplan check's five flop items, each seen to fail on a planted DEF (r49); the faults ``spare_flop_off_chain`` and ``spare_flop_off_chain_netlist``; the scan shift on the final netlist.
+   * - D5
+     - The record of r27 named a person.
+     - low
+     - The record says that the route stage had only a stand-in patch at that run and points to the record of ECO 1, where the patch and the route stage ran together (r31, r32).
+     - The record itself.
+   * - D6
+     - Sign-off's drc item drew the same fifth of the die's windows in every run.
+     - low
+     - Further seeds on the derivative's release layout and release 1.3's two ECO layouts until the draws covered at least 95% of each die.
+     - @DRC@
+
+What release 1.4 closed, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed:
+
+* C1 to C5 and the release 1.3 review's D1 to D6, as the table says.
+* The derivative passed its whole sign-off with ``--record`` (r51) and its release bar with ``--release`` (r52), with every limit and goal of grade 1g0, release 1.3's three goals and its own outline.
+* Release 1.3's four layouts rebuilt with the DEF md5 of r29 to r32 at the release commit (r54).
+* The open items of release 1.3 on the hold check's agreement (traced, r48) and on spare flops (the compact plan has 56).
+
+Open:
+
+* Grade 1g1's base holds only +0.9 ps at FF (r30) on an ingress port path; register to register it keeps +8.04 ps (r45). The parent must meet the minimum input delay of 0 ps at the ingress.
+* The layout's extraction reads up to about 5 ps more hold slack than sign-off's, and nothing in the layout's session mends it; the derivative's repair margin carries it.
+* Release 1.3's spare plan has no flops; only the derivative's has.
+* The search clock gate held open survives the mutants and stays argued.
+* The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").

@@ -591,3 +591,19 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +34.2
      - +7.8 (FF)
      - SIGNOFF PASS, 29 checks, record written (``r51_signoff_excerpt.txt``); the project's checks passed (disk, scan shift, four-state reset, latency, equivalence of the final netlist, views with 29 probes, floorplan)
+   * - r52 ``signoff run signoff/mimo_dec_compact.toml --release`` at 3277521
+     - compact, layout of r51
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 30 checks, record 19 of 19 (``r52_signoff_excerpt.txt``); ``make hold-check OUTLINE=compact`` on r51's run: HOLD-CHECK PASS, agreement within 1.66 ps, register to register +7.77 ps (``r51_hold_check.txt``)
+   * - r54 ``make gds`` and ``make gds ECO=eco1`` at both grades in a clean clone of 3277521
+     - release 1.3's four layouts
+     -
+     -
+     -
+     -
+     -
+     - DEF md5s of r29 to r32 (``r54_release13_rebuild.txt``)

@@ -1,6 +1,64 @@
 # mimo_dec
 
-`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. Release 1.4 adds a derivative with ECO 1's function in a compact outline of 44,945 um2 at grade 1g0 (section Release 1.4). The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+
+## Release 1.4
+
+Release 1.4 is a derivative of the block: the same function with ECO 1 built in (symmetric saturation), laid out again from synthesis in a compact outline at grade 1g0 (1.0 GHz), with spare flops in its spare plan and a hold margin left for integration. Its die is 236.79 x 189.81 um, 44,945 um2, 71% of release 1.3's 63,463 um2, at 64.7% starting utilization (specification, section Compact outline). The RTL is the frozen RTL with ECO 1's RTL patch applied to a copy, the bench and cases are the locked ones with ECO 1's patches, and every port, clock and mode is release 1.3's. Release 1.3's four layouts stay as they were and still rebuild with the DEF md5 of r29 to r32 (r54).
+
+**Status: release 1.4's derivative is signed off.** It passed its whole sign-off with `--record` (r51, 29 checks) and the release bar with `--release` (r52, 30 checks, record 19 of 19), with every limit of grade 1g0, release 1.3's three goals and its frozen outline. `make hold-check` holds its register-to-register FF hold at +7.77 ps against the 6 ps margin. Release 1.3's four layouts rebuilt at 3277521 with the DEF md5 of r29 to r32 (r54). @CLEAN@
+
+![The derivative of release 1.4 (run r51), drawn at 0.25 um a pixel by make pictures](doc/layout_compact.png)
+
+![Release 1.3's 1g0 base (run r29) at the same scale](doc/layout_1g0_scale.png)
+
+Each figure is sign-off's, from run r51 (`signoff run signoff/mimo_dec_compact.toml --record` through `make signoff OUTLINE=compact SIGNOFF_ARGS=--record`, at 6fe6313, final DEF md5 db2de903ed57592813d59fc86d5c1956) for the derivative, and from r31 (at 7a7487e) for release 1.3's 1g0 ECO 1 layout, which has the same function, except the rows marked as project checks.
+
+| Target | Limit or goal | Derivative, release 1.4 (r51) | 1g0 ECO 1, release 1.3 (r31) |
+|---|---|---|---|
+| Verdict, `--record` | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
+| Verdict, `--release` | SIGNOFF PASS, record | PASS, 30 checks, record 19 of 19 (r52) | PASS, 31 checks (r33) |
+| Die area, aspect | at most 45,000 um2, 1.2 to 1.6 (frozen: 44,940 to 44,950 um2, 1.24 to 1.26) | 44,945 um2, 1.248 (236.79 x 189.81 um) | 63,463 um2, 1.598 (318.492 x 199.260 um) |
+| Utilization, start / placed (project floorplan check, sign-off) | about 65% at the goal | 64.73% / 67.4% | 45.61% / 47.7% |
+| Setup slack, SS, 5% OCV | > 0 at 1.0 GHz | +34.2 ps | +44.0 ps |
+| Hold slack at SS, TT and FF, both modes | >= 0 | +7.8 ps (FF) | +6.9 ps (FF) |
+| FF hold, register to register, both modes (make hold-check on r51) | at least 6 ps | +7.77 ps | +6.88 ps (r45) |
+| FF hold, worst port path (make hold-check) | parent's minimum input delay of 0 ps | +8.51 ps, `ring_in_data[11]` | +11.29 ps, `ring_in_data[1]` (r45) |
+| `clock_latency_ns` | at most 0.330 | 0.280 | 0.312 |
+| `clock_skew_ns` | at most 0.050 | 0.040 | 0.040 |
+| Port register arrival against the mean | 50 ps | 12.2 ps | 9.5 ps |
+| Clock slew | 60 ps | 31.4 ps | 32.5 ps |
+| Logic and clock power, workload at TT | at most 27.5 mW | 26.26 mW | 26.89 mW |
+| Power, workload at TT (SRAMs) | none set | 80.0 mW (53.7) | 80.7 mW (53.8) |
+| Leakage at TT | none set | 1.050 mW | 1.050 mW |
+| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 2.31% | 1.44% / 1.35% |
+| Range bin, search per frame | 512, 512 cycles | 512, 274 | 512, 274 |
+| SRAM read to egress beat (project check) | 8 cycles | 6 | 6 |
+| Placed cells (synthesized) | about 50,000 | 50,164 (38,421) | 50,186 (38,421) |
+| SLVT share (project floorplan check) | at most 28% | 0 of 50,164 | 0 of 50,186 |
+| Spares (project floorplan check) | the spare plan | 1,733 cells in 49 clusters with 56 flops, 3.45% of the cells, 180.0 um2 | 1,614 cells in 47 clusters, no flops |
+| DRC, LVS | stock classes only | 0, pass | 0, pass |
+| Coverage, lines and branches | 90% | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught (control) | 85% (70%) | 96.7% (100%) | 96.7% (100%) |
+| Faults caught | every listed fault | 15 of 15 | 15 of 15 |
+| Final netlist against the RTL (rtl item) | full proof | 8,477 of 8,477 registers | 8,428 of 8,428 |
+| Layout's FF hold against sign-off's, 20 worst endpoints (make hold-check) | within 5 ps | within 1.66 ps, the layout reading less (r51) | 3.99 ps (r36) |
+
+What the derivative changes:
+
+- Outline and floorplan (specification, section Compact outline; record of runs r40 to r43). The macros keep release 1.3's arrangement, four columns in two rows with their pins facing the centre, but the pin channels beside the outer columns are 8 um instead of 18, since placement put no cell in them, and the central strip between the inner columns grows to 81.3 um. The egress and ingress pins span that strip at a pitch of 0.153 and 0.155 um, and the west pins stay in the row gap. The clock trunk has one buffer of its own, at the die centre. Every setting of each outline stands in one table of the flow scripts (flow/outline.tcl), and the floorplan check holds the derivative to its own figures. Three outlines were tried at the same die size; the third met timing and was frozen (r43).
+- Spare flops (specification, section Spare cells; record of runs r49 and r50). 56 SDFHx1 scan flops, one or more in each of the 49 clusters, stitched into the chains by location, on the root of their clock with no dont_touch, D tied low: 48 on `clk` and 8 on `ring_clk` in the ring corner, on chain 0 ahead of its lockup latch. Every band has at least four within 30 um of each cluster.
+- Hold margin for integration. The layout repairs hold to 11 ps at FF, 6 ps for flat timing at the parent plus the 4.95 ps by which the layout's extraction was seen to read more slack than sign-off's (r48), and `make hold-check OUTLINE=compact` fails under 6 ps register to register on sign-off's own FF reports. The ring tree's allowance for extraction is measured on the compact trunk (10 ps, r41).
+
+How to build it:
+
+    make signoff OUTLINE=compact      # the derivative alone: synthesis to GDS in build/compact, the project's checks, views, sign-off
+    make gds OUTLINE=compact          # its layout alone
+    make hold-check OUTLINE=compact HOLD_CHECK_SIGNOFF=build/compact/signoff/full   # hold at FF, 6 ps register to register
+
+Runs: r40 (release 1.3's four layouts rebuilt at 8b2d843), r41 to r43 (outline trials, [runs/r41_compact_outline.rst](runs/r41_compact_outline.rst)), r44 (first whole sign-off without spares), r45 to r48 (hold split on release 1.3, hold-check bound and its probe, the trace of the hold check's agreement: [runs/r45_hold_split.rst](runs/r45_hold_split.rst), [runs/r48_hold_trace.rst](runs/r48_hold_trace.rst)), r49 and r50 (spare plan with flops, [runs/r49_spare_plan.rst](runs/r49_spare_plan.rst)), r51 (`--record`), @LATER_RUNS@.
+
+## Release 1.3 and 1.2 figures
 
 ![Routed base of grade 1g0, release 1.3, as written by the final stage (flow/image.tcl) for the layout of run r29 and scaled to 1280 pixels](doc/layout.png)
 
@@ -164,7 +222,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Known weaknesses
 
-- `make hold-check` on the release 1.3 layouts (r36) reads the layout's 20 worst FF hold endpoints within 3.26 to 4.03 ps of sign-off's, against the bound of 5 ps; release 1.2 read within 1.71 ps. The bound now has about 1 ps to spare, and the cause of the wider difference was not traced.
+- `make hold-check` on the release 1.3 layouts (r36) reads the layout's 20 worst FF hold endpoints within 3.26 to 4.03 ps of sign-off's, against the bound of 5 ps; release 1.2 read within 1.71 ps. The difference comes from the layout tool's parasitic extraction, which reads the capture clock branch of `u_cube_write.write_a_west[148]` lighter than sign-off's; with sign-off's parasitics the layout's timer agrees within 0.05 ps, and no setting of the layout's extraction closes the gap (r48). The derivative's hold repair margin carries it instead (11 ps), and the bound has about 1 ps to spare. Why the gap grew from release 1.2 was not separated, since release 1.2's layouts were not timed again.
 - `make signoff` at grade 1g1 did not pass in one make from a clean clone: r39's ECO sign-off failed its faults item when fault copies ran out of disk, and passed when run again in the same clone. `make signoff-level` now stops before sign-off when the derived need is not free, but the check has not yet run in a whole `make signoff`. The need leaves out the run's own reports beside the faults and any other run that shares the disk, and the 0.5 GB that each fault writes was measured in two faults runs on the base layouts, where the two faults in the views did not run because those builds had no views, and the ECO's own two faults were not among them. The copy rule and /var/tmp are the sign-off command's, as its help and those runs show, so a new version of the command can change the need.
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
 - The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
@@ -173,10 +231,13 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The squarers in gates cost 7% more cells (37,656 against 35,058 synthesized at 1g0) and 0.46 mW of logic power at 1g0 (run r20), the price of the full proof.
 - Grade 1g1 closes with thin margins: in release 1.3 its base keeps +19.8 ps of setup and only +0.9 ps of hold at FF (r30; release 1.2 had +8.4 and +3.9 ps in r22), and 0.91 mW on logic and clock power; the ECO layout reads as listed in section Release 1.3. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
 - The goals pass with thin margins at 1g0: 16 ps on `clock_latency_ns` and 5 ps on `clock_skew_ns` in release 1.2 (r21), against 17 and 8 ps in release 1.1 (r15); at 1g1 35 and 13 ps (r22). The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
-- The ring tree's match rests on two measured figures: extraction takes about 16 ps more off the core tree than off the ring tree at FF, and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). Both were measured on the layouts of r05 and release 1.1; a changed floorplan or tree needs them measured again.
+- The ring tree's match rests on two measured figures: extraction takes more off the core tree than off the ring tree at FF (about 16 ps in the first outline, 10 ps in the compact outline's one-stage trunk, r41), and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). The first was measured again for the compact outline after its first trial missed hold in shift mode by 3.3 ps against the 6 ps margin (r41); a changed floorplan or tree needs both measured again.
 - Hold at FF is +6.9 ps at 1g0 (r29, r31) and +0.9 ps (base, r30) and +1.5 ps (ECO 1, r32) at 1g1 after 10 ps of hold uncertainty; release 1.2 had +8.1 and +3.9 ps (r21, r22). Split by kind of path (run r45, [runs/r45_hold_split.rst](runs/r45_hold_split.rst)), grade 1g1's figures belong to an ingress port path (`s2_axis_tdata[65]` into `u_ingress2.port_data[65]`), whose hold is the parent's budget at the port: a minimum input delay of 0 ps, which the parent must meet (integration notes, Hold at the ingress). Register to register, sign-off's FF hold is +6.85 ps (base) and +6.88 ps (ECO 1) at 1g0 and +8.04 ps on both 1g1 layouts, in both modes, more than the 4 to 6 ps that the sign-off command's notes on closing report flat timing at the top to take off hold inside a block. Flat timing in the parent has not been run.
 - The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
 - The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
+- The derivative keeps +7.77 ps of FF hold register to register (r51) against its 6 ps bound, and its worst port path (`ring_in_data[11]`, +8.51 ps) counts from a minimum input delay of 0 ps that the parent must meet. Its static drop reads 2.31% on VSS against 3% (estimate 2.0%), and its setup slack, +34.2 ps, is 10 ps less than release 1.3's 1g0 ECO layout.
+- The compact spare flops' clock power (about 0.13 mW, leaf buffers shared out, the tree above them left out) was measured on r49's layout, before the plan was derived again on the frozen outline (r50). `runs/power_groups.py` puts no spare cell in a group and stops on layouts with spares; r49 summed the flops from its tables with a script of its own.
+- The free-disk check before sign-off was seen to stop a real `--record` run once on its own argument parsing (a value starting with a dash), which the probe had not tried; it was mended before r51.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
 - Sign-off's DRC checks a sample of the die, 128 of its 640 windows of 10 um in each run. On the release 1.0 layout thirteen draws covered 331 windows (51.7%); the layouts of releases 1.1, 1.2 and 1.3 were checked by the draws of their runs (r15 to r17, r21 to r26, r29 to r39), with the command's default seed. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
 - Every bench case runs with `clk` at 1.0 ns in sign-off at both grades; grade 1g1's power workload runs at 0.909 ns. The bench passes all eleven runs at 0.909 ns when started by hand, which no check repeats.
@@ -213,6 +274,10 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make config-latency  # configuration latency at both grades' periods, against the interface's bounds
     make signoff       # base and then every ECO from a clean checkout, each with the sign-off command and the project's checks
                        # (SIGNOFF_ARGS=--record or --release, run folder SIGNOFF_RUN, default full)
+    make signoff-disk-probe  # the free-disk check before sign-off, on a need above the free space, which must stop it
+    make hold-split-probe    # the 6 ps register-to-register bound on a planted copy of a sign-off run (HOLD_SPLIT_PROBE_RUN)
+    make hold-trace extract-trial  # the layout's FF hold traced against sign-off's, and the layout's extraction trials (run r48)
+    make pictures      # the level's layout and release 1.3's 1g0 base at one scale (PICTURE_BASE_DEF)
 
 With `OUTLINE=compact` the targets build and check release 1.4's derivative at grade 1g0, in build/compact/ with signoff/mimo_dec_compact.toml. `make views OUTLINE=compact` writes its views into build/compact/views, and `make views-check OUTLINE=compact` runs their checks again. `make views-doc OUTLINE=compact`, which `make views` runs last, writes the outline, pin and supply strap tables of the integration notes' section Release 1.4 from the final DEF (flow/pin_table.py) and then the derivative's parts of the views note (section Compact outline). It fills the views note only once the layout's sign-off run is listed with its DEF md5 in flow/views_doc.py, and stops on any other layout. CI runs the derivative's lock, design and bench items, `make ci-flow OUTLINE=compact` and `make scan-shift OUTLINE=compact` on its placed netlist after release 1.3's steps. From a clean clone of 88b0830 with an empty HOME it passed in 746 s, with the machine shared with other runs.
 
