@@ -287,7 +287,7 @@ Release 1.4 lays the block out again, with ECO 1's function built in, in a compa
      - ``make signoff`` started sign-off's fault copies without knowing that the disk could hold them, and r39 lost its faults item.
      - medium
      - ``make signoff-level`` checks the free space against the run's need (copies at once times the size of one copy, plus 0.5 GB a fault) before anything else, and fails at once with both figures.
-     - ``make signoff-disk-probe`` (need above the free space: fails before sign-off starts); the check's PASS line in @CLEAN@.
+     - ``make signoff-disk-probe`` (need above the free space: fails before sign-off starts); the check's PASS line in r51, r52's disk need, and the clean-clone run r53 (``DISK PASS: need 20.8 GB, free 80.2 GB``).
    * - D4
      - The spare plan had no flops, so a fix that needs a register was not metal-only.
      - medium

@@ -607,3 +607,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - DEF md5s of r29 to r32 (``r54_release13_rebuild.txt``)
+   * - r53 ``make signoff OUTLINE=compact`` from a clean clone of f030817, empty HOME
+     - compact, rebuilt
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 29 checks (lock not applicable outside the project tree), the DEF of r51, make exit 0, 17 min 19 s (``r53_signoff_excerpt.txt``)
