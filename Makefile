@@ -664,3 +664,43 @@ eco-route-probe:
 	  test ! -f $(ECO_PROBE_DIR)/route/routed.def || \
 	  { tail -3 $(ECO_PROBE_DIR)/route/make.log; echo "probe: the stage did not stop on $$pin"; exit 1; }; \
 	echo "probe caught: no access to $$pin"
+
+# ---------------------------------------------------------------------------
+# Sampled DRC over further seeds
+# ---------------------------------------------------------------------------
+# Sign-off's drc item checks a fifth of the die's 10 um windows, drawn anew
+# by each --seed. drc-draws runs the item alone for every seed in SEEDS,
+# DRC_JOBS runs at a time with DRC_CORES cores each, into
+# DRC_DRAWS_OUT<seed>, and then counts the windows drawn by the runs of
+# DRC_DRAWS_READ against DRC_COVERAGE percent of the die, in drc_draws.rpt
+# beside the runs. Seed 0 is the command's default draw. Add the seeds of
+# earlier runs to DRC_DRAWS_READ to count them without running them again.
+SEEDS ?=
+DRC_JOBS ?= 2
+DRC_CORES ?= 2
+DRC_COVERAGE ?= 95
+DRC_DRAWS_OUT ?= $(SIGNOFF_DIR)/drc_seed_
+DRC_DRAWS_READ ?= $(SEEDS)
+DRC_DRAWS_REPORT = $(dir $(DRC_DRAWS_OUT))drc_draws.rpt
+DRC_DRAWS = $(PYTHON_EXE) runs/drc_draws.py --def $(FINAL_DIR)/final.def
+
+.PHONY: drc-draws drc-draws-probe
+drc-draws:
+	@test -n "$(strip $(DRC_DRAWS_READ))" || { echo "DRC DRAWS FAIL: set SEEDS"; exit 1; }
+	@test -f $(FINAL_DIR)/mimo_dec.gds && test -f $(FINAL_DIR)/final.def || \
+	  { echo "DRC DRAWS FAIL: no final DEF and GDS in $(FINAL_DIR)"; exit 1; }
+	@mkdir -p $(dir $(DRC_DRAWS_OUT)); status=0; \
+	printf '%s\n' $(SEEDS) | xargs -r -P $(DRC_JOBS) -I SEED sh -c \
+	  'signoff run $(SIGNOFF_CONFIG) --only drc --seed SEED -j $(DRC_CORES) --out $(DRC_DRAWS_OUT)SEED \
+	     > $(DRC_DRAWS_OUT)SEED.log 2>&1; echo "seed SEED: $$(tail -n 1 $(DRC_DRAWS_OUT)SEED.log)"' || status=1; \
+	$(DRC_DRAWS) --goal $(DRC_COVERAGE) $(foreach seed,$(DRC_DRAWS_READ),$(seed)=$(DRC_DRAWS_OUT)$(seed)) \
+	  > $(DRC_DRAWS_REPORT) || status=1; \
+	cat $(DRC_DRAWS_REPORT); exit $$status
+
+# probe: bad copies of the first run read (report removed, folder missing,
+# a marker line garbled, and the drc item failed on a planted marker) must
+# each fail the count
+drc-draws-probe:
+	@test -n "$(strip $(DRC_DRAWS_READ))" || { echo "probe: set SEEDS to a seed that has a run"; exit 1; }
+	$(DRC_DRAWS) --probe $(dir $(DRC_DRAWS_OUT))drc_draws_probe \
+	  $(firstword $(DRC_DRAWS_READ))=$(DRC_DRAWS_OUT)$(firstword $(DRC_DRAWS_READ))

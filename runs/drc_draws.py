@@ -2,6 +2,7 @@
 """Windows drawn by sign-off's sampled DRC over several seeds, and the markers found in them."""
 
 import argparse
+import collections
 import hashlib
 import itertools
 import json
@@ -150,6 +151,7 @@ class Run:
         failed = {item["name"][len("rule/"):] for item in self.items
                   if item["name"].startswith("rule/") and item["status"] != "pass"}
         self.others = []
+        self.by_rule = collections.Counter()
         markers = 0
         try:
             lines = (self.folder / "drc" / "violations.txt").read_text().splitlines()
@@ -164,6 +166,7 @@ class Run:
             if len(box) != 4:
                 raise Unreadable(f"seed {seed}: unread line in violations.txt: {line!r}")
             markers += 1
+            self.by_rule[rule] += 1
             if rule in failed:
                 across, up = grid.touched(box)
                 places = [window for window in self.windows if across[window[0]] and up[window[1]]]
@@ -228,6 +231,11 @@ def judge(def_file, entries, goal):
                      f"{' '.join(f'{column}.{row}' for column, row in places) or '-'} {seed}")
     if not others:
         lines.append("  none")
+
+    lines += ["", "markers by rule over all seeds (rule, markers, seeds that found any):"]
+    for rule in sorted({rule for run in runs for rule in run.by_rule}):
+        found = [run for run in runs if run.by_rule[rule]]
+        lines.append(f"  {rule} {sum(run.by_rule[rule] for run in found)} {len(found)}")
 
     marked = {place for _, _, _, places in others for place in places}
     lines += ["", "windows drawn, north at the top ('#' drawn, 'X' with a marker outside the stock rules):"]
@@ -296,8 +304,10 @@ def probe(def_file, entry, folder):
             print(f"probe missed: {name}")
             missed += 1
         else:
-            planted = [line.strip() for line in lines if line.startswith("  M2.S.1 ")]
-            print(f"probe caught: {name}: {verdict}" + "".join(f"; listed {line}" for line in planted))
+            header = "markers outside the stock rules (rule, box in um, windows, seed):"
+            listed = lines[lines.index(header) + 1:] if header in lines else []
+            listed = [line.strip() for line in itertools.takewhile(bool, listed)]
+            print(f"probe caught: {name}: {verdict}" + "".join(f"; listed {line}" for line in listed))
     return 1 if missed else 0
 
 
