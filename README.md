@@ -46,7 +46,7 @@ Each figure is sign-off's, from run r51 (`signoff run signoff/mimo_dec_compact.t
 
 What the derivative changes:
 
-- Outline and floorplan (specification, section Compact outline; record of runs r40 to r43). The macros keep release 1.3's arrangement, four columns in two rows with their pins facing the centre, but the pin channels beside the outer columns are 8 um instead of 18, since placement put no cell in them, and the central strip between the inner columns grows to 81.3 um. The egress and ingress pins span that strip at a pitch of 0.153 and 0.155 um, and the west pins stay in the row gap. The clock trunk has one buffer of its own, at the die centre. Every setting of each outline stands in one table of the flow scripts (flow/outline.tcl), and the floorplan check holds the derivative to its own figures. Three outlines were tried at the same die size; the third met timing and was frozen (r43).
+- Outline and floorplan (specification, section Compact outline; record of runs r40 to r43). The macros keep release 1.3's arrangement, four columns in two rows with their pins facing the centre, but the pin channels beside the outer columns are 8 um instead of 18, since placement put no cell in them, and the central strip between the inner columns grows to 81.3 um. The egress and ingress pins span that strip at a pitch of 0.153 and 0.155 um, and the west pins stay in the row gap. The clock trunk has one buffer of its own, at the die centre. Every setting of each outline stands in one table of the flow scripts (flow/outline.tcl), and the floorplan check holds the derivative to its own figures. Two floorplans were tried on the same die in three trials (18 um channels with the old and the new ring allowance, then 8 um channels); the third met timing and was frozen (r43).
 - Spare flops (specification, section Spare cells; record of runs r49 and r50). 56 SDFHx1 scan flops, one or more in each of the 49 clusters, stitched into the chains by location, on the root of their clock with no dont_touch, D tied low: 48 on `clk` and 8 on `ring_clk` in the ring corner, on chain 0 ahead of its lockup latch. Every band has at least four within 30 um of each cluster.
 - Hold margin for integration. The layout repairs hold to 11 ps at FF, 6 ps for flat timing at the parent plus the 4.95 ps by which the layout's extraction was seen to read more slack than sign-off's (r48), and `make hold-check OUTLINE=compact` fails under 6 ps register to register on sign-off's own FF reports. The ring tree's allowance for extraction is measured on the compact trunk (10 ps, r41).
 
