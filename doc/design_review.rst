@@ -302,14 +302,14 @@ Release 1.4 lays the block out again, with ECO 1's function built in, in a compa
      - Sign-off's drc item drew the same fifth of the die's windows in every run.
      - low
      - Further seeds on the derivative's release layout and release 1.3's two ECO layouts until the draws covered at least 95% of each die.
-     - @DRC@
+     - ``make drc-draws`` and its probe (runs r55 to r57): 19 draws covered 63.8% of the derivative's windows, seven draws 50.6% and 50.8% of the ECO layouts, with no marker outside the stock rules. 95% was not reached, since the draws favour the windows with cells; the goal stays open.
 
 What release 1.4 closed, and what stays open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Closed:
 
-* C1 to C5 and the release 1.3 review's D1 to D6, as the table says.
+* C1 to C5 and the release 1.3 review's D1 to D5, as the table says. D6 is closed as far as the draws go (below).
 * The derivative passed its whole sign-off with ``--record`` (r51) and its release bar with ``--release`` (r52), with every limit and goal of grade 1g0, release 1.3's three goals and its own outline.
 * Release 1.3's four layouts rebuilt with the DEF md5 of r29 to r32 at the release commit (r54).
 * The open items of release 1.3 on the hold check's agreement (traced, r48) and on spare flops (the compact plan has 56).
@@ -319,5 +319,6 @@ Open:
 * Grade 1g1's base holds only +0.9 ps at FF (r30) on an ingress port path; register to register it keeps +8.04 ps (r45). The parent must meet the minimum input delay of 0 ps at the ingress.
 * The layout's extraction reads up to about 5 ps more hold slack than sign-off's, and nothing in the layout's session mends it; the derivative's repair margin carries it.
 * Release 1.3's spare plan has no flops; only the derivative's has.
+* D6: further DRC draws covered 63.8% of the derivative's die and about half of each ECO layout's, not the 95% asked for (runs r55 to r57).
 * The search clock gate held open survives the mutants and stays argued.
 * The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").

@@ -615,3 +615,27 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +34.2
      - +7.8 (FF)
      - SIGNOFF PASS, 29 checks (lock not applicable outside the project tree), the DEF of r51, make exit 0, 17 min 19 s (``r53_signoff_excerpt.txt``)
+   * - r55 ``make drc-draws OUTLINE=compact``, seeds 0 to 18
+     - compact, layout of r51
+     -
+     -
+     -
+     -
+     -
+     - drc PASS in every draw, no marker outside the stock rules; 291 of 456 windows drawn (63.8%), under the 95% asked for (``r55_drc_draws.rst``)
+   * - r56 sign-off's drc item with seeds 0 to 6, in a clone of 8b2d843
+     - 1g0 ECO 1, layout of r31
+     -
+     -
+     -
+     -
+     -
+     - drc PASS in every draw, no marker outside the stock rules; 324 of 640 windows drawn (50.6%)
+   * - r57 sign-off's drc item with seeds 0 to 6, in a clone of 8b2d843
+     - 1g1 ECO 1, layout of r32
+     -
+     -
+     -
+     -
+     -
+     - drc PASS in every draw, no marker outside the stock rules; 325 of 640 windows drawn (50.8%)
