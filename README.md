@@ -6,7 +6,7 @@
 
 Release 1.4 is a derivative of the block: the same function with ECO 1 built in (symmetric saturation), laid out again from synthesis in a compact outline at grade 1g0 (1.0 GHz), with spare flops in its spare plan and a hold margin left for integration. Its die is 236.79 x 189.81 um, 44,945 um2, 71% of release 1.3's 63,463 um2, at 64.7% starting utilization (specification, section Compact outline). The RTL is the frozen RTL with ECO 1's RTL patch applied to a copy, the bench and cases are the locked ones with ECO 1's patches, and every port, clock and mode is release 1.3's. Release 1.3's four layouts stay as they were and still rebuild with the DEF md5 of r29 to r32 (r54).
 
-**Status: release 1.4's derivative is signed off.** It passed its whole sign-off with `--record` (r51, 29 checks) and the release bar with `--release` (r52, 30 checks, record 19 of 19), with every limit of grade 1g0, release 1.3's three goals and its frozen outline. `make hold-check` holds its register-to-register FF hold at +7.77 ps against the 6 ps margin. Release 1.3's four layouts rebuilt at 3277521 with the DEF md5 of r29 to r32 (r54). `make signoff OUTLINE=compact` from a clean clone of f030817 with an empty HOME rebuilt the same DEF (md5 db2de903ed57592813d59fc86d5c1956) and passed in one make, 17 min 19 s (r53).
+**Status: release 1.4's derivative is signed off.** It passed its whole sign-off with `--record` (r51, 29 checks) and the release bar with `--release` (r52, 30 checks, record 19 of 19), with every limit of grade 1g0, release 1.3's three goals and its frozen outline. `make hold-check` holds its register-to-register FF hold at +7.77 ps against the 6 ps margin. Release 1.3's four layouts rebuilt at 3277521 with the DEF md5 of r29 to r32 (r54). The commits after 3277521 add documents, run records, CI's result, tools/README.rst and the `make drc-draws` target, none of which a layout stage reads. `make signoff OUTLINE=compact` from a clean clone of f030817 with an empty HOME rebuilt the same DEF (md5 db2de903ed57592813d59fc86d5c1956) and passed in one make, 17 min 19 s (r53).
 
 ![The derivative of release 1.4 (run r51), drawn at 0.25 um a pixel by make pictures](doc/layout_compact.png)
 
@@ -280,6 +280,8 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make hold-split-probe    # the 6 ps register-to-register bound on a planted copy of a sign-off run (HOLD_SPLIT_PROBE_RUN)
     make hold-trace extract-trial  # the layout's FF hold traced against sign-off's, and the layout's extraction trials (run r48)
     make pictures      # the level's layout and release 1.3's 1g0 base at one scale (PICTURE_BASE_DEF)
+    make drc-draws SEEDS="0 1 2"  # sign-off's drc item with each seed, side by side (DRC_JOBS, DRC_CORES), and the windows drawn (runs r55 to r57)
+    make drc-draws-probe SEEDS=0  # the draw count on planted bad runs, which must each fail
 
 With `OUTLINE=compact` the targets build and check release 1.4's derivative at grade 1g0, in build/compact/ with signoff/mimo_dec_compact.toml. `make views OUTLINE=compact` writes its views into build/compact/views, and `make views-check OUTLINE=compact` runs their checks again. `make views-doc OUTLINE=compact`, which `make views` runs last, writes the outline, pin and supply strap tables of the integration notes' section Release 1.4 from the final DEF (flow/pin_table.py) and then the derivative's parts of the views note (section Compact outline). It fills the views note only once the layout's sign-off run is listed with its DEF md5 in flow/views_doc.py, and stops on any other layout. CI runs the derivative's lock, design and bench items, `make ci-flow OUTLINE=compact` and `make scan-shift OUTLINE=compact` on its placed netlist after release 1.3's steps. From a clean clone of 88b0830 with an empty HOME it passed in 746 s, with the machine shared with other runs.
 
