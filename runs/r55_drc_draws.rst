@@ -20,13 +20,13 @@ The draws were made on three layouts:
      - none
    * - r56
      - 1g0 ECO 1, release 1.3 (DEF md5 c0153ea3be3dfef6df36b5af2a77d06c, r31)
-     - 0 to 6 (7 draws)
-     - 324 of 640 (50.6%)
+     - 0 to 12 (13 draws)
+     - 386 of 640 (60.3%)
      - none
    * - r57
      - 1g1 ECO 1, release 1.3 (DEF md5 23eb677a36d9d79693e33e7cb6a35f7d, r32)
-     - 0 to 6 (7 draws)
-     - 325 of 640 (50.8%)
+     - 0 to 12 (13 draws)
+     - 382 of 640 (59.7%)
      - none
 
 Every run's drc item passed, and no window of any draw held a marker outside the stock rules. The stock markers, which stock blocks also show, came to 39,800 to 42,900 a draw on the derivative and 45,200 to 50,200 on the ECO layouts.
@@ -55,7 +55,7 @@ The draws do not reach 95% of any die. They are not a uniform fifth: every draw 
   .......####..####......#
   ....#..##########....#..
 
-Of the 198 windows that twelve draws left out, 88 lie wholly over an SRAM and the rest along the SRAMs' edges and the die's margin. Nineteen draws left 165 out (``r55_drc_draws.txt`` has the map). The last seven draws added under five windows each, so 95% (434 windows) would take at least 30 more draws, and more as the rate falls, at 20 to 30 minutes a draw with six or seven side by side on this machine. The ECO layouts of release 1.3 stand at about half their die after seven draws each. The goal of 95% therefore stands open on all three layouts (README, Known weaknesses). What the draws show is that the central strip, the row gap and the pin channels, where the cells and almost all the signal wiring are, carry no marker outside the stock rules on any of the three layouts.
+Of the 198 windows that twelve draws left out, 88 lie wholly over an SRAM and the rest along the SRAMs' edges and the die's margin. Nineteen draws left 165 out (``r55_drc_draws.txt`` has the map). The last seven draws added under five windows each, so 95% (434 windows) would take at least 30 more draws, and more as the rate falls, at 20 to 30 minutes a draw with six or seven side by side on this machine. The ECO layouts of release 1.3 stand at about 60% of their die after thirteen draws each, with about ten new windows a draw at the end; the record of r56 and r57 (``r56_drc_draws.rst``) estimates at least 67 draws for 95% there, and 80% at 100 draws. The goal of 95% therefore stands open on all three layouts (README, Known weaknesses). What the draws show is that the central strip, the row gap and the pin channels, where the cells and almost all the signal wiring are, carry no marker outside the stock rules on any of the three layouts.
 
 The draws of release 1.3's ECO layouts were run in a clone of 8b2d843, with that tree's scripts, and read with ``runs/drc_draws.py`` of this release. Command lines:
 
@@ -67,4 +67,4 @@ The draws of release 1.3's ECO layouts were run in a clone of 8b2d843, with that
   signoff run signoff/mimo_dec_eco.toml --only drc --seed N --out build/eco1/signoff/drc_seed_N
   signoff run signoff/mimo_dec_1g1_eco.toml --only drc --seed N --out build/1g1/eco1/signoff/drc_seed_N
 
-Excerpts: ``r55_drc_draws.txt`` (the count of each layout's draws).
+Excerpts: ``r55_drc_draws.txt`` (the derivative's 19 draws, and the ECO layouts' first seven as read at the time), ``r56_drc_draws.txt`` and ``r57_drc_draws.txt`` (the ECO layouts' thirteen draws). Record of the ECO layouts' draws, the stock rules and the count's probe: ``r56_drc_draws.rst``.

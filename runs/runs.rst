@@ -623,19 +623,19 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - drc PASS in every draw, no marker outside the stock rules; 291 of 456 windows drawn (63.8%), under the 95% asked for (``r55_drc_draws.rst``)
-   * - r56 sign-off's drc item with seeds 0 to 6, in a clone of 8b2d843
+   * - r56 sign-off's drc item with seeds 0 to 12, in a clone of 8b2d843
      - 1g0 ECO 1, layout of r31
      -
      -
      -
      -
      -
-     - drc PASS in every draw, no marker outside the stock rules; 324 of 640 windows drawn (50.6%)
-   * - r57 sign-off's drc item with seeds 0 to 6, in a clone of 8b2d843
+     - drc PASS in every draw, no marker outside the stock rules; 386 of 640 windows drawn (60.3%) (``r56_drc_draws.rst``)
+   * - r57 sign-off's drc item with seeds 0 to 12, in a clone of 8b2d843
      - 1g1 ECO 1, layout of r32
      -
      -
      -
      -
      -
-     - drc PASS in every draw, no marker outside the stock rules; 325 of 640 windows drawn (50.8%)
+     - drc PASS in every draw, no marker outside the stock rules; 382 of 640 windows drawn (59.7%) (``r56_drc_draws.rst``)

@@ -1,5 +1,5 @@
-Runs d6-eco-1g0 and d6-eco-1g1: sampled DRC over further seeds on release 1.3's ECO layouts
-=============================================================================================
+Runs r56 and r57: sampled DRC over further seeds on release 1.3's ECO layouts
+=============================================================================
 
 On ASAP7, sign-off's drc item cuts the die into windows of 10 um (32 by 20 on our die, 640 in all) and runs the flow's KLayout deck on 128 of them. The draw favours windows that hold more signal wires, and ``--seed`` draws again. Every run of releases 1.1 to 1.3 used the command's default seed, which is 0 (the default of ``signoff run --seed``), so all of them checked nearly the same windows. We ran the item alone with seeds 0 to 12 on the product layouts of release 1.3, the ECO 1 layouts of both grades, to see how much of each die the deck has now seen.
 
@@ -18,12 +18,12 @@ The layouts were rebuilt at 8b2d843 in a clone, with the same DEF checksums as r
      - Configuration
      - DEF md5
      - Seeds
-   * - d6-eco-1g0
+   * - r56
      - 1g0 ECO 1 (layout of r31)
      - ``signoff/mimo_dec_eco.toml``
      - c0153ea3be3dfef6df36b5af2a77d06c
      - 0 to 12
-   * - d6-eco-1g1
+   * - r57
      - 1g1 ECO 1 (layout of r32)
      - ``signoff/mimo_dec_1g1_eco.toml``
      - 23eb677a36d9d79693e33e7cb6a35f7d
@@ -218,7 +218,7 @@ Markers outside the stock rules: none, on either layout, in any seed.
 The count seen to fail
 ----------------------
 
-``make drc-draws-probe`` makes bad copies of the first run read, with the report and marker list copied and the clips linked, and passes only if the script fails on each for its own reason. On seed 0 of d6-eco-1g1 (``make drc-draws-probe GRADE=1g1 ECO=eco1 DRC_DRAWS_READ=0`` with the clone's ``DRC_DRAWS_OUT``; paths shortened):
+``make drc-draws-probe`` makes bad copies of the first run read, with the report and marker list copied and the clips linked, and passes only if the script fails on each for its own reason. On seed 0 of r57 (``make drc-draws-probe GRADE=1g1 ECO=eco1 DRC_DRAWS_READ=0`` with the clone's ``DRC_DRAWS_OUT``; paths shortened):
 
 ::
 
@@ -251,16 +251,16 @@ What failed or went unchecked
 - The release 1.0 figure of 331 windows (51.7%) was counted by ``runs/drc_windows.py``, which takes the centre of the narrowest layer in each clip. On the 256 clips of seed 0 here, it placed 29 sparse windows differently from ``runs/drc_draws.py``, 25 of them on the nearest tap cell, so that figure may be off by some tens of windows. It was not counted again, because release 1.0's runs are not kept.
 - The script places a marker in the windows that its box touches, on the grid cut from the DEF's die. That grid equals the GDS outline for these two layouts, and the script checks the window count against the run's own note.
 
-Reports: ``d6_eco_1g0_drc_draws.txt`` and ``d6_eco_1g1_drc_draws.txt``, which also list each seed's 128 windows.
+Reports: ``r56_drc_draws.txt`` and ``r57_drc_draws.txt``, which also list each seed's 128 windows.
 
 Windows of every seed, 1g0
 --------------------------
 
-.. include:: d6_eco_1g0_drc_draws.txt
+.. include:: r56_drc_draws.txt
    :literal:
 
 Windows of every seed, 1g1
 --------------------------
 
-.. include:: d6_eco_1g1_drc_draws.txt
+.. include:: r57_drc_draws.txt
    :literal:
