@@ -241,7 +241,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The compact spare flops' clock power (about 0.13 mW, leaf buffers shared out, the tree above them left out) was measured on r49's layout, before the plan was derived again on the frozen outline (r50). `runs/power_groups.py` puts no spare cell in a group and stops on layouts with spares; r49 summed the flops from its tables with a script of its own.
 - The free-disk check before sign-off was seen to stop a real `--record` run once on its own argument parsing (a value starting with a dash), which the probe had not tried; it was mended before r51.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
-- Sign-off's DRC checks a sample of the die's 10 um windows in each run, a fifth of them. On the release 1.0 layout thirteen draws covered 331 windows (51.7%), and the layouts of releases 1.1 to 1.3 were checked by the default draw of their runs. `make drc-draws` now runs the drc item with further seeds: 19 draws covered 291 of the derivative's 456 windows (63.8%, r55), and thirteen draws 60.3% and 59.7% of release 1.3's two ECO layouts (r56, r57), all without a marker outside the stock rules. The draws favour the central strip, where the cells are; the windows over and beside the SRAMs are rarely drawn, and 95% of any die was not reached. It would take at least 30 more draws of 20 to 30 minutes each on the derivative. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
+- Sign-off's DRC checks a sample of the die's 10 um windows in each run, a fifth of them. On the release 1.0 layout thirteen draws covered 331 windows (51.7%) as counted by runs/drc_windows.py, which places some sparse windows differently from the new count (r56), and the layouts of releases 1.1 to 1.3 were checked by the default draw of their runs. `make drc-draws` now runs the drc item with further seeds: 19 draws covered 291 of the derivative's 456 windows (63.8%, r55), and thirteen draws 60.3% and 59.7% of release 1.3's two ECO layouts (r56, r57), all without a marker outside the stock rules. The draws favour the central strip, where the cells are; the windows over and beside the SRAMs are rarely drawn, and 95% of any die was not reached. It would take at least 30 more draws of 20 to 30 minutes each on the derivative. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
 - Every bench case runs with `clk` at 1.0 ns in sign-off at both grades; grade 1g1's power workload runs at 0.909 ns. The bench passes all eleven runs at 0.909 ns when started by hand, which no check repeats.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
 - The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.2 were built by r21 and r22 at 2a71291; the views note names the commit at which each grade's part was generated.
