@@ -319,6 +319,6 @@ Open:
 * Grade 1g1's base holds only +0.9 ps at FF (r30) on an ingress port path; register to register it keeps +8.04 ps (r45). The parent must meet the minimum input delay of 0 ps at the ingress.
 * The layout's extraction reads up to about 5 ps more hold slack than sign-off's, and nothing in the layout's session mends it; the derivative's repair margin carries it.
 * Release 1.3's spare plan has no flops; only the derivative's has.
-* D6: further DRC draws covered 63.8% of the derivative's die and about 60% of each ECO layout's, not the 95% asked for (runs r55 to r57).
+* D6: further DRC draws covered 63.8% of the derivative's die and about 60% of each ECO layout's, not the 95% asked for (runs r55 to r57). It stands as a row of the project's own in signoff/pending.
 * The search clock gate held open survives the mutants and stays argued.
 * The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").

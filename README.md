@@ -6,7 +6,7 @@
 
 Release 1.4 is a derivative of the block: the same function with ECO 1 built in (symmetric saturation), laid out again from synthesis in a compact outline at grade 1g0 (1.0 GHz), with spare flops in its spare plan and a hold margin left for integration. Its die is 236.79 x 189.81 um, 44,945 um2, 71% of release 1.3's 63,463 um2, at 64.7% starting utilization (specification, section Compact outline). The RTL is the frozen RTL with ECO 1's RTL patch applied to a copy, the bench and cases are the locked ones with ECO 1's patches, and every port, clock and mode is release 1.3's. Release 1.3's four layouts stay as they were and still rebuild with the DEF md5 of r29 to r32 (r54).
 
-**Status: release 1.4's derivative is signed off.** It passed its whole sign-off with `--record` (r51, 29 checks) and the release bar with `--release` (r52, 30 checks, record 19 of 19), with every limit of grade 1g0, release 1.3's three goals and its frozen outline. `make hold-check` holds its register-to-register FF hold at +7.77 ps against the 6 ps margin. Release 1.3's four layouts rebuilt at 3277521 with the DEF md5 of r29 to r32 (r54). The commits after 3277521 add documents, run records, CI's result, tools/README.rst and the `make drc-draws` target, none of which a layout stage reads. `make signoff OUTLINE=compact` from a clean clone of f030817 with an empty HOME rebuilt the same DEF (md5 db2de903ed57592813d59fc86d5c1956) and passed in one make, 17 min 19 s (r53).
+**Status: release 1.4's derivative is signed off.** It passed its whole sign-off with `--record` (r51, 29 checks) and the release bar with `--release` (r52, 30 checks, record 19 of 19), with every limit of grade 1g0, release 1.3's three goals and its frozen outline. `make hold-check` holds its register-to-register FF hold at +7.77 ps against the 6 ps margin. Release 1.3's four layouts rebuilt at 3277521 with the DEF md5 of r29 to r32 (r54). The commits after 3277521 add documents, run records, CI's result, tools/README.rst and the `make drc-draws` target, none of which a layout stage reads. `make signoff OUTLINE=compact` from a clean clone of f030817 with an empty HOME rebuilt the same DEF (md5 db2de903ed57592813d59fc86d5c1956) and passed in one make, 17 min 19 s (r53). One item of the release stands open in signoff/pending, as a row of the project's own: review finding D6, whose further DRC draws covered 63.8% of the derivative's die and about 60% of release 1.3's ECO layouts against the 95% asked (r55 to r57, section Known weaknesses). The release bar r52 ran before that row was added; no sign-off check fails under it.
 
 ![The derivative of release 1.4 (run r51), drawn at 0.25 um a pixel by make pictures](doc/layout_compact.png)
 
