@@ -50,7 +50,7 @@ What the derivative changes:
 - Spare flops (specification, section Spare cells; record of runs r49 and r50). 56 SDFHx1 scan flops, one or more in each of the 49 clusters, stitched into the chains by location, on the root of their clock with no dont_touch, D tied low: 48 on `clk` and 8 on `ring_clk` in the ring corner, on chain 0 ahead of its lockup latch. Every band has at least four within 30 um of each cluster.
 - Hold margin for integration. The layout repairs hold to 11 ps at FF, 6 ps for flat timing at the parent plus the 4.95 ps by which the layout's extraction was seen to read more slack than sign-off's (r48), and `make hold-check OUTLINE=compact` fails under 6 ps register to register on sign-off's own FF reports. The ring tree's allowance for extraction is measured on the compact trunk (10 ps, r41).
 
-CI ([.ci/run](.ci/run)) now also runs the derivative's lock, design and bench items, its flow through placement with equivalence, early sign-off and the floorplan check, and the scan shift on its placed netlist. It passed from a clean clone of 9e6d115 with an empty HOME and no FLOW_HOME in 675 s, beside other runs on the machine.
+CI ([.ci/run](.ci/run)) now also runs the derivative's lock, design and bench items, its flow through placement with equivalence, early sign-off and the floorplan check, and the scan shift on its placed netlist. It passed from a clean clone of ec5683c with an empty HOME and no FLOW_HOME in 638 s (9e6d115: 675 s, beside other runs on the machine).
 
 How to build it:
 
