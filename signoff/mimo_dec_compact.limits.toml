@@ -72,13 +72,15 @@ max = 512
 figure = "bench_search_cycles"
 max = 512
 
-# compact outline: at most 71% of the first outline's die
+# compact outline, frozen at release 1.4: 236.79 x 189.81 um,
+# within the specification's bound of 45,000 um2 and 1.2 to 1.6
 [[goal]]
 figure = "die_area_um2"
-max = 45000
+min = 44940
+max = 44950
 
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
-min = 1.2
-max = 1.6
+min = 1.24
+max = 1.26

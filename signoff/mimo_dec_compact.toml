@@ -43,18 +43,6 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 27.5
 
-# compact outline, frozen once a routed layout met timing inside the
-# locked goals (run r43): 236.79 x 189.81 um
-[[goal]]
-figure = "die_area_um2"
-min = 44940
-max = 44950
-
-[[goal]]
-figure = "die_aspect"
-min = 1.24
-max = 1.26
-
 # spare flops: one left off its chain, in the final DEF (floorplan check)
 # and in the final netlist (chain tracer of the scan shift)
 [[fault]]
