@@ -28,6 +28,44 @@ foreach port {rst_n ring_rst_n} {
 }
 close $report
 
+# scan chain 0's entry
+# The functional SDC also bounds scan_in into the ring domain by one ring
+# period without clock latency, and only chain 0 starts there. Its setup is
+# taken from the second model like the reset pins', or the writer credits
+# the ring tree to a parent that times the same bound.
+set report [open $out/scan_entry_paths.rpt w]
+puts $report "# corner pin clock edge need_ps slack_ps"
+set entry_ports {}
+foreach port [get_ports {scan_in[*]}] {
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_from $port -to [get_clocks ring_clk] -path_delay max \
+      -group_path_count 1000 -endpoint_path_count 1 -corner $corner]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    if {[llength $ends] != 1} {
+      error "[get_full_name $port] reaches [llength $ends] ring_clk endpoints, expected only its chain's first register"
+    }
+    set end [lindex $ends 0]
+    # The port's own input delay is left out, as the model leaves it out.
+    set start [get_property [lindex [get_property $end points] 0] arrival]
+    set period [get_property [get_clocks ring_clk] period]
+    set need [expr {[get_property $end arrival] - $start + $period - [get_property $end required]}]
+    puts $report [format "%s %s ring_clk %s %.2f %.2f" $corner [get_full_name $port] $edge $need [get_property $end slack]]
+    set clock_pin [get_full_name [get_property $end endpoint_clock_pin]]
+    if {$clock_pin ni $first_stages} {
+      lappend first_stages $clock_pin
+    }
+    if {[get_full_name $port] ni $entry_ports} {
+      lappend entry_ports [get_full_name $port]
+    }
+  }
+}
+close $report
+if {[llength $entry_ports] != 1} {
+  error "scan inputs into the ring domain: [llength $entry_ports] ($entry_ports), expected chain 0's alone"
+}
+
 write_timing_model -corner $corner -library_name $model -cell_name mimo_dec $out/${model}_writer.lib
 
 # The writer leaves out exceptions given with -to, so its setup check on a
@@ -95,21 +133,32 @@ proc template {text name} {
 # merge
 set written [read_text $out/${model}_writer.lib]
 set ideal [read_text $out/${model}_ideal_stage.lib]
-foreach port {rst_n ring_rst_n} {
+foreach port [list rst_n ring_rst_n {*}$entry_ports] {
   set source [string range $ideal {*}[setup_group $ideal $port]]
-  set target [setup_group $written $port]
-  set old [string range $written {*}$target]
+  set old [string range $written {*}[setup_group $written $port]]
   regexp {related_pin : "([^"]+)"} $old -> old_clock
   regexp {related_pin : "([^"]+)"} $source -> new_clock
   if {$old_clock ne $new_clock} {
     error "$port: setup against $old_clock in the first model and $new_clock in the second"
   }
+
+  # A table whose template has other index points in the second model
+  # (chain 0's entry, where the ideal clock pin changes the last point)
+  # takes that template along under a name of its own.
   foreach name [lsort -unique [regexp -all -inline {template_\d+} $source]] {
-    if {[template $ideal $name] ne [template $written $name]} {
-      error "$port: table template $name differs between the two models"
+    set theirs [template $ideal $name]
+    if {$theirs eq [template $written $name]} {
+      continue
+    }
+    set renamed ${name}_ideal_stage
+    set source [string map [list "($name)" "($renamed)"] $source]
+    if {[string first "lu_table_template($renamed)" $written] < 0} {
+      set at [string first "lu_table_template($name) \{" $written]
+      set added [string map [list "($name)" "($renamed)"] $theirs]
+      set written "[string range $written 0 $at-1]$added\n  [string range $written $at end]"
     }
   }
-  set written [string replace $written {*}$target $source]
+  set written [string replace $written {*}[setup_group $written $port] $source]
 }
 set handle [open $out/$model.lib w]
 puts -nonewline $handle $written
