@@ -20,6 +20,8 @@ LAYOUTS = {"eb0c52ab3103a6943a016bb74d7fea76": "r05", "32850633dccf3291d95a70f0c
            "a94a726a871a4a6e7e5a73fded8b7e9f": "r29", "8036a31965a7ea7d95765a9cad8d1a09": "r30",
            "c0153ea3be3dfef6df36b5af2a77d06c": "r31", "23eb677a36d9d79693e33e7cb6a35f7d": "r32",
            "db2de903ed57592813d59fc86d5c1956": "r51"}
+# the scan input of the chain that starts in the ring domain
+CHAIN_ENTRY = "scan_in[0]"
 SOURCES = ("flow", "constraints", "tools", "Makefile")
 MODELS = (("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast"))
 FILES = (
@@ -164,11 +166,18 @@ def chain_table(models):
         delays = [value for (clock, pin), pair in arcs.items() if pin in outputs for value in pair]
         if len(checks) != 16 or len({pin for _, pin in arcs if pin in outputs}) != 8:
             raise SystemExit(f"shift model at {label}: not every chain end is timed")
-        difference = max([abs(a - b) for key in checks for edge in ("rise", "fall")
+        # Chain 0's entry setup differs on purpose: the functional models
+        # take it without the ring tree's credit (flow/views_reset.tcl).
+        entry = [key for key in func_checks if key[0] == CHAIN_ENTRY and key[2] == "setup"]
+        if len(entry) != 1:
+            raise SystemExit(f"functional model at {label}: {len(entry)} setup groups on {CHAIN_ENTRY}")
+        entry_setup = [value for edge in ("rise", "fall") for value in func_checks[entry[0]][edge]]
+        difference = max([abs(a - b) for key in checks if key not in entry for edge in ("rise", "fall")
                           for a, b in zip(checks[key][edge], func_checks[key][edge])] +
                          [abs(a - b) for key in arcs if key[1] in outputs for a, b in zip(arcs[key], func_arcs[key])])
-        rows.append((label, span(setup), span(hold), span(delays), f"{difference:.2f}"))
-    return table(("Corner", "scan_in setup", "scan_in hold", "scan_out delay", "Functional model differs by"), rows)
+        rows.append((label, span(setup), span(hold), span(delays), span(entry_setup), f"{difference:.2f}"))
+    return table(("Corner", "scan_in setup", "scan_in hold", "scan_out delay", f"Functional {CHAIN_ENTRY} setup",
+                  "Functional model differs by"), rows)
 
 
 def clock_table(models):
