@@ -364,6 +364,7 @@ signoff-level: $(FINAL_DIR)/mimo_dec.gds
 	cat $(FINAL_DIR)/check_floorplan.rpt; grep -q '^FLOORPLAN PASS' $(FINAL_DIR)/check_floorplan.rpt || status=1; \
 	grep '^port registers within' $(FINAL_DIR)/clocks.rpt || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 
 # probe: a need above the free space must stop signoff-level at the disk
@@ -518,6 +519,71 @@ hold-check:
 	cat $(addsuffix /summary.rpt,$(addprefix $(HOLD_CHECK_DIR)/,fast_func fast_shift both_func both_shift)); \
 	cat $(HOLD_CHECK_DIR)/hold_split.rpt; \
 	exit $$status
+
+# the block in a timing parent, flat and from its Liberty models
+# flow/parent.py writes the parent from the final netlist's ports: the block
+# among one neighbour register per port bit, whose side of each path is the
+# budget that the block's constraints leave outside it. Each way, mode and
+# corner is a session of its own, and flow/flat_timing.py holds the models
+# to flat timing within FLAT_TIMING_BOUND and flat hold to 0 ps, and sets
+# register-to-register hold against the block alone in sign-off run
+# FLAT_TIMING_SIGNOFF. Like the views, the sessions take no make
+# prerequisite in build/final.
+FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
+FLAT_TIMING_SIGNOFF ?= $(SIGNOFF_DIR)/$(SIGNOFF_RUN)
+FLAT_TIMING_BOUND := 2
+FLAT_TIMING_WAYS := flat model
+FLAT_TIMING_ENV = WAY=$(1) MODE=$(2) CORNER=$(3) PARENT_DIR=$(4)/parent PARENT_SDC=$(4)/parent/parent_$(2).sdc \
+  NETLIST=$(FINAL_DIR)/mimo_dec.v SPEF=$(VIEWS_DIR)/mimo_dec.spef LEF=$(VIEWS_DIR)/mimo_dec.lef \
+  LIBERTY=$(VIEWS_DIR)/mimo_dec_$(if $(filter shift,$(2)),shift_)$(3).lib
+FLAT_TIMING_SESSION = mkdir -p $(4)/$(1)_$(2)_$(3) && \
+  $(call run_pnr,flow/flat_timing.tcl,$(4)/$(1)_$(2)_$(3),$(call FLAT_TIMING_ENV,$(1),$(2),$(3),$(4)) $(5)) \
+  || echo "FLAT TIMING FAIL: session $(1) $(2) $(3) stopped, see $(4)/$(1)_$(2)_$(3)/flat_timing.log"
+FLAT_TIMING_REPORT = python3 flow/flat_timing.py --run $(1) --bound $(FLAT_TIMING_BOUND) --signoff $(FLAT_TIMING_SIGNOFF) \
+  --def $(FINAL_DIR)/final.def
+
+.PHONY: flat-timing flat-timing-probe
+flat-timing: THREADS := 4
+flat-timing:
+	rm -rf $(FLAT_TIMING_DIR) && mkdir -p $(FLAT_TIMING_DIR)
+	python3 flow/parent.py --netlist $(FINAL_DIR)/mimo_dec.v --part $(VIEWS_PART) --out $(FLAT_TIMING_DIR)/parent
+	@$(foreach way,$(FLAT_TIMING_WAYS),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call FLAT_TIMING_SESSION,$(way),$(mode),$(corner),$(FLAT_TIMING_DIR));)))
+	@$(call FLAT_TIMING_REPORT,$(FLAT_TIMING_DIR)) > $(FLAT_TIMING_DIR)/flat_timing.rpt; status=$$?; \
+	cat $(FLAT_TIMING_DIR)/flat_timing.rpt; exit $$status
+
+# probe: copies of a passing run, one with the functional FF model's setup
+# of s0_axis_tdata[0] made 20 ps smaller, the other with a parent SDC whose
+# angle engine register on m_axis_tdata[0] asks 100 ps of hold; each
+# session redone on its copy must fail for its own reason
+FLAT_PROBE_DIR := $(BUILD)/flat_timing_probe
+FLAT_PROBE_PIN := s0_axis_tdata[0]
+FLAT_PROBE_HOLD := set_assigned_check -hold -from [get_pins angle_m_axis_tdata_0/CLK] -to [get_pins angle_m_axis_tdata_0/D] 100
+
+flat-timing-probe: THREADS := 4
+flat-timing-probe:
+	@grep -qx 'FLAT TIMING PASS' $(FLAT_TIMING_DIR)/flat_timing.rpt || \
+	  { echo "probe: no passing run in $(FLAT_TIMING_DIR); run make flat-timing first"; exit 1; }
+	rm -rf $(FLAT_PROBE_DIR) && mkdir -p $(FLAT_PROBE_DIR)
+	cp -r $(FLAT_TIMING_DIR) $(FLAT_PROBE_DIR)/arc && cp -r $(FLAT_TIMING_DIR) $(FLAT_PROBE_DIR)/hold
+	python3 runs/plant_model_arc.py --lib $(VIEWS_DIR)/mimo_dec_fast.lib --pin '$(FLAT_PROBE_PIN)' --faster 20 \
+	  --out $(FLAT_PROBE_DIR)/arc/mimo_dec_fast.lib
+	rm -rf $(FLAT_PROBE_DIR)/arc/model_func_fast
+	@$(call FLAT_TIMING_SESSION,model,func,fast,$(FLAT_PROBE_DIR)/arc,LIBERTY=$(FLAT_PROBE_DIR)/arc/mimo_dec_fast.lib)
+	! $(call FLAT_TIMING_REPORT,$(FLAT_PROBE_DIR)/arc) > $(FLAT_PROBE_DIR)/arc.rpt
+	@grep -q '^FLAT TIMING FAIL: func: model more optimistic than flat by [0-9.]* ps at $(subst [,\[,$(subst ],\],$(FLAT_PROBE_PIN))) (setup, FF), over the bound' \
+	  $(FLAT_PROBE_DIR)/arc.rpt && test $$(grep -c '^FLAT TIMING FAIL' $(FLAT_PROBE_DIR)/arc.rpt) = 1 || \
+	  { cat $(FLAT_PROBE_DIR)/arc.rpt; echo "probe: the check did not fail on the faster setup of $(FLAT_PROBE_PIN) alone"; exit 1; }
+	@echo "probe caught: $$(grep '^FLAT TIMING FAIL' $(FLAT_PROBE_DIR)/arc.rpt)"
+	{ cat $(FLAT_TIMING_DIR)/parent/parent_func.sdc; echo '$(FLAT_PROBE_HOLD)'; } > $(FLAT_PROBE_DIR)/hold/parent_func.sdc
+	rm -rf $(FLAT_PROBE_DIR)/hold/flat_func_fast $(FLAT_PROBE_DIR)/hold/model_func_fast
+	@$(foreach way,$(FLAT_TIMING_WAYS),$(call FLAT_TIMING_SESSION,$(way),func,fast,$(FLAT_PROBE_DIR)/hold,\
+	  PARENT_SDC=$(FLAT_PROBE_DIR)/hold/parent_func.sdc);)
+	! $(call FLAT_TIMING_REPORT,$(FLAT_PROBE_DIR)/hold) > $(FLAT_PROBE_DIR)/hold.rpt
+	@grep -q '^FLAT TIMING FAIL: flat hold -[0-9.]* ps at m_axis_tdata\[0\], func mode at FF, below 0 ps$$' $(FLAT_PROBE_DIR)/hold.rpt && \
+	  ! grep -q '^FLAT TIMING FAIL: .*more optimistic' $(FLAT_PROBE_DIR)/hold.rpt || \
+	  { cat $(FLAT_PROBE_DIR)/hold.rpt; echo "probe: the check did not fail on the hold asked at m_axis_tdata[0]"; exit 1; }
+	@echo "probe caught: $$(grep '^FLAT TIMING FAIL: flat hold .* at m_axis_tdata' $(FLAT_PROBE_DIR)/hold.rpt)"
 
 # probe: release 1.0's layout with SS read first, against its sign-off run
 # r08, where both two-corner sessions must fail on a register-to-register
