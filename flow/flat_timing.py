@@ -63,6 +63,18 @@ def read_summary(path):
     return slack(match.group(1), path), slack(match.group(2), path)
 
 
+def read_arrivals(path):
+    """{clock: (registers, mean arrival, neighbours' latency)} of a flat session's summary."""
+    found = {}
+    for clock, count, mean, latency in re.findall(
+            r"^mean (\S+) arrival at (\d+) port registers (\S+) ps, neighbours' latency (\S+) ps$",
+            path.read_text(), re.M):
+        found[clock] = (int(count), slack(mean, path), slack(latency, path))
+    if sorted(found) != ["clk", "ring_clk"]:
+        raise Failure(f"{path}: no mean arrival at the port registers of both clocks")
+    return found
+
+
 def read_session(folder, mode, ports):
     """{port: {check: slack or None}} of one session, every parent port present."""
     rows = read_table(folder / "ports.tsv", PORT_FIELDS)
@@ -140,6 +152,7 @@ def main():
                     worst[(way, mode, corner)] = read_summary(folder / "summary.rpt")
                     sessions[(way, mode, corner)] = read_session(folder, mode, ports)
         registers = {mode: register_hold(arguments.run / f"flat_{mode}_fast") for mode in MODES}
+        arrivals = {corner: read_arrivals(arguments.run / f"flat_func_{corner}" / "summary.rpt") for corner in CORNERS}
         alone = {}
         for mode in MODES:
             groups, _, _ = hold_split.split_mode(arguments.signoff / "timing" / mode / "FF")
@@ -170,6 +183,18 @@ def main():
                                     f"{'SS' if corner == 'slow' else 'FF'}, below 0 ps")
     print("Worst slack over the whole parent (ps)")
     print(table(("Block", "Mode", "Corner", "Setup", "Hold"), rows))
+    print()
+
+    # the neighbours' clocks against the block's port registers
+    rows = []
+    for corner in CORNERS:
+        for clock in ("clk", "ring_clk"):
+            count, mean, latency = arrivals[corner][clock]
+            rows.append((clock, "SS" if corner == "slow" else "FF", str(count), f"{mean:.2f}", f"{latency:.2f}",
+                         f"{latency - mean:+.2f}"))
+    print("Clock arrival in the flat parent, functional mode (ps): the block's port registers on the ports' worst "
+          "setup paths, midway between early and late, against the neighbours' latency")
+    print(table(("Clock", "Corner", "Registers", "Mean arrival", "Neighbours", "Neighbours - mean"), rows))
     print()
 
     # each interface, its worst port

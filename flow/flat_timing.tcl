@@ -45,6 +45,7 @@ close $handle
 set table [open $out/ports.tsv w]
 puts $table "port\tinterface\tsetup_ps\tsetup_endpoint\thold_ps\thold_endpoint\twire_ps"
 set shown {}
+set port_registers {}
 foreach row $rows {
   lassign [split $row \t] port direction kind neighbour clock
   set cell [get_cells $neighbour]
@@ -61,6 +62,21 @@ foreach row $rows {
     }
     set end [lindex $ends 0]
     lappend line [format %.3f [get_property $end slack]] [get_full_name [get_property $end endpoint]]
+    if {$delay eq "max" && $way eq "flat" && $kind ni {"core reset" "ring reset"}} {
+      if {$direction eq "input"} {
+        set register [get_property $end endpoint_clock_pin]
+        set register_clock [get_name [get_property $end endpoint_clock]]
+      } else {
+        set register [get_pins -of_objects [get_cells -of_objects [get_property $end startpoint]] \
+          -filter "is_register_clock == 1"]
+        set register_clock [get_name [get_property $end startpoint_clock]]
+        if {[llength $register] != 1} {
+          error "the register that drives $port has [llength $register] clock pins"
+        }
+      }
+      dict set port_registers [get_full_name $register] $register_clock
+      dict set neighbour_pins $clock $neighbour/CLK
+    }
 
     # The late wire between the neighbour and the block's first or last
     # cell, which the model lumps into its pin, from the path's report.
@@ -94,6 +110,35 @@ foreach row $rows {
   }
 }
 close $table
+
+# Returns a clock's rising arrival at a pin, midway between early and late.
+proc clock_arrival {name clock} {
+  with_output_to_variable text { report_arrival [get_pins $name] }
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at $name"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# mean clock arrival at the port registers
+# The block's registers on the ports' worst setup paths, each midway between
+# its early and late arrival, against the neighbours' latency.
+if {$way eq "flat"} {
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    dict for {name owner} $port_registers {
+      if {$owner eq $clock} {
+        lappend arrivals [clock_arrival $name $clock]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no $clock port register"
+    }
+    puts $summary [format "mean %s arrival at %d port registers %.2f ps, neighbours' latency %.2f ps" $clock \
+      [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [clock_arrival [dict get $neighbour_pins $clock] $clock]]
+  }
+}
 
 # hold inside the block, register to register
 # Every endpoint inside the block whose worst hold path starts at one of
