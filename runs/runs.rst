@@ -482,7 +482,7 @@ Record of the ECO: ``r31_eco1.rst``. The base runs' ``make signoff-level`` ended
 Release 1.4
 -----------
 
-The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make ... OUTLINE=compact``), and release 1.3's layouts rebuilt and checked again. Figures are sign-off's, from each run's report.json. Records: ``r41_compact_outline.rst`` (r40 to r43).
+The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make ... OUTLINE=compact``), and release 1.3's layouts rebuilt and checked again. Figures are sign-off's, from each run's report.json, except those of r58 to r60, which time the block flat in a parent with the layout tool. Records: ``r41_compact_outline.rst`` (r40 to r43), ``r58_flat_timing.rst`` (r58 to r61).
 
 .. list-table::
    :header-rows: 1
@@ -639,3 +639,35 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - drc PASS in every draw, no marker outside the stock rules; 382 of 640 windows drawn (59.7%) (``r56_drc_draws.rst``)
+   * - r58 ``make flat-timing OUTLINE=compact`` at ac96795
+     - compact, layout of r51
+     -
+     -
+     -
+     - +20.77 (flat, parent)
+     - +7.22 (flat FF, parent)
+     - FLAT TIMING PASS: models within +1.09 / -1.01 ps of flat timing, bound 2 ps; views rebuilt at ee8d68c with ``scan_in[0]``'s setup fixed (``r58_flat_timing.rst``)
+   * - r59 ``make flat-timing ECO=eco1`` at ac96795
+     - 1g0 ECO 1, layout of r31
+     -
+     -
+     -
+     - +35.32 (flat, parent)
+     - +7.31 (flat FF, parent)
+     - FLAT TIMING PASS: models within +0.46 / -0.65 ps of flat timing (``r58_flat_timing.rst``)
+   * - r60 ``make flat-timing GRADE=1g1 ECO=eco1`` at ac96795
+     - 1g1 ECO 1, layout of r32
+     -
+     -
+     -
+     - +16.34 (flat, parent)
+     - +9.01 (flat FF, parent)
+     - FLAT TIMING PASS: models within +1.37 / -0.92 ps of flat timing; ingress hold +28.41 ps flat against +1.51 ps alone (``r58_flat_timing.rst``)
+   * - r61 ``make flat-timing-probe OUTLINE=compact`` at ac96795
+     - copies of r58
+     -
+     -
+     -
+     -
+     -
+     - both planted faults caught: a setup arc 20 ps faster, 100 ps of hold asked at one angle engine register (``r58_flat_timing.rst``)
