@@ -61,7 +61,7 @@ Sign-off's figure is that of its worst endpoint, and at 1g1 that endpoint is an 
      - +47.04 (``m_axis_tdata[197]``)
      - minimum output delay 0 ps
 
-The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone. That concerns the register-to-register paths, which keep +6.88 ps at 1g0 and +8.04 ps at 1g1, more than that. At 1g1 the ingress keeps under 2 ps behind its budget in the block timed alone, so the parent should time the ingress flat, as said for release 1.2 below; that run has not been made.
+Both ECO layouts were timed flat in a parent that meets every budget exactly, runs r59 and r60 (section Flat timing in a parent). Flat hold is at least +7.31 ps at 1g0 and +9.01 ps at 1g1 everywhere in the parent, in both modes. Register to register inside the block that is +7.31 and +9.01 ps, against sign-off's +6.88 and +8.04 ps for the block alone, so the 4 to 6 ps that the sign-off command's notes on closing report for flat timing at a top did not appear here. At 1g1 the ingress holds +28.41 ps flat at ``s2_axis_tdata[65]``, where the block alone keeps +1.51 ps.
 
 Outline
 -------
@@ -234,7 +234,7 @@ The block has its own clock trees, rooted at the ``clk`` and ``ring_clk`` pins. 
 
 The least latency is taken with the early derate and the greatest with the late one. Sign-off's own measurement in r21, over its set of 1,068 ``clk`` port registers, gave a mean of 302.0 ps at SS and a spread of 11.8 ps against its limit of 50 ps. For ``ring_clk`` it gave 314.2 ps over 78 registers. Its ``clock_latency_ns``, the greatest of these means over both clocks and the three corners, is 0.314 (``ring_clk`` at SS).
 
-The parent must therefore clock the block's ``clk`` pin about 296 ps (SS) or 187 ps (FF) ahead of the Doppler and angle engines' registers, so that the block's port registers are clocked together with theirs. In the parent's clock tree the ``clk`` pin is a sink with that insertion delay, and the same holds for ``ring_clk`` against the ring's neighbours (about 312 ps and 184 ps).
+The parent must therefore clock the block's ``clk`` pin about 296 ps (SS) or 187 ps (FF) ahead of the Doppler and angle engines' registers, so that the block's port registers are clocked together with theirs. In the parent's clock tree the ``clk`` pin is a sink with that insertion delay, and the same holds for ``ring_clk`` against the ring's neighbours (about 312 ps and 184 ps). These insertion delays, like every one in these notes, are sign-off's, which drives each clock pin through the ``BUFx2`` that the block's constraints set on every input. A parent that drives the pin harder reaches the port registers sooner (section Flat timing in a parent).
 
 .. list-table:: Insertion delay for the parent's clock tree, mean at the port registers (ps, build/final/clocks.rpt of each layout)
    :header-rows: 1
@@ -345,7 +345,70 @@ With a minimum of 0 ps and 10 ps of hold uncertainty, r21 measured the worst ing
 
 The r21 columns were read from sign-off's endpoint tables (``timing/func/FF/sta.tsv`` and ``timing/shift/FF/sta.tsv`` of r21). The layout columns come from ``make hold-check`` on the release 1.2 layout, which times the flow's database and parasitics with the FF libraries alone (build/hold_check, sessions ``fast_func`` and ``fast_shift``, whose ``final_def.md5`` names the DEF above). The layout reads each port 1.3 to 2.8 ps higher than sign-off, and its two sessions with both corners loaded read the ingress 0.7 ps lower than the layout columns. Their comparison with sign-off's 20 worst hold endpoints of r21 passed in both modes: the layout's timing and sign-off's differ by at most 1.60 ps on those endpoints (at ``u_ingress1.port_valid``), against a bound of 5 ps, and no register-to-register endpoint moved by 0.01 ps against the FF-alone sessions (record "Run r19: the hold check's bounds, and the check seen to fail").
 
-The ingress hold slack belongs to the block and is not handed to the parent: data that changes earlier than the mean arrival is outside what was signed off, and nothing beyond 0 ps is asked of the parent. These figures come from the block timed alone; flat timing of the parent, with the block's netlist and parasitics, was not run here and may read these paths differently, so the parent should time the ingress flat as well as from the models.
+The ingress hold slack belongs to the block and is not handed to the parent: data that changes earlier than the mean arrival is outside what was signed off, and nothing beyond 0 ps is asked of the parent. These figures come from the block timed alone. Release 1.2's layouts were not timed flat. Release 1.3's ECO layout of this grade was, in a parent that meets the budget exactly, and its ingress held at least +57.15 ps at FF (run r59, section Flat timing in a parent).
+
+Flat timing in a parent
+-----------------------
+
+``make flat-timing`` (with ``GRADE``, ``ECO`` and ``OUTLINE`` as for the other targets) builds a timing parent from the final netlist's ports and times it twice: flat, with ``final/mimo_dec.v`` below instance ``u_block`` and the views' SPEF read with ``-path u_block``, and from the views' Liberty models. Each port bit has a neighbour register: the Doppler engine's on the ingress, the angle engine's on the egress, the ring's neighbours on ``ring_clk``, a scan source and sink on each chain and a source on each reset. The parent's side of every path is exactly the budget of section Port budgets, late and early: a launching register's clock-to-output is 650 ps (ingress), 400 ps (``m_axis_tready``), 4 ns (ring) or 100 ps (``scan_in``) late and 0 ps early, a capturing register's setup and hold are the same figure and 0 ps, and these registers take no derate. In the shift mode every port has 4 ns. The block's clock pins are the parent's clock roots, and the neighbours are clocked at the mean arrivals of these notes as ideal latencies. Every other cell, the model included, takes the block's derates and uncertainty. The views note (section Models against flat timing) gives the comparison with the models.
+
+The three layouts of the release 1.3 and 1.4 products were timed so, at SS and FF in both modes (runs r58 to r60, record "Runs r58 to r61"):
+
+.. list-table:: The block in its timing parent (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, worst in the parent, SS
+     - Hold, worst in the parent, FF
+     - Hold register to register, flat (alone)
+     - Ingress hold, flat (alone)
+   * - Derivative (r58)
+     - +20.77 (``s0_axis_tdata[48]``)
+     - +7.22
+     - +7.22 (+7.77)
+     - +56.71 (+29.61)
+   * - 1g0 ECO 1 (r59)
+     - +35.32 (``u_search.power[2][27]``)
+     - +7.31
+     - +7.31 (+6.88)
+     - +57.15 (+24.73)
+   * - 1g1 ECO 1 (r60)
+     - +16.34 (``u_search.power[3][24]``)
+     - +9.01
+     - +9.01 (+8.04)
+     - +28.41 (+1.51)
+
+The "alone" figures are sign-off's for the block alone (r51, and r45 for the ECO layouts). Setup inside the block reads up to 8.7 ps less flat than sign-off gives the block alone (+44.0 ps at 1g0 and +19.9 ps at 1g1, on the same squarer paths), which was not traced; flat timing uses the layout's parasitics and timer. Register to register, flat timing reads the same paths as the block alone, within -1.51 to +3.99 ps on sign-off's 20 worst endpoints, because the parent clocks the block at its own pins and every path keeps its own tree and common-path credit. At the ingress the block alone is the stricter: it launches each input at a port register's early clock arrival, with no common-path credit for the trunk that register shares with the capturing one, while the parent launches at the mean arrival.
+
+The mean arrivals of these notes assume a ``BUFx2`` at each clock pin, the driving cell that the block's constraints set on every input. Driven at the parent's root, the block's own port registers are clocked sooner than those figures:
+
+.. list-table:: Mean clock arrival at the port registers, flat, clock pins driven at the root (the notes' figure) (ps)
+   :header-rows: 1
+
+   * - Layout
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` FF
+   * - Derivative (r58)
+     - 232.3 (268.8)
+     - 151.9 (166.2)
+     - 273.5 (280.1)
+     - 161.1 (164.0)
+   * - 1g0 ECO 1 (r59)
+     - 276.1 (307)
+     - 174.9 (193)
+     - 304.4 (312)
+     - 179.7 (183)
+   * - 1g1 ECO 1 (r60)
+     - 269.1 (293)
+     - 173.1 (185)
+     - 283.7 (293)
+     - 168.5 (173)
+
+A parent balanced to the notes' figures while driving the pins harder therefore clocks its neighbours late, up to 36 ps at SS and 18 ps at FF on ``clk``, which adds to the ingress hold and takes from the egress hold. The figures above include that. With the pins driven by a ``BUFx2`` in a trial on the same layouts, the ingress hold at FF fell to +43.94, +47.41 and +20.02 ps and the egress hold rose, all still well above 0 ps. A parent balances its tree to the arrival that its own drive of the pins gives.
+
+What stays with the parent: its own clock tree and that tree's variation (the neighbours here have ideal latencies), the drive of the block's clock pins, its own drivers, wires and loads (here exactly the budgets), the TT corner and capture mode, neither of which was timed, and its own paths. It times the models with its derates on their cells and no ``-cell_check`` derate (views note, section Models against flat timing).
 
 Resets
 ------
@@ -648,7 +711,7 @@ With only 259 ps left for setup, the route stage takes out an ingress hold buffe
 
 The r22 columns were read from ``timing/func/FF/sta.tsv`` and ``timing/shift/FF/sta.tsv`` of r22, and the layout columns from ``make hold-check GRADE=1g1`` (build/1g1/hold_check, sessions ``fast_func`` and ``fast_shift``, whose ``final_def.md5`` names the 1g1 DEF). The layout reads each port 0.3 to 1.3 ps higher than sign-off, and its sessions with both corners loaded read within 0.01 ps of the layout columns. Their comparison with the 20 worst hold endpoints of r22 passed in both modes, with at most 1.71 ps of difference (at ``u_ingress3.port_data[31]``) against the bound of 5 ps, and no register-to-register endpoint moved against the FF-alone sessions.
 
-Nothing beyond 0 ps is asked of the parent here either. With under 4 ps of margin in the block timed alone, though, a small difference in the parent's flat timing can use it up, so at 1g1 the parent should time the ingress flat, with the netlist and parasitics of ``build/1g1/views``, and not only from the models.
+Nothing beyond 0 ps is asked of the parent here either. Release 1.3's 1g1 layouts, timed flat in a parent that meets the budget exactly, hold +28.41 ps at FF at ``s2_axis_tdata[65]``, the base and the ECO layout alike, where the block alone keeps +0.93 and +1.51 ps (run r60, section Flat timing in a parent). With the block's clock pins driven by a ``BUFx2`` the ECO layout holds +20.02 ps there. A parent whose clock tree or pin drive differs from the one of that section still times its ingress flat, with the netlist and parasitics of ``build/1g1/views`` or ``build/1g1/eco1/views``.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -900,7 +963,7 @@ The block's own margin beyond these budgets is its hold slack at FF, the worst c
 
 The release 1.3 column was read from ``timing/func/FF/sta.tsv`` of sign-off's slack item, run again at 8b2d843 on r31's layout (final DEF md5 c0153ea3be3dfef6df36b5af2a77d06c). That run gave r31's own worst setup and hold, +44.0 and +6.9 ps. The shift mode gives the same figures at FF except at ``scan_in``, where the thinnest path enters chain 0 on ``ring_clk`` (12.33 ps at ``scan_in[0]`` in r31's layout, 8.90 ps in the derivative), and at the reset pins, which only the shift mode times (26.90 ps at ``ring_rst_n`` in r31's layout, 19.27 ps in the derivative).
 
-The same caution as for release 1.3 applies. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing at the top than in the block alone, so the parent should time the derivative flat at FF, with the netlist and parasitics of ``build/compact/views``, and not only from the models. No such flat run has been made.
+The derivative was timed flat in a parent that meets these budgets exactly (run r58, section Flat timing in a parent). Flat hold is at least +7.22 ps everywhere in the parent. Register to register it is +7.22 ps at ``u_cube.h1_a_w.u_macro/wd_in[131]``, where sign-off reads +7.77 ps for the block alone, and the models read within 1.09 ps of flat timing at every port. With the clock pins driven at the parent's root, the mean ``clk`` arrival at the port registers is 151.9 ps at FF and 232.3 ps at SS, not the 166.2 and 268.8 ps of the table above, which assume a ``BUFx2`` at the pin.
 
 Spare flops
 ~~~~~~~~~~~
