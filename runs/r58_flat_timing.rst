@@ -246,7 +246,7 @@ What failed or went unchecked
 - The ECO views' GDS checksums in the views note changed, because r54 wrote the GDS again and its header carries the time it was written. The models, abstracts, netlists, SPEF and SDC of the rebuild were byte-identical to release 1.3's before the fix.
 - The port-net part of the bound is a measurement on three layouts, and the interpolation part an estimate from second differences. TT, the capture mode and the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` were not compared.
 - The parent's neighbours take ideal clock latencies. A parent tree's own variation, and the drive of the block's clock pins, stay the parent's to time.
-- Flat timing uses the layout's SPEF and timer, not sign-off's, so its hold figures are not sign-off figures.
+- Flat timing uses the layout's SPEF and timer, not sign-off's, so its hold figures are not sign-off figures. Setup inside the block reads up to 8.7 ps less flat than sign-off's block alone at SS (1g0 ECO, +35.32 ps at ``u_search.power[2][27]`` against +44.0 ps, on the search's squarer paths; 1g1 ECO, +16.34 against +19.9 ps). This was not traced.
 - During development a session stopped on a script error and the check failed with 659 ports not timed; that path and the other failure paths (a missing file, an empty group, a waived check that is timed) were not planted by the probe. The probe planted the two faults below.
 
 Probes (r61)
