@@ -48,6 +48,9 @@ BUDGETS = {
 # section Release 1.3 for runs r31 and r32, section Clocks of the derivative
 # for run r51. The parent's tree reaches each neighbour that much after the
 # block's pin, so that the neighbours are clocked with the port registers.
+# Sign-off drives each clock pin through a BUFx2, so a parent that drives
+# the pin harder reaches the port registers sooner than these figures. A
+# grade's base layout has its ECO layout's clock trees and takes its figures.
 LATENCIES = {
     "1g0": {"source": "Integration notes, section Release 1.3 (sign-off run r31)",
             "slow": {"clk": 307.0, "ring_clk": 312.0}, "fast": {"clk": 193.0, "ring_clk": 183.0}},
