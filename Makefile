@@ -556,7 +556,8 @@ flat-timing:
 # of s0_axis_tdata[0] made 20 ps smaller, the other with a parent SDC whose
 # angle engine register on m_axis_tdata[0] asks 100 ps of hold; each
 # session redone on its copy must fail for its own reason
-FLAT_PROBE_DIR := $(BUILD)/flat_timing_probe
+FLAT_PROBE_DIR := $(FLAT_TIMING_DIR)/probe
+FLAT_TIMING_COPIED = parent $(foreach way,$(FLAT_TIMING_WAYS),$(foreach mode,func shift,$(foreach corner,slow fast,$(way)_$(mode)_$(corner))))
 FLAT_PROBE_PIN := s0_axis_tdata[0]
 FLAT_PROBE_HOLD := set_assigned_check -hold -from [get_pins angle_m_axis_tdata_0/CLK] -to [get_pins angle_m_axis_tdata_0/D] 100
 
@@ -564,8 +565,8 @@ flat-timing-probe: THREADS := 4
 flat-timing-probe:
 	@grep -qx 'FLAT TIMING PASS' $(FLAT_TIMING_DIR)/flat_timing.rpt || \
 	  { echo "probe: no passing run in $(FLAT_TIMING_DIR); run make flat-timing first"; exit 1; }
-	rm -rf $(FLAT_PROBE_DIR) && mkdir -p $(FLAT_PROBE_DIR)
-	cp -r $(FLAT_TIMING_DIR) $(FLAT_PROBE_DIR)/arc && cp -r $(FLAT_TIMING_DIR) $(FLAT_PROBE_DIR)/hold
+	rm -rf $(FLAT_PROBE_DIR) && mkdir -p $(FLAT_PROBE_DIR)/arc $(FLAT_PROBE_DIR)/hold
+	cd $(FLAT_TIMING_DIR) && cp -r $(FLAT_TIMING_COPIED) probe/arc && cp -r $(FLAT_TIMING_COPIED) probe/hold
 	python3 runs/plant_model_arc.py --lib $(VIEWS_DIR)/mimo_dec_fast.lib --pin '$(FLAT_PROBE_PIN)' --faster 20 \
 	  --out $(FLAT_PROBE_DIR)/arc/mimo_dec_fast.lib
 	rm -rf $(FLAT_PROBE_DIR)/arc/model_func_fast
