@@ -16,32 +16,32 @@ The parent's side of each path is exactly the budget that the constraints leave 
    :header-rows: 1
 
    * - Run
-     - What ran, at ac96795
+     - What ran
      - Layout (final DEF md5)
      - Block alone (sign-off run)
      - Result
    * - r58
-     - ``make flat-timing OUTLINE=compact``
+     - ``make flat-timing OUTLINE=compact`` at ac96795
      - derivative, r51 (db2de903ed57592813d59fc86d5c1956)
      - ``build/compact/signoff/full``
      - FLAT TIMING PASS
    * - r59
-     - ``make flat-timing ECO=eco1 FLAT_TIMING_SIGNOFF=build/eco1/signoff/hold_d1_1g0_eco``
+     - ``make flat-timing ECO=eco1 FLAT_TIMING_SIGNOFF=build/eco1/signoff/hold_d1_1g0_eco`` at ac96795
      - 1g0 ECO 1, r31 (c0153ea3be3dfef6df36b5af2a77d06c)
      - r45's timing run
      - FLAT TIMING PASS
    * - r60
-     - ``make flat-timing GRADE=1g1 ECO=eco1 FLAT_TIMING_SIGNOFF=build/1g1/eco1/signoff/hold_d1_1g1_eco``
+     - ``make flat-timing GRADE=1g1 ECO=eco1 FLAT_TIMING_SIGNOFF=build/1g1/eco1/signoff/hold_d1_1g1_eco`` at ac96795
      - 1g1 ECO 1, r32 (23eb677a36d9d79693e33e7cb6a35f7d)
      - r45's timing run
      - FLAT TIMING PASS
    * - r61
-     - ``make flat-timing-probe OUTLINE=compact``
+     - ``make flat-timing-probe OUTLINE=compact`` at 19261f0, which writes the copies below the run
      - copies of r58
      -
      - both faults caught
 
-The models were those of ``make views`` at ee8d68c (below). Each make took about 11 s. The reports are in ``runs/r58_flat_timing.txt``.
+The models were those of ``make views`` at ee8d68c (below). Each make took about 11 s. The reports, and the trials named below, are in ``runs/r58_flat_timing.txt``. The commits after ac96795 change comments, documents and where the probe writes.
 
 The models against flat timing
 ------------------------------

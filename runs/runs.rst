@@ -663,7 +663,7 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +16.34 (flat, parent)
      - +9.01 (flat FF, parent)
      - FLAT TIMING PASS: models within +1.37 / -0.92 ps of flat timing; ingress hold +28.41 ps flat against +1.51 ps alone (``r58_flat_timing.rst``)
-   * - r61 ``make flat-timing-probe OUTLINE=compact`` at ac96795
+   * - r61 ``make flat-timing-probe OUTLINE=compact`` at 19261f0
      - copies of r58
      -
      -
