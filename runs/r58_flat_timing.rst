@@ -8,7 +8,7 @@ The parent
 
 ``flow/parent.py`` reads the port list from the final netlist and writes ``parent.v``, ``parent.spef``, one SDC for each mode and ``ports.tsv``. The block is instance ``u_block``, and every port bit has a neighbour register of the kit (``DFFHQNx1``): the Doppler engine on the ingress, the angle engine on the egress, the ring's neighbours on ``ring_clk``, a scan source and sink for each chain and a source for each reset. ``scan_en`` and ``scan_mode`` are ports of the parent with the block's case analysis, and in the functional mode the resets and chain 0's entry keep the block's exceptions (one period without clock latency, no hold). The flat sessions also carry the block's own crossing exceptions, under ``u_block``.
 
-The parent's side of each path is exactly the budget that the constraints leave outside the block. A launching neighbour's clock-to-output is set (``set_assigned_delay``) to 650 ps at the ingress, 400 ps on ``m_axis_tready``, 4 ns on the ring and 100 ps on ``scan_in`` late, and 0 ps early; a capturing neighbour's setup and hold checks are set to the same figure and 0 ps; in the shift mode every port takes 4 ns. The neighbours take a derate of 1.0, and the parent's wires have 1 milliohm and no capacitance, so these figures hold whatever derate the rest of the session takes. The excerpt shows one launch and one capture at both corners, 650.000 and 0.000 ps at the ingress neighbour's ``QN``, 400.000 and 0.000 ps of setup and hold at the angle engine's register. The block's clock pins are the parent's roots, at 0 ps, and each neighbour gets an ideal latency equal to the block's mean clock arrival at its port registers as the integration notes give it: section Clocks of the derivative for r51 (``clk`` 268.8 and 166.2 ps, ``ring_clk`` 280.1 and 164.0 ps at SS and FF), section Release 1.3 for r31 and r32.
+The parent's side of each path is exactly the budget that the constraints leave outside the block. A launching neighbour's clock-to-output is set (``set_assigned_delay``) to 650 ps at the ingress, 400 ps on ``m_axis_tready``, 4 ns on the ring and 100 ps on ``scan_in`` late, and 0 ps early. A capturing neighbour's setup and hold checks are set to the same figure and 0 ps. In the shift mode every port takes 4 ns. The neighbours take a derate of 1.0, and the parent's wires have 1 milliohm and no capacitance, so these figures hold whatever derate the rest of the session takes. The excerpt shows one launch and one capture at both corners, 650.000 and 0.000 ps at the ingress neighbour's ``QN``, 400.000 and 0.000 ps of setup and hold at the angle engine's register. The block's clock pins are the parent's roots, at 0 ps, and each neighbour gets an ideal latency equal to the block's mean clock arrival at its port registers as the integration notes give it: section Clocks of the derivative for r51 (``clk`` 268.8 and 166.2 ps, ``ring_clk`` 280.1 and 164.0 ps at SS and FF), section Release 1.3 for r31 and r32.
 
 ``flow/flat_timing.tcl`` times the parent in one session per way (flat, or from the model), mode and corner, eight in all, each with one corner's libraries loaded. The flat sessions link ``build/X/final/mimo_dec.v`` below the parent and read the views' SPEF with ``-path u_block``. Every cell, the model included, takes the sign-off derates (5%, 10% on the SRAM) and the block's uncertainty. For every port bit the session writes the worst setup and hold path through its neighbour, and the flat sessions add the hold of every register-to-register endpoint inside the block and the mean clock arrival at the port registers. ``flow/flat_timing.py`` writes the tables and fails on a model that reads more than 2 ps above flat timing, on flat hold below 0 ps anywhere in the parent, and on a missing session, port, path or report line.
 
@@ -237,7 +237,7 @@ The flat sessions also measure the block's own mean clock arrival at its port re
      - 283.71 (293)
      - 168.53 (173)
 
-The notes' figures are sign-off's, which times the clock pins behind the ``BUFx2`` driving cell of the block's constraints. A trial with the block's clock pins on ports of their own, driven by a ``BUFx2`` (copies of the functional parents at ac96795), moved the derivative's means to 260.65 and 163.61 ps for ``clk`` and 279.94 and 163.88 ps for ``ring_clk``, and the ECO layouts' to within 0.3 to 11 ps of the notes; the rest lies in which registers are counted. So a parent that drives the pins harder than a ``BUFx2`` clocks the port registers up to 36 ps (SS) and 18 ps (FF) before the figures it balances to, which r58 to r60 do: the neighbours launch late, which adds to ingress hold and takes from egress hold. In the trial the ingress hold at FF fell to +43.94 ps (derivative), +47.41 ps (1g0 ECO) and +20.02 ps (1g1 ECO, ``s2_axis_tdata[65]``), and the egress hold rose to +29.13, +20.73 and +25.61 ps. Both are still far above 0 ps.
+The notes' figures are sign-off's, which times the clock pins behind the ``BUFx2`` driving cell of the block's constraints. A trial with the block's clock pins on ports of their own, driven by a ``BUFx2`` (copies of the functional parents at ac96795), moved the derivative's means to 260.65 and 163.61 ps for ``clk`` and 279.94 and 163.88 ps for ``ring_clk``, and the ECO layouts' to within 0.3 to 11 ps of the notes. The rest lies in which registers are counted. So a parent that drives the pins harder than a ``BUFx2`` clocks the port registers up to 36 ps (SS) and 18 ps (FF) before the figures it balances to, which r58 to r60 do: the neighbours launch late, which adds to ingress hold and takes from egress hold. In the trial the ingress hold at FF fell to +43.94 ps (derivative), +47.41 ps (1g0 ECO) and +20.02 ps (1g1 ECO, ``s2_axis_tdata[65]``), and the egress hold rose to +29.13, +20.73 and +25.61 ps. Both are still far above 0 ps.
 
 What failed or went unchecked
 -----------------------------
@@ -247,12 +247,12 @@ What failed or went unchecked
 - The port-net part of the bound is a measurement on three layouts, and the interpolation part an estimate from second differences. TT, the capture mode and the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` were not compared.
 - The parent's neighbours take ideal clock latencies. A parent tree's own variation, and the drive of the block's clock pins, stay the parent's to time.
 - Flat timing uses the layout's SPEF and timer, not sign-off's, so its hold figures are not sign-off figures. Setup inside the block reads up to 8.7 ps less flat than sign-off's block alone at SS (1g0 ECO, +35.32 ps at ``u_search.power[2][27]`` against +44.0 ps, on the search's squarer paths; 1g1 ECO, +16.34 against +19.9 ps). This was not traced.
-- During development a session stopped on a script error and the check failed with 659 ports not timed; that path and the other failure paths (a missing file, an empty group, a waived check that is timed) were not planted by the probe. The probe planted the two faults below.
+- During development a session stopped on a script error and the check failed with 659 ports not timed. That path and the other failure paths (a missing file, an empty group, a waived check that is timed) were not planted by the probe. The probe planted the two faults below.
 
 Probes (r61)
 ------------
 
-``make flat-timing-probe OUTLINE=compact`` copied r58 twice. In one copy the functional FF model's setup tables of ``s0_axis_tdata[0]`` were made 20 ps smaller (``runs/plant_model_arc.py``) and its model session was run again; in the other the functional SDC asked 100 ps of hold at the angle engine's register on ``m_axis_tdata[0]``, and both functional FF sessions were run again. Each failed for its own reason alone::
+``make flat-timing-probe OUTLINE=compact`` copied r58 twice. In one copy the functional FF model's setup tables of ``s0_axis_tdata[0]`` were made 20 ps smaller (``runs/plant_model_arc.py``) and its model session was run again. In the other the functional SDC asked 100 ps of hold at the angle engine's register on ``m_axis_tdata[0]``, and both functional FF sessions were run again. Each failed for its own reason alone::
 
    FLAT TIMING FAIL: func: model more optimistic than flat by 19.91 ps at s0_axis_tdata[0] (setup, FF), over the bound of 2.00 ps
    FLAT TIMING FAIL: flat hold -72.00 ps at m_axis_tdata[0], func mode at FF, below 0 ps
