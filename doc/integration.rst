@@ -406,7 +406,7 @@ The mean arrivals of these notes assume a ``BUFx2`` at each clock pin, the drivi
      - 283.7 (293)
      - 168.5 (173)
 
-A parent balanced to the notes' figures while driving the pins harder therefore clocks its neighbours late, up to 36 ps at SS and 18 ps at FF on ``clk``, which adds to the ingress hold and takes from the egress hold. The figures above include that. With the pins driven by a ``BUFx2`` in a trial on the same layouts, the ingress hold at FF fell to +43.94, +47.41 and +20.02 ps and the egress hold rose, all still well above 0 ps. A parent balances its tree to the arrival that its own drive of the pins gives.
+A parent balanced to the notes' figures while driving the pins harder therefore clocks its neighbours late, up to 36 ps at SS and 18 ps at FF on ``clk``, which adds to the ingress hold and the egress setup and takes from the egress hold and the ingress setup. The figures above include that. The derivative's worst setup in the parent, +20.77 ps at ``s0_axis_tdata[48]``, is +46.37 ps with the pins driven by a ``BUFx2``. With the pins driven by a ``BUFx2`` in a trial on the same layouts, the ingress hold at FF fell to +43.94, +47.41 and +20.02 ps and the egress hold rose, all still well above 0 ps. A parent balances its tree to the arrival that its own drive of the pins gives.
 
 What stays with the parent: its own clock tree and that tree's variation (the neighbours here have ideal latencies), the drive of the block's clock pins, its own drivers, wires and loads (here exactly the budgets), the TT corner and capture mode, neither of which was timed, and its own paths. It times the models with its derates on their cells and no ``-cell_check`` derate (views note, section Models against flat timing).
 

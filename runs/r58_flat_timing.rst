@@ -237,7 +237,7 @@ The flat sessions also measure the block's own mean clock arrival at its port re
      - 283.71 (293)
      - 168.53 (173)
 
-The notes' figures are sign-off's, which times the clock pins behind the ``BUFx2`` driving cell of the block's constraints. A trial with the block's clock pins on ports of their own, driven by a ``BUFx2`` (copies of the functional parents at ac96795), moved the derivative's means to 260.65 and 163.61 ps for ``clk`` and 279.94 and 163.88 ps for ``ring_clk``, and the ECO layouts' to within 0.3 to 11 ps of the notes. The rest lies in which registers are counted. So a parent that drives the pins harder than a ``BUFx2`` clocks the port registers up to 36 ps (SS) and 18 ps (FF) before the figures it balances to, which r58 to r60 do: the neighbours launch late, which adds to ingress hold and takes from egress hold. In the trial the ingress hold at FF fell to +43.94 ps (derivative), +47.41 ps (1g0 ECO) and +20.02 ps (1g1 ECO, ``s2_axis_tdata[65]``), and the egress hold rose to +29.13, +20.73 and +25.61 ps. Both are still far above 0 ps.
+The notes' figures are sign-off's, which times the clock pins behind the ``BUFx2`` driving cell of the block's constraints. A trial with the block's clock pins on ports of their own, driven by a ``BUFx2`` (copies of the functional parents at ac96795), moved the derivative's means to 260.65 and 163.61 ps for ``clk`` and 279.94 and 163.88 ps for ``ring_clk``, and the ECO layouts' to within 0.3 to 11 ps of the notes. The rest lies in which registers are counted. So a parent that drives the pins harder than a ``BUFx2`` clocks the port registers up to 36 ps (SS) and 18 ps (FF) before the figures it balances to, which r58 to r60 do: the neighbours launch and capture late, which adds to ingress hold and egress setup and takes from egress hold and ingress setup (the derivative's ingress setup at SS, +20.77 ps in r58, is +46.37 ps in the trial). In the trial the ingress hold at FF fell to +43.94 ps (derivative), +47.41 ps (1g0 ECO) and +20.02 ps (1g1 ECO, ``s2_axis_tdata[65]``), and the egress hold rose to +29.13, +20.73 and +25.61 ps. Both are still far above 0 ps.
 
 What failed or went unchecked
 -----------------------------
