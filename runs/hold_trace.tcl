@@ -88,7 +88,8 @@ foreach previous [lrange $pins 0 end-1] pin [lrange $pins 1 end] {
   puts $report "==== arc $previous -> $pin"
   puts $report $arc
 }
-set capture [file dirname $::env(TO)]/CLK
+# The capture side ends at the endpoint's clock pin, which an SRAM names clk.
+set capture [lindex $pins end]
 set arc [captured {
   report_dcalc -from [get_pins $capture] -to $to -min {*}$corner_option -digits 4
 }]
