@@ -639,3 +639,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - drc PASS in every draw, no marker outside the stock rules; 382 of 640 windows drawn (59.7%) (``r56_drc_draws.rst``)
+   * - r66 ``signoff run ... --only rtl`` on the layouts of r31 and r51, at e1e3b96, and ``runs/register_census.py`` on their netlists
+     - 1g0 ECO 1 (r31) and compact (r51)
+     -
+     -
+     -
+     -
+     -
+     - rtl PASS on both: 8,428 and 8,477 registers' next states, 8,426 clocks on each; the derivative's 56 spare flops count as 49, one for each cluster's tie net and clock leaf (``r66_register_count.rst``)
