@@ -14,6 +14,9 @@ PIN_COLUMNS = ("instance", "cell", "pin", "direction", "net", "density", "duty")
 # largest difference from sign-off's own power of an instance
 AGREEMENT = 0.01
 
+# largest rise of a register with its scan input alone still, against its power
+SCAN_INPUT_ALONE = 1e-4
+
 # A register counts as gated when its clock pin toggles this much less than its clock.
 GATED_MARGIN = 1e-3
 
@@ -36,6 +39,7 @@ REPAIR_KINDS = (
     ("scan enable tree", re.compile(r"scan_en_tree_\d+_\d+$")),
 )
 FLAT = re.compile(r"_\d+_$")
+SPARE = re.compile(r"spare_x\d+y\d+_([A-Z]+\d*)_\d+$")
 PASS_THROUGH = re.compile(r"(BUF|INV|CKINV|HB)")
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
@@ -177,6 +181,12 @@ def report(run, tables):
 
     registers = {row["instance"] for row in quiet_pins}
 
+    # The spare flops are registers to the power session; here they stand
+    # with the other spare cells, so that the register groups hold the design's.
+    spares = {name for name in given if SPARE.match(name)}
+    spare_flops = registers & spares
+    registers -= spare_flops
+
     # groups
     kinds = {}
     for name, (cell, values) in given.items():
@@ -184,6 +194,8 @@ def report(run, tables):
             kind = ("macro",)
         elif name not in pins:
             kind = ("physical",)
+        elif name in spares:
+            kind = ("spare", "flops" if name in spare_flops else SPARE.match(name).group(1))
         elif cell.startswith("ICG"):
             kind = ("clock", "clock gates")
         elif name in registers:
@@ -199,7 +211,7 @@ def report(run, tables):
         else:
             raise InputError(f"{name} ({cell}) fits no group")
         kinds[name] = kind
-        if kind[0] != "register" and quiet[name][1] != values:
+        if kind[0] != "register" and name not in spare_flops and quiet[name][1] != values:
             raise InputError(f"{name} is no register, but its power differs between the passes")
         if kind[0] == "physical" and values[3] != 0.0:
             raise InputError(f"{name} ({cell}) has no signal pin but draws {values[3]:.3g} W")
@@ -263,6 +275,24 @@ def report(run, tables):
         clock_rows[(kinds[name][1], branch)].add(given[name][1])
 
     # registers: clock pin part from the second pass, data part the difference
+    # The kit's scan flops give SI negative internal power in some states, so
+    # a register whose scan input alone toggles can draw a few pW more with
+    # it still (9 ppm of its power at most on r29 and r51). Up to 100 ppm that
+    # is taken as it is and counted; any other rise stops.
+    data_densities = defaultdict(dict)
+    for row in quiet_pins:
+        data_densities[row["instance"]][row["pin"]] = float(row["density"])
+    scan_input_alone = []
+
+    def data_part_of(name):
+        part = tuple(full - clock for full, clock in zip(given[name][1], quiet[name][1]))
+        if min(part) < -1e-6 * given[name][1][3]:
+            if (any(density > 0 for pin, density in data_densities[name].items() if pin != "SI")
+                    or min(part) < -SCAN_INPUT_ALONE * given[name][1][3]):
+                raise InputError(f"{name} draws more with its data pins still")
+            scan_input_alone.append((name, part[3]))
+        return part
+
     register_rows = defaultdict(Sum)
     register_gates = defaultdict(int)
     branch_registers = defaultdict(Sum)
@@ -277,11 +307,10 @@ def report(run, tables):
         branch_registers[gate].add(quiet[name][1])
         clocking = f"{root}, {'gated' if gated else 'ungated'}"
         clock_part = quiet[name][1]
-        data_part = tuple(full - clock for full, clock in zip(given[name][1], clock_part))
-        if min(data_part) < -1e-6 * given[name][1][3]:
-            raise InputError(f"{name} draws more with its data pins still")
+        data_part = data_part_of(name)
         register_rows[(unit_of(name), clocking, "clock pin")].add(clock_part)
         register_rows[(unit_of(name), clocking, "data")].add(data_part)
+    spare_data = {name: data_part_of(name) for name in spare_flops}
 
     # Flat cells take the unit that owns most of the registers, SRAMs and
     # clock gates in their fanout cone; with none there, in their fanin cone.
@@ -376,6 +405,8 @@ def report(run, tables):
     labels = {"clock": "clock tree", "registers, clock pin part": "registers, clock pin part",
               "registers, data part": "registers, data part", "named": "combinational, named cells",
               "flat": "combinational, flat cells", "repair": "repair and port buffers"}
+    if spares:
+        labels["spare"] = "spare cells"
 
     print(f"Power at TT on the workload of {run}, in mW; tables from {tables}")
     print(f"first pass against sign-off's instances: largest difference {100 * worst[0]:.2f}% "
@@ -393,6 +424,10 @@ def report(run, tables):
     print(f"SRAMs here from their Liberty view alone: {summary['macro'].count} instances, "
           f"{summary['macro'].values[3] * mw:.3f} mW (not in the table)")
     print(f"fill and tap cells: {summary['physical'].count} instances, no power")
+    if scan_input_alone:
+        print(f"registers whose scan input alone toggles and whose data part is negative: {len(scan_input_alone)}, "
+              f"{sum(power for name, power in scan_input_alone) * 1e12:.1f} pW in all, the largest at "
+              f"{min(scan_input_alone, key=lambda item: item[1])[0]}")
     print()
 
     section("Clock tree by kind and branch (a branch is named by its clock gate)",
@@ -422,6 +457,71 @@ def report(run, tables):
         print(f"  {root:<9} {gate or '-':<26} {'gated' if gated else 'ungated':<8} {count:>6}")
     print(f"registers whose density and clock gate disagree: {len(disagreements)}")
     print()
+
+    if spares:
+        by_type = defaultdict(Sum)
+        for name, kind in kinds.items():
+            if kind[0] == "spare":
+                by_type[kind[1]].add(given[name][1])
+        section("Spare cells by type", [(label, by_type[label]) for label in sorted(by_type)])
+
+        if spare_flops:
+            # Each clock tree cell's power is shared evenly among the clock sinks
+            # below it, gates and their registers included.
+            sink_count = {}
+
+            def sinks(name):
+                if name not in sink_count:
+                    sink_count[name] = 0
+                    sink_count[name] = sum(sinks(load) if load in clock_cells else 1 for load in fanout(name))
+                return sink_count[name]
+
+            rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+            for name in sorted(spare_flops):
+                root, gate = trace_clock(net_of(name, "CLK"))
+                if gate:
+                    raise InputError(f"spare flop {name} is clocked through {gate}")
+                clock_part = quiet[name][1][3]
+                data_part = spare_data[name][3]
+                net = net_of(name, "CLK")
+                shares = []
+                while driver[net][0] != "-":
+                    instance = driver[net][0]
+                    if instance not in clock_cells:
+                        raise InputError(f"spare flop {name}: clock net {net} is driven by {instance}, no clock cell")
+                    shares.append(given[instance][1][3] / sinks(instance))
+                    net = net_of(instance, "CLK" if cells[instance].startswith("ICG") else "A")
+                row = rows[root]
+                row[0] += 1
+                row[1] += clock_part
+                row[2] += data_part
+                row[3] += shares[0]
+                row[4] += sum(shares)
+
+            uw = 1e6
+            print("Spare flops and their clock, in uW")
+            print(f"{'clock':<10}{'count':>7}{'clock pin':>11}{'data':>9}{'leaf share':>12}"
+                  f"{'tree share':>12}{'total':>10}")
+            every = [0, 0.0, 0.0, 0.0, 0.0]
+            for root in sorted(rows):
+                every = [total + value for total, value in zip(every, rows[root])]
+            for label, row in [(root, rows[root]) for root in sorted(rows)] + [("all", every)]:
+                print(f"{label:<10}{row[0]:>7}{row[1] * uw:>11.2f}{row[2] * uw:>9.2f}{row[3] * uw:>12.2f}"
+                      f"{row[4] * uw:>12.2f}{(row[1] + row[2] + row[4]) * uw:>10.2f}")
+            print("clock pin: the flops' own power with D, SI, SE and QN held still; data: the rest of their own power")
+            print("leaf share: each driving leaf buffer's power over its clock sinks; tree share: every tree")
+            print("cell from the flop up to its clock port, each over the clock sinks below it; total: own power")
+            print("and tree share")
+            register_clock = summary["registers, clock pin part"].values[3] + every[1]
+            tree = summary["clock"].values[3]
+            logic = sum(summary[key].values[3] for key in ("clock", "registers, clock pin part", "registers, data part",
+                                                           "named", "flat", "repair", "spare"))
+            total = every[1] + every[2] + every[4]
+            print(f"against the block: clock pin part of all registers {register_clock * uw:.1f}, clock tree and gates "
+                  f"{tree * uw:.1f}, logic and clock {logic * uw:.1f} uW; spare flops' clock pins "
+                  f"{100 * every[1] / register_clock:.2f}%, their tree share {100 * every[4] / tree:.2f}%, "
+                  f"their total {100 * total / logic:.2f}%")
+            print()
 
     units = sorted({kind[1] for kind in kinds.values() if kind[0] == "named"} | set(flat_rows))
     combinational = []
@@ -456,6 +556,7 @@ def report(run, tables):
         threshold[match.group(1)].add(values)
     section("Logic and clock by threshold class",
             [(f"_{vt}", threshold[vt]) for vt in ("R", "L", "SL")])
+
 
 
 if __name__ == "__main__":
