@@ -275,10 +275,10 @@ def report(run, tables):
         clock_rows[(kinds[name][1], branch)].add(given[name][1])
 
     # registers: clock pin part from the second pass, data part the difference
-    # The kit's scan flops give SI negative internal power in some states, so
-    # a register whose scan input alone toggles can draw a few pW more with
-    # it still (9 ppm of its power at most on r29 and r51). Up to 100 ppm that
-    # is taken as it is and counted; any other rise stops.
+    # A register whose scan input alone toggles can read a few pW more with
+    # it still (9 ppm of its power at most on r29 and r51), where the kit's
+    # scan flops hold negative internal power on SI. Up to 100 ppm that is
+    # taken as it is and counted; any other rise stops.
     data_densities = defaultdict(dict)
     for row in quiet_pins:
         data_densities[row["instance"]][row["pin"]] = float(row["density"])
