@@ -219,15 +219,15 @@ The 8 um channels hold no placed cells, so no cluster sits in them; the row gap'
   info  spares: 1486 gates, 56 flops and 191 tie cells in 49 clusters, 0 in use
   info  spare share of the placed cells (taps, fill and SRAMs aside): 1733 of 50164 cells (3.45%), 180.0 of 7265.6 um2 (2.48%), 1.73 of 27.18 uW of leakage at TT (6.35%; 0.163% with the SRAMs' 1031.2 uW)
 
-The missing-cluster fault keeps ``spare_x01y04`` (now ``spare clusters 48 of 49``), and the flop fault keeps ``spare_x05y06_FLOP_0``. The whole sign-off of this layout (``make signoff OUTLINE=compact``, run folder pre2, without ``--record``) passed every item but the record, with faults 15 of 15, setup +34.2 ps at SS, FF hold +7.77 ps register to register (``u_cube.h1_a_w.u_macro/wd_in[131]``) and logic and clock power 26.26 mW (``r50_signoff_excerpt.txt``). In the layout's own timer, setup was +42.3 ps at placement, +28.5 ps after the tree stage and +27.0 ps on the final layout. The flops' clock power was not measured again on this layout; r49's figure (0.13 mW) stands as the estimate.
+The missing-cluster fault keeps ``spare_x01y04`` (now ``spare clusters 48 of 49``), and the flop fault keeps ``spare_x05y06_FLOP_0``. The whole sign-off of this layout (``make signoff OUTLINE=compact``, run folder pre2, without ``--record``) passed every item but the record, with faults 15 of 15, setup +34.2 ps at SS, FF hold +7.77 ps register to register (``u_cube.h1_a_w.u_macro/wd_in[131]``) and logic and clock power 26.26 mW (``r50_signoff_excerpt.txt``). In the layout's own timer, setup was +42.3 ps at placement, +28.5 ps after the tree stage and +27.0 ps on the final layout. The flops' clock power was measured again on this layout by run r67, once ``runs/power_groups.py`` served layouts with spares (record of run r67): 59.36 uW at their clock pins and 77.01 uW as their share of the whole clock tree, 136.38 uW in all, of which the 48 ``clk`` flops take 134.50 uW (the leaf share alone, as r49 counted it, is 66.67 uW).
 
 Not done, and weaknesses
 ------------------------
 
 - r49's layout ran only sign-off's power, faults, equiv and rtl items; the frozen outline's layout of r50 ran the whole sign-off.
 - The shared missing-cluster fault expected ``$spare_cluster_says``, a name that no configuration set; it now reads ``spare_clusters_says``, and passed in r50.
-- ``runs/power_groups.py`` fails on any layout with spare cells (``fits no group``), release 1.3's included; it needs a group for them.
+- ``runs/power_groups.py`` failed on any layout with spare cells (``fits no group``), release 1.3's included. Run r67 gave them a group of their own.
 - The shift bench alone passes a netlist with a flop left off its chain, since the chain it shifts through is still whole; only the chain tracer catches it.
 - The floorplan check follows buffers and inverters from a spare flop's QN, so a QN that feeds a spare inverter whose output is open passes. A fix that uses the flop drives something beyond that inverter, which the check flags.
-- The spare flops' clock power leaves out the tree above the leaf buffers.
+- r49's figure for the spare flops' clock power leaves out the tree above the leaf buffers; r67's figure on r51's layout takes in the whole tree.
 - ``make views OUTLINE=compact`` built and checked the views (``PROBES PASS (28)``), but its last step, the views note, stopped because the layout was no recorded run; r50's layout is listed for its record run.

@@ -647,3 +647,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - rtl PASS on both: 8,428 and 8,477 registers' next states, 8,426 clocks on each; the derivative's 56 spare flops count as 49, one for each cluster's tie net and clock leaf (``r66_register_count.rst``)
+   * - r67 ``make power-groups`` at cb440af on r51's run, and on r29's layout with a sign-off power run of its own
+     - compact (r51) and 1g0 base (r29)
+     -
+     -
+     - 26.255 and 26.710 (spare cells 0.061 and 0.002)
+     -
+     -
+     - both stopped before cb440af (spare cells in no group, then registers read on their scan input alone); the spare flops' clock power on r51 is 136.38 uW, 77.01 uW of it their share of the whole tree (``r67_spare_power.rst``, ``r67_power_groups.txt``)
