@@ -655,3 +655,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - both stopped before cb440af (spare cells in no group, then registers read on their scan input alone); the spare flops' clock power on r51 is 136.38 uW, 77.01 uW of it their share of the whole tree (``r67_spare_power.rst``, ``r67_power_groups.txt``)
+   * - r68 ``make hold-trace`` on two endpoints of r51, and ``runs/hold_margin_trial.sh`` with the compact hold margin at 6 ps in a scratch clone of 0cdc56c
+     - compact (r51), and a scratch layout through the finish stage
+     -
+     -
+     -
+     - +35.5 (scratch)
+     - +6.49 (scratch, FF, register to register)
+     - the layout reads less hold where the launch branch carries more clock wire; the extraction sets it, as in r48. The 4.95 ps allowance costs 101 hold buffers (7.68 um2) and buys 1.28 ps of sign-off's FF hold (``r68_hold_allowance.rst``)
