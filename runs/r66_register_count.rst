@@ -40,7 +40,7 @@ Both passed 6 of 6 items, in 83 s and 75 s, and repeat the recorded figures:
      - ``only in the final netlist: scan_lockup_0``
      - the same
 
-``runs/register_census.py`` then read the synthesized and final netlists of both releases and sorted every flop, clock gate and latch by name and by the nets on its D and CLK pins (whole output in ``r66_register_census.txt``):
+``runs/register_census.py``, committed with this record, then read the synthesized and final netlists of both releases and sorted every flop, clock gate and latch by name and by the nets on its D and CLK pins (whole output in ``r66_register_census.txt``):
 
 .. list-table:: Registers in the netlists
    :header-rows: 1
