@@ -671,3 +671,27 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - both planted faults caught: a setup arc 20 ps faster, 100 ps of hold asked at one angle engine register (``r58_flat_timing.rst``)
+   * - r66 ``signoff run ... --only rtl`` on the layouts of r31 and r51, at e1e3b96, and ``runs/register_census.py`` on their netlists
+     - 1g0 ECO 1 (r31) and compact (r51)
+     -
+     -
+     -
+     -
+     -
+     - rtl PASS on both: 8,428 and 8,477 registers' next states, 8,426 clocks on each; the derivative's 56 spare flops count as 49, one for each cluster's tie net and clock leaf (``r66_register_count.rst``)
+   * - r67 ``make power-groups`` at cb440af on r51's run, and on r29's layout with a sign-off power run of its own
+     - compact (r51) and 1g0 base (r29)
+     -
+     -
+     - 26.255 and 26.710 (spare cells 0.061 and 0.002)
+     -
+     -
+     - both stopped before cb440af (spare cells in no group, then registers read on their scan input alone); the spare flops' clock power on r51 is 136.38 uW, 77.01 uW of it their share of the whole tree (``r67_spare_power.rst``, ``r67_power_groups.txt``)
+   * - r68 ``make hold-trace`` on two endpoints of r51, and ``runs/hold_margin_trial.sh`` with the compact hold margin at 6 ps in a scratch clone of 0cdc56c
+     - compact (r51), and a scratch layout through the finish stage
+     -
+     -
+     -
+     - +35.5 (scratch)
+     - +6.49 (scratch, FF, register to register)
+     - the layout reads less hold where the launch branch carries more clock wire; the extraction sets it, as in r48. The 4.95 ps allowance costs 101 hold buffers (7.68 um2) and buys 1.28 ps of sign-off's FF hold (``r68_hold_allowance.rst``)
