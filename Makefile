@@ -420,11 +420,14 @@ check-floorplan: $(PLACE_DIR)/placed.def
 # The views are written on every call and take no make prerequisite in
 # build/final. The layout stages' stamps include flow/setup.tcl, so a
 # prerequisite there could start a whole new layout.
+# The GDS is the final one with its dates fixed, so that every build of a
+# layout hands off the same file. We write it here rather than in the merge,
+# because the final GDS depends on flow/merge_gds.py.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DB ?= $(FINAL_DIR)/final.odb
 VIEWS_SPEF ?= $(FINAL_DIR)/mimo_dec.spef
-VIEWS_COPIES := mimo_dec.gds mimo_dec.v mimo_dec_pg.v mimo_dec.spef
+VIEWS_COPIES := mimo_dec.v mimo_dec_pg.v mimo_dec.spef
 VIEWS_SESSIONS := abstract func shift slow fast shift_slow shift_fast \
   read_slow read_fast read_shift_slow read_shift_fast
 VIEWS_MODELS := slow/mimo_dec_slow fast/mimo_dec_fast shift_slow/mimo_dec_shift_slow shift_fast/mimo_dec_shift_fast
@@ -444,6 +447,12 @@ views:
 	$(call run_pnr,flow/views_liberty.tcl,$(VIEWS_WORK)/shift_fast,DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) CORNER=fast MODE=shift SDC_FILE=$(SHIFT_SDC))
 	cp $(VIEWS_WORK)/abstract/mimo_dec.lef $(VIEWS_WORK)/func/mimo_dec_func.sdc $(VIEWS_WORK)/shift/mimo_dec_shift.sdc \
 	  $(foreach model,$(VIEWS_MODELS),$(VIEWS_WORK)/$(model).lib) $(addprefix $(FINAL_DIR)/,$(VIEWS_COPIES)) $(VIEWS_DIR)
+	python3 flow/handoff_gds.py --gds $(FINAL_DIR)/mimo_dec.gds --out $(VIEWS_DIR)/mimo_dec.gds \
+	  > $(VIEWS_WORK)/handoff_gds.rpt || { cat $(VIEWS_WORK)/handoff_gds.rpt; exit 1; }
+	cat $(VIEWS_WORK)/handoff_gds.rpt
+	python3 flow/handoff_gds.py --gds $(FINAL_DIR)/mimo_dec.gds --probe \
+	  > $(VIEWS_WORK)/handoff_gds_probe.rpt || { cat $(VIEWS_WORK)/handoff_gds_probe.rpt; exit 1; }
+	cat $(VIEWS_WORK)/handoff_gds_probe.rpt
 	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_slow,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_slow.lib)
 	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_fast,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_fast.lib)
 	$(call run_pnr,flow/check_views.tcl,$(VIEWS_WORK)/read_shift_slow,LIBERTY_FILES=$(VIEWS_DIR)/mimo_dec_shift_slow.lib)

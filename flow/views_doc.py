@@ -122,7 +122,9 @@ def files_table(views):
         elif corner == "both":
             corner = "SS and FF"
         rows.append((f"``{name}``", what, corner or "-", mode or "-", f"``{digest(path, 'sha256')}``"))
-    return table(("File", "Contents", "Corner", "Mode", "SHA-256"), rows)
+    return (table(("File", "Contents", "Corner", "Mode", "SHA-256"), rows) +
+            f"\nThe md5 of ``mimo_dec.gds`` is ``{digest(views / 'mimo_dec.gds', 'md5')}``. Its library and "
+            f"structure dates are fixed at 1970-01-01, so every build of this layout gives the same file.\n")
 
 
 def reset_table(views, work, models):
@@ -204,8 +206,9 @@ def main():
     work = views / "work"
 
     # only views that passed their checks are described
-    reports = [work / "check_views.rpt", work / "check_views_probe.rpt"]
-    for report, verdict in zip(reports, ("VIEWS PASS", "PROBES PASS")):
+    reports = [work / "check_views.rpt", work / "check_views_probe.rpt", work / "handoff_gds.rpt",
+               work / "handoff_gds_probe.rpt"]
+    for report, verdict in zip(reports, ("VIEWS PASS", "PROBES PASS", "GDS SAME", "GDS PROBES PASS")):
         lines = report.read_text().splitlines() if report.exists() else []
         if not lines or not lines[-1].startswith(verdict):
             raise SystemExit(f"{report}: no {verdict}; run make views")
