@@ -639,3 +639,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - drc PASS in every draw, no marker outside the stock rules; 382 of 640 windows drawn (59.7%) (``r56_drc_draws.rst``)
+   * - r70 ``make views OUTLINE=compact`` twice in a scratch build at f8111a6, and two merges of the final DEF by hand
+     - compact, layout of r51
+     -
+     -
+     -
+     -
+     -
+     - hand-off GDS md5 83be08bda8ee1ca9a98c2df7c3103c6e in both builds and from both merges, whose own md5s differ; equal to the final GDS but the dates, byte for byte and as layouts; final DEF and GDS unchanged (``r70_gds_date.rst``)
