@@ -695,3 +695,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +35.5 (scratch)
      - +6.49 (scratch, FF, register to register)
      - the layout reads less hold where the launch branch carries more clock wire; the extraction sets it, as in r48. The 4.95 ps allowance costs 101 hold buffers (7.68 um2) and buys 1.28 ps of sign-off's FF hold (``r68_hold_allowance.rst``)
+   * - r70 ``make views OUTLINE=compact`` twice in a scratch build at f8111a6, and two merges of the final DEF by hand
+     - compact, layout of r51
+     -
+     -
+     -
+     -
+     -
+     - hand-off GDS md5 83be08bda8ee1ca9a98c2df7c3103c6e in both builds and from both merges, whose own md5s differ; equal to the final GDS but the dates, byte for byte and as layouts; final DEF and GDS unchanged (``r70_gds_date.rst``)
