@@ -507,8 +507,10 @@ HOLD_CHECK_FAILED = { status=1; grep -qs '^HOLD-CHECK FAIL' $(HOLD_CHECK_DIR)/$(
 
 # sign-off's own FF hold, register to register apart from the port paths
 # The derivative keeps 6 ps on every register-to-register path, in both
-# modes, for the 4 to 6 ps that flat timing at the parent takes inside a
-# block. Port paths keep their budgets. Release 1.3 is reported unbounded.
+# modes, for the 4 to 6 ps that flat timing at a parent was expected to take
+# inside a block. make flat-timing measures it: the derivative's parent read
+# 0.55 ps less than the block alone (run r58). Port paths keep their
+# budgets. Release 1.3 is reported unbounded.
 HOLD_REGISTER_BOUND ?= $(if $(OUTLINE),6)
 HOLD_SPLIT = python3 flow/hold_split.py --run $(1) $(if $(2),--bound $(2))
 
