@@ -41,3 +41,11 @@ max = 0.050
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 27.5
+
+# The search's clock gate, checked against the search's schedule by a check
+# bound into the gate's cell, which the main bench may not reach. Gate-level
+# runs of the same check: make search-gate.
+[[extra_bench]]
+top = "mimo_dec_tb"
+files = ["tb/mimo_dec_tb.sv", "tests/search_gate/search_gate_check.sv", "tests/search_gate/search_gate_bind.sv"]
+plusargs = ["+test=workload", "+test=config", "+test=tlast"]

@@ -58,3 +58,11 @@ build = "python3 tests/faults/unchain_spare_flop.py --netlist $build/final/mimo_
 command = "make scan-shift GRADE=$grade ECO=$eco OUTLINE=$outline"
 says = "CHAIN FAULT: 1 scan flops on no chain, such as $spare_flop"
 needs = ["$build/final/mimo_dec.v"]
+
+# The search's clock gate, checked against the search's schedule by a check
+# bound into the gate's cell, which the main bench may not reach. Gate-level
+# runs of the same check: make search-gate.
+[[extra_bench]]
+top = "mimo_dec_tb"
+files = ["build/eco1_src/tb/mimo_dec_tb.sv", "tests/search_gate/search_gate_check.sv", "tests/search_gate/search_gate_bind.sv"]
+plusargs = ["+test=workload", "+test=config", "+test=tlast"]

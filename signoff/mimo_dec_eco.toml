@@ -75,3 +75,11 @@ build = "python3 tests/eco/plant_fault.py --def $build/final/final.def --fault c
 command = "python3 flow/check_eco_wires.py --base $base/final/final.def --eco $build/final/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --changed-nets $build/patch/changed_nets.txt"
 says = "ECO WIRES FAIL"
 needs = ["$build/final/final.def", "$base/final/final.def", "$build/patch/changed_nets.txt"]
+
+# The search's clock gate, checked against the search's schedule by a check
+# bound into the gate's cell, which the main bench may not reach. Gate-level
+# runs of the same check: make search-gate.
+[[extra_bench]]
+top = "mimo_dec_tb"
+files = ["build/eco1_src/tb/mimo_dec_tb.sv", "tests/search_gate/search_gate_check.sv", "tests/search_gate/search_gate_bind.sv"]
+plusargs = ["+test=workload", "+test=config", "+test=tlast"]
