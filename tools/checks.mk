@@ -162,3 +162,72 @@ equiv-verdict:
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "Verdict: EQUIVALENT" ]; then echo "EQUIV PASS: $(EQUIV_NETLIST) equals the RTL"; \
 	  elif [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; then echo "EQUIV FAIL: $(EQUIV_NETLIST) differs from the RTL"; exit 1; \
 	  else echo "EQUIV ERROR: no decided verdict on $(EQUIV_NETLIST) ($${verdict:-none}), see $(EQUIV_RUN_DIR)"; exit 1; fi
+
+# Search clock gate: the bench's runs with tests/search_gate/search_gate_check.sv
+# bound into the gate's cell, on the RTL and on each netlist of the build.
+# In a netlist the cell is found by the gate's instance name.
+SEARCH_GATE_DIR := $(CHECKS_DIR)/search_gate
+SEARCH_GATE_NETLISTS ?= $(wildcard $(BUILD)/synth/mimo_dec.v $(BUILD)/final/mimo_dec.v)
+SEARCH_GATE_RUNS ?= $(BENCH_RUNS)
+SEARCH_GATE_CHECK := tests/search_gate/search_gate_check.sv
+SEARCH_GATE_BENCH = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(or $(DESIGN_JSON),design.json)"))["bench"]["files"]))' 2>/dev/null),$(error no bench in $(or $(DESIGN_JSON),design.json)))
+SEARCH_GATE_RTL_SOURCES = $(RTL_SOURCES)
+
+# search_gate_runs DIR: every run of SEARCH_GATE_RUNS from DIR/files.f, each judged by its last line
+define search_gate_runs
+failed=0; \
+for run in $(SEARCH_GATE_RUNS); do \
+  $(SIM_TOOL) -f $(1)/files.f --top $(BENCH_TOP) $(2) +test=$$run $(BENCH_PERIOD) > $(1)/$$run.log 2>&1; code=$$?; \
+  last=$$(grep -v ': warning: ' $(1)/$$run.log | tail -n 1); \
+  verdict=$$(grep -m 1 'BENCH FAIL' $(1)/$$run.log || echo "$$last"); \
+  searches=$$(grep -c '^search gate: frame start' $(1)/$$run.log); \
+  printf '%-14s %-12s %s\n' "$$run" "$$searches starts" "$$verdict"; \
+  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ "$$verdict" != "BENCH PASS" ] || [ $$searches -eq 0 ]; then failed=1; fi; \
+done; \
+test $$failed -eq 0
+endef
+
+.PHONY: search-gate search-gate-rtl search-gate-netlists search-gate-probe
+
+search-gate: search-gate-rtl search-gate-netlists
+
+search-gate-rtl:
+	@mkdir -p $(SEARCH_GATE_DIR)/rtl && rm -f $(SEARCH_GATE_DIR)/rtl/*.log
+	@printf '%s\n' $(SEARCH_GATE_RTL_SOURCES) $(RTL_MODELS) $(SEARCH_GATE_BENCH) $(SEARCH_GATE_CHECK) \
+	  tests/search_gate/search_gate_bind.sv > $(SEARCH_GATE_DIR)/rtl/files.f
+	@echo "search gate on the RTL"
+	@$(call search_gate_runs,$(SEARCH_GATE_DIR)/rtl,$(RTL_SIM_OPTIONS))
+
+search-gate-netlists: $(CELL_COPIES)
+	@test -n "$(SEARCH_GATE_NETLISTS)" || { echo "SEARCH GATE FAIL: no netlist in $(BUILD)"; exit 1; }
+	@for netlist in $(SEARCH_GATE_NETLISTS); do \
+	  dir=$(SEARCH_GATE_DIR)/$$(echo $$netlist | tr / _ | sed 's/\.v$$//'); \
+	  mkdir -p $$dir && rm -f $$dir/*.log; \
+	  python3 tests/search_gate/search_gate_net.py $$netlist --bind $$dir/search_gate_bind.sv || exit 1; \
+	  printf '%s\n' $(call netlist_sources,$$netlist,$(SEARCH_GATE_BENCH) $(SEARCH_GATE_CHECK)) $$dir/search_gate_bind.sv \
+	    > $$dir/files.f; \
+	  $(call search_gate_runs,$$dir,$(GATE_SIM_OPTIONS)) || exit 1; \
+	done
+
+# Probes: the gate's enable tied high, in a copy of the RTL and in a copy of
+# the first netlist, must fail the check in every run.
+SEARCH_GATE_PROBE_DIR := $(CHECKS_DIR)/search_gate_probe
+SEARCH_GATE_TOP = $(filter %/mimo_dec.sv,$(RTL_SOURCES))
+
+search-gate-probe: $(CELL_COPIES)
+	@mkdir -p $(SEARCH_GATE_PROBE_DIR)/src
+	perl -0pe 's/(u_gate_search \(\s*\.clk\s*\(clk\),\s*\.enable\s*)\(search_clock_enable\)/$${1}(1'"'"'b1)/' \
+	  $(SEARCH_GATE_TOP) > $(SEARCH_GATE_PROBE_DIR)/src/mimo_dec.sv
+	@! cmp -s $(SEARCH_GATE_TOP) $(SEARCH_GATE_PROBE_DIR)/src/mimo_dec.sv || { echo "probe: no enable of u_gate_search in $(SEARCH_GATE_TOP)"; exit 1; }
+	! $(CHECKS_MAKE) search-gate-rtl SEARCH_GATE_DIR=$(SEARCH_GATE_PROBE_DIR) \
+	  SEARCH_GATE_RTL_SOURCES="$(patsubst $(SEARCH_GATE_TOP),$(SEARCH_GATE_PROBE_DIR)/src/mimo_dec.sv,$(RTL_SOURCES))"
+	@test $$(grep -l '^BENCH FAIL: search gate: ' $(SEARCH_GATE_PROBE_DIR)/rtl/*.log | wc -l) -eq $(words $(SEARCH_GATE_RUNS)) || \
+	  { echo "probe: not every run failed on the search gate with its enable tied high"; exit 1; }
+	@echo "probe caught on the RTL: u_gate_search's enable tied high, in $(words $(SEARCH_GATE_RUNS)) of $(words $(SEARCH_GATE_RUNS)) runs"
+	python3 tests/search_gate/search_gate_net.py $(firstword $(SEARCH_GATE_NETLISTS)) \
+	  --bind $(SEARCH_GATE_PROBE_DIR)/search_gate_bind.sv --tie-enable $(SEARCH_GATE_PROBE_DIR)/src/tied.v
+	! $(CHECKS_MAKE) search-gate-netlists SEARCH_GATE_DIR=$(SEARCH_GATE_PROBE_DIR) \
+	  SEARCH_GATE_NETLISTS=$(SEARCH_GATE_PROBE_DIR)/src/tied.v
+	@test $$(grep -l '^BENCH FAIL: search gate: ' $(SEARCH_GATE_PROBE_DIR)/*_tied/*.log | wc -l) -eq $(words $(SEARCH_GATE_RUNS)) || \
+	  { echo "probe: not every netlist run failed on the search gate with its enable tied high"; exit 1; }
+	@echo "probe caught on $(firstword $(SEARCH_GATE_NETLISTS)): the gate's ENA tied high, in $(words $(SEARCH_GATE_RUNS)) of $(words $(SEARCH_GATE_RUNS)) runs"
