@@ -317,6 +317,12 @@ module mimo_dec_tb;
         default: return 0;
       endcase
     end
+    // Two beats wait at the first two frame ends, so each search starts with
+    // the decoder stalled, for 39 cycles. An odd count shows a search read
+    // counter that moves while it is stalled, so m_tready is not random near
+    // the second frame end.
+    if (beat == 1021) return 41;
+    if (beat == 2045) return 42;
     if (beat == 1023) return 300;
     if (beat == 508) return 3;
     if (beat == 510) return 2;
@@ -350,7 +356,7 @@ module mimo_dec_tb;
     if (out_stall > 0) begin
       m_tready = 1'b0;
       out_stall--;
-    end else if (out_mode == 1 && check_beat >= 1024 && check_beat < 2048) begin
+    end else if (out_mode == 1 && check_beat >= 1024 && check_beat < 2040) begin
       m_tready = ($urandom_range(99) < 60);
     end else begin
       m_tready = 1'b1;
@@ -449,6 +455,12 @@ module mimo_dec_tb;
   bit stop_check = 0;
   realtime stop_from = 0.0;
 
+  // m_axis_tuser while no beat is offered, up to four values between beats
+  localparam int MaxIdleTuser = 4;
+  logic [15:0] idle_tuser [MaxIdleTuser];
+  int idle_tuser_count = 0;
+  logic [15:0] last_beat_tuser = '0;
+
   // AXI hold rule
   bit hold_pending = 0;
   logic [511:0] hold_tdata;
@@ -502,6 +514,19 @@ module mimo_dec_tb;
         fail("m_axis_tdata, tuser or tlast changed while a beat waited");
     end
 
+    // Without a beat, m_axis_tuser follows FRAME_OFFSETS, so it must show
+    // the offsets of the beats before it or of the beats after it.
+    if (core_seen && !core_reset_prev && core_free_edges >= 1 && m_tvalid === 1'b0) begin
+      bit known;
+      known = 0;
+      for (int i = 0; i < idle_tuser_count; i++) if (idle_tuser[i] === m_tuser) known = 1;
+      if (!known) begin
+        if (idle_tuser_count == MaxIdleTuser)
+          fail($sformatf("m_axis_tuser took more than %0d values between two beats", MaxIdleTuser));
+        idle_tuser[idle_tuser_count++] = m_tuser;
+      end
+    end
+
     // egress transfer, judged once the reset has acted
     if (core_seen && m_tvalid === 1'b1) begin
       if (!beat_offered) begin
@@ -509,6 +534,12 @@ module mimo_dec_tb;
         beat_offer_time = $realtime;
       end
       if (m_tready) begin
+        for (int i = 0; i < idle_tuser_count; i++)
+          if (idle_tuser[i] !== last_beat_tuser && idle_tuser[i] !== m_tuser)
+            fail($sformatf("m_axis_tuser %h before segment %0d beat %0d, neither the offsets %h before it nor %h of the beat",
+                           idle_tuser[i], check_segment, check_beat, last_beat_tuser, m_tuser));
+        idle_tuser_count = 0;
+        last_beat_tuser = m_tuser;
         egress_beat();
         beat_offered = 0;
       end
@@ -561,6 +592,8 @@ module mimo_dec_tb;
       config_wait = 1;
       core_free_edges = 0;
       hold_pending = 0;
+      idle_tuser_count = 0;
+      last_beat_tuser = '0;
     end else begin
       if (core_reset_prev) core_reset_end = $realtime;
       core_free_edges++;
@@ -1031,10 +1064,17 @@ module mimo_dec_tb;
       if (high - low >= 3) break;
     end
     if (high - low < 3) fail("bench: the ports never reached different fill levels");
+    // A beat waits on the egress when the reset pin falls, so the AXI hold
+    // rule shows whether the core takes the reset on the edge that the
+    // synchronizer gives.
+    out_stall = 1000;
+    while (m_tvalid !== 1'b1) @(posedge clk);
+    repeat (2) @(posedge clk);
     $display("core reset at ingress beats %0d %0d %0d %0d, tready %b", in_next[0], in_next[1], in_next[2],
              in_next[3], s_tready);
     in_valid_percent = '{100, 100, 100, 100};
     core_reset(12, 1);
+    out_stall = 0;
     repeat (250) @(posedge clk);
     expect_register(AddrFrameOffsets, 32'h0, "after the core reset");
     expect_register(AddrStatus, 32'h0, "after the core reset");
@@ -1228,6 +1268,19 @@ module mimo_dec_tb;
     end
     ring_access(1'b1, 8'hFF, 32'hFFFF_FFFF, value, taken);
     expect_register(8'hFF, 32'h0, "unused address");
+
+    // each writable address with one of bits 3 to 7 set is unused, and a
+    // write there of the register's inverted reset value changes nothing
+    for (int a = 1; a <= 3; a++) begin
+      logic [31:0] inverted = a == 1 ? ~ControlReset : a == 2 ? ~FrameLastReset : ~OffsetsReset;
+      for (int b = 3; b < 8; b++) begin
+        ring_access(1'b1, 8'(a | (1 << b)), inverted, value, taken);
+        if (value !== 32'h0) fail($sformatf("write to unused address %h answered %h", a | (1 << b), value));
+      end
+    end
+    expect_register(AddrControl, ControlReset, "after writes to unused addresses");
+    expect_register(AddrFrameLast, FrameLastReset, "after writes to unused addresses");
+    expect_register(AddrOffsets, OffsetsReset, "after writes to unused addresses");
 
     // read-only registers ignore writes
     ring_access(1'b1, AddrId, 32'h1234_5678, value, taken);

@@ -1,5 +1,5 @@
 diff --git a/tb/mimo_dec_tb.sv b/tb/mimo_dec_tb.sv
-index f4ed6ed..99eb321 100644
+index cd0166f..2b95843 100644
 --- a/tb/mimo_dec_tb.sv
 +++ b/tb/mimo_dec_tb.sv
 @@ -175,7 +175,8 @@ module mimo_dec_tb;
@@ -12,7 +12,7 @@ index f4ed6ed..99eb321 100644
      for (int i = 0; i < PlanWords; i++) plan[i] = '0;
      $readmemh({case_folder, "ingress.hex"}, ingress_mem);
      $readmemh({case_folder, "egress.hex"}, egress_mem);
-@@ -345,6 +346,8 @@ module mimo_dec_tb;
+@@ -351,6 +352,8 @@ module mimo_dec_tb;
    longint range_bin_cycle [MaxRangeBins];
    bit range_bin_starts_frame [MaxRangeBins];
    int frame_used_config [MaxRangeBins];
@@ -21,7 +21,7 @@ index f4ed6ed..99eb321 100644
  
    always @(negedge clk) begin
      if (out_stall > 0) begin
-@@ -398,6 +401,18 @@ module mimo_dec_tb;
+@@ -404,6 +407,18 @@ module mimo_dec_tb;
        fail($sformatf("segment %0d: egress beat after the %0d expected", check_segment,
                       segment_out_beats[check_segment]));
      if (check_frame_beat == 0) open_frame();
@@ -40,7 +40,7 @@ index f4ed6ed..99eb321 100644
      for (int i = 0; i < live_count; i++) begin
        int c = live[i];
        logic [511:0] expected = egress_mem[candidate_start[c] + check_frame_beat];
-@@ -1198,6 +1213,15 @@ module mimo_dec_tb;
+@@ -1238,6 +1253,15 @@ module mimo_dec_tb;
      end
      wait_segment(20000);
  
