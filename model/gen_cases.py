@@ -145,6 +145,8 @@ PRECISE = [([2, 5, 7, 0], [5, 6, 2, 7]), ([6, 0, 3, 4], [1, 3, 0, 5])]
 GROUPED = [([4, 2, 6, 1], [[0, 3, 5, 7], [0, 1, 5, 6], [1, 3, 5, 7], [0, 2, 4, 7]]),
            ([0, 7, 3, 5], [[1, 2, 4, 6], [0, 3, 5, 6], [1, 2, 6, 7], [0, 2, 4, 7]])]
 BIT_9_PAIRS = ([3, 1, 6, 2], [6, 4, 1, 7])
+TIED_PAIRS = [[(1, 4), (3, 6), (0, 5), (2, 7)], [(0, 3), (2, 5), (1, 6), (4, 7)],
+              [(2, 5), (0, 3), (3, 6), (1, 4)], [(4, 7), (1, 6), (2, 5), (0, 3)]]
 BIT_CHANGES = {"lost": lambda v: v & ~stimulus.BIT_32, "set": lambda v: v | stimulus.BIT_32,
                "flipped": lambda v: v ^ stimulus.BIT_32}
 
@@ -197,9 +199,17 @@ def check_bit_9(cube, winners, rivals):
         assert model.winner(list(forced.sum(axis=0))) % 8 == rivals[t], f"transceiver {t}"
 
 
+def check_tied(cube, pairs):
+    """Every transceiver's winner and rival tie exactly, and the lower offset wins."""
+    assert model.search(cube) == [winner for winner, _ in pairs]
+    for t, (winner, rival) in enumerate(pairs):
+        energies = model.search_energies(cube)[t]
+        assert energies[winner] == energies[rival], f"transceiver {t}"
+
+
 def search_cubes():
-    """Range bins whose search decision rests on bit 32 of the TX terms, on the sum over all RX, or on
-    bit 9 of one TX's Q."""
+    """Range bins whose search decision rests on bit 32 of the TX terms, on the sum over all RX, on bit 9
+    of one TX's Q, or on an exact tie, which any change to one square can break."""
     rng = np.random.default_rng(2004)
     cubes = []
     for (winners, rivals), (centres, decoys) in zip(PRECISE, GROUPED):
@@ -218,6 +228,12 @@ def search_cubes():
                 for t in range(4)]
     cubes.append(search_cube(rng, doppler0))
     check_bit_9(cubes[-1], winners, rivals)
+
+    rng = np.random.default_rng(2006)
+    for pairs in TIED_PAIRS:
+        doppler0 = [stimulus.tied_leakage(rng, t, winner, rival) for t, (winner, rival) in enumerate(pairs)]
+        cubes.append(search_cube(rng, doppler0))
+        check_tied(cubes[-1], pairs)
     return cubes
 
 

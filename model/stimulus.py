@@ -239,6 +239,54 @@ def grouped_leakage(rng, transceiver, winner, decoys, rx):
     raise RuntimeError(f"no vector for transceiver {transceiver}, winner {winner}, decoys {decoys}")
 
 
+# Doppler 0 vectors whose search ends in an exact tie
+
+def tied_leakage(rng, transceiver, winner, rival):
+    """Doppler 0 vectors of one transceiver's four RX whose energies tie exactly at winner and rival.
+
+    winner is the lower offset, so it wins the tie, and every other offset
+    trails by 2^32 or more. Any change to one square that favours the rival
+    by as little as 1 then hands it the search. The descent moves single
+    samples, since a tie needs steps finer than the Walsh amplitudes give.
+    """
+    others = [o for o in range(SEARCH_OFFSETS) if o not in (winner, rival)]
+    moves = []
+    for rx in range(LOCAL_RX):
+        for iq in range(2):
+            for p in range(PHASES):
+                for size in (1, 2, 5, 16, 128, 1024):
+                    for sign in (1, -1):
+                        move = np.zeros((LOCAL_RX, 2, PHASES), dtype=np.int64)
+                        move[rx, iq, p] = sign * size
+                        moves.append(move)
+    moves = np.array(moves)
+
+    def cost(vectors):
+        energies = own_terms(vectors, transceiver).sum(axis=(-3, -1))
+        total = np.abs(energies[..., winner] - energies[..., rival])
+        total = total + np.maximum(energies[..., others] - energies[..., [winner]] + BIT_32, 0).sum(axis=-1)
+        return total + (np.maximum(np.abs(vectors).max(axis=(-3, -2, -1)) - SAMPLE_LIMIT, 0) << 24)
+
+    for _ in range(ATTEMPTS):
+        current = np.array([walsh_vectors(own_leakage(rng, transceiver, winner, 3000, 5200), winner)
+                            + walsh_vectors(own_leakage(rng, transceiver, rival, 2800, 5000), rival)
+                            for _ in range(LOCAL_RX)])
+        score = cost(current[None])[0]
+        for _ in range(400):
+            if score == 0:
+                return current
+            candidates = current[None] + moves
+            scores = cost(candidates)
+            best = int(np.argmin(scores))
+            if scores[best] < score:
+                current = candidates[best]
+                score = scores[best]
+            else:
+                current = current + rng.integers(-3, 4, size=current.shape)
+                score = cost(current[None])[0]
+    raise RuntimeError(f"no tie for transceiver {transceiver}, winner {winner}, rival {rival}")
+
+
 # Doppler 0 vectors whose search decision turns on bit 9 of the fourth own TX's Q
 
 BIT_9 = 1 << 9
