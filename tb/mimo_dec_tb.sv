@@ -4,8 +4,8 @@
 module mimo_dec_tb;
 
   localparam int RangeBinBeats = 512;
-  localparam int IngressLines = 8 * RangeBinBeats;
-  localparam int EgressLines = 8 * RangeBinBeats;
+  localparam int IngressLines = 16 * RangeBinBeats;
+  localparam int EgressLines = 16 * RangeBinBeats;
   localparam int PlanWords = 8 * 128;
   localparam int MaxConfigs = 16;
   localparam int MaxSegments = 8;
@@ -322,7 +322,7 @@ module mimo_dec_tb;
     // counter that moves while it is stalled, so m_tready is not random near
     // the second frame end.
     if (beat == 1021) return 41;
-    if (beat == 2045) return 42;
+    if (beat == 2045) return 41;
     if (beat == 1023) return 300;
     if (beat == 508) return 3;
     if (beat == 510) return 2;
