@@ -27,7 +27,7 @@ The generator needs Python 3 with NumPy and takes about ten seconds for all case
 
 ``make vectors`` replaces the whole of ``build/vectors`` and never writes to ``tests/cases``. An unknown case name stops the generator with the list of valid names. Each run prints one line per case with the number of range bins in and out and, for each shift, the number of rounding ties and saturated samples that the case contains.
 
-The random data have fixed seeds in the generator, so every run writes the same files, and there is no seed option. A new seed makes a new data set, which has to be committed to ``tests/cases`` together with the generator, because the testbench reads only that folder. The generator checks each data set as it builds it. The search must find every injected lag, every shift must meet rounding ties and saturated samples, and the close search decisions must turn on bit 32 of a TX term, on the sum over all four RX, or on bit 9 of the Q row of each transceiver's fourth TX.
+The random data have fixed seeds in the generator, so every run writes the same files, and there is no seed option. A new seed makes a new data set, which has to be committed to ``tests/cases`` together with the generator, because the testbench reads only that folder. The generator checks each data set as it builds it. The search must find every injected lag, every shift must meet rounding ties and saturated samples, and the close search decisions must turn on bit 32 of a TX term, on the sum over all four RX, on bit 9 of the Q row of each transceiver's fourth TX, or on an exact tie between two offsets.
 
 .. list-table:: Data sets
    :header-rows: 1
@@ -56,6 +56,10 @@ The random data have fixed seeds in the generator, so every run writes the same 
      - 2005
      - 1
      - search
+   * - exact ties: every transceiver's winner and rival, 3 or 5 offsets apart, have the same energy, and the lower offset wins (appended to the search case)
+     - 2006
+     - 4
+     - search
 
 Cases
 -----
@@ -74,13 +78,13 @@ Each case is the stimulus and the expected result of one testbench run of the sa
      - every port valid and ``m_axis_tready`` high, with the throughput figures measured
    * - backpressure
      - as workload
-     - egress stalls of 1 to 300 cycles and a random ``m_axis_tready``
+     - egress stalls of 1 to 300 cycles and a random ``m_axis_tready``; at the first two frame ends two beats wait, so that each search starts with the decoder stalled for 39 cycles
    * - slow_port
      - as workload
      - each port in turn slow for a whole range bin
    * - core_reset
      - as workload
-     - a core reset while the ports are at different fill levels, then the stream again from range bin 0
+     - a core reset while the ports are at different fill levels and a beat waits on the egress, then the stream again from range bin 0
    * - tlast
      - as workload
      - ``tlast`` early, late, missing and on two ports at once, each followed by a core reset
@@ -89,7 +93,7 @@ Each case is the stimulus and the expected result of one testbench run of the sa
      - a ring reset in mid-traffic, and the configuration written again before the next frame start
    * - ring
      - as workload
-     - ring register accesses, then one frame
+     - ring register accesses, writes to each register's address with one of bits 3 to 7 set, then one frame
    * - config
      - as workload, then 0x10, 1, 0xA35C (search off, shift 1) and 0x10, 1, 0x6E17
      - configuration writes in mid-frame, the last one near a frame start
@@ -101,7 +105,7 @@ Each case is the stimulus and the expected result of one testbench run of the sa
      - every shift, with rounding ties and saturation
    * - search
      - 0x31, 0, 0x8800 (a search on every range bin)
-     - close search decisions, five frames of one range bin
+     - close search decisions and exact ties, nine frames of one range bin
 
 The ring frames of the ring run and the traffic patterns (valid gaps, stalls, reset times) are made by the testbench itself and are not part of the vectors.
 
@@ -186,7 +190,35 @@ The testbench takes the case name from ``+test=NAME`` and reads the three files 
 
 On every egress transfer it compares ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` with the expected line of every frame record that is still possible. A record is possible if its configuration had been written before the frame's first beat was offered and had not been replaced by a later write that reached the core (200 ``clk`` cycles) before the frame could start. Records that differ drop out at the first beat where they differ, and the run fails when none is left. Its message names the segment, frame, range bin, beat, RX and Doppler bin, and shows up to three TX fields that differ. The comparison is four-state, so an unknown or floating bit fails as well. A run ends with ``BENCH PASS`` once every expected egress beat has been checked and the run's own checks have passed.
 
+The runs also hold the ports to rules that need no vectors. While a beat waits, the egress keeps it unchanged, and the core_reset run lowers the reset pin while a beat waits, so that a reset taken before the synchronizer's two edges breaks this rule. While no beat is offered, ``m_axis_tuser`` follows FRAME_OFFSETS, so each value it shows between two beats must be the ``tuser`` of the beat before or of the beat after. After a core reset, ``tready`` rises within the configuration copy's bounds, and after a ``tlast`` error the egress stops within 16 beats while every port takes beats.
+
 ``make bench`` runs all 11 cases in Verilator, and ``make bench-4state`` runs them in the four-state simulator.
+
+Search clock gate
+~~~~~~~~~~~~~~~~~
+
+The search's clock gate (``u_gate_search``) opens at a frame start with the search enabled and closes at the edge where the offsets found become the frame's (specification, section Search schedule). Its clock reaches no port, and the main testbench may not reach inside the block, so ``tests/search_gate/search_gate_check.sv`` is bound into the gate's cell in every instance, and the instance whose path names ``u_gate_search.u_icg`` checks the gated clock against the testbench's own view of the stream:
+
+- no edge while a range bin decodes, from the edge that takes its beat 0 to the edge that takes its beat 509
+- no edge between range bins, nor before a frame start whose configuration has the search disabled
+- before a frame start with the search enabled, one run of at least 266 edges without a pause (E + 9 to E + 274), ending at least 9 edges before beat 0 is taken
+
+Edges at which the core is in reset are not judged, because the search's registers take their reset on this clock. Each run prints one line for each frame start it judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Where
+     - Runs
+   * - sign-off's coverage and mutants items
+     - an extra bench of every configuration: the testbench with the check bound in, runs workload, config and tlast
+   * - ``make search-gate``
+     - all 11 runs in the simulator on the RTL and on the build's synthesized and final netlists, where ``tests/search_gate/search_gate_net.py`` finds the gate's cell by its instance name
+   * - ``make search-gate-probe``
+     - the same with the gate's enable tied high, in a copy of the RTL and of a netlist, where every run must fail
+
+Sign-off's gate-level runs flatten each netlist into one module whose cells keep no instance names, so they run the main testbench alone and the check runs on the netlists through ``make search-gate``.
 
 Vectors of ECO 1
 ----------------
