@@ -639,3 +639,35 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - drc PASS in every draw, no marker outside the stock rules; 382 of 640 windows drawn (59.7%) (``r56_drc_draws.rst``)
+   * - r62 ``signoff run CONFIG --only mutants --seed N``, seeds 1 to 4, bench of e1e3b96
+     - 1g0 base and compact, sources
+     -
+     -
+     -
+     -
+     -
+     - all caught 27, 27, 26 and 25 of 30 (seed 4 under the bar of 26), control 18, 19, 18 and 19 of 20, the same on both configurations; 21 survivors (``r62_mutant_seeds.rst``)
+   * - r63 the same, seeds 0 to 4, bench of 94d8571
+     - 1g0 base and compact, sources
+     -
+     -
+     -
+     -
+     -
+     - all caught 30, 29, 28, 29 and 28 of 30, control 20, 19, 19, 18 and 19 of 20, every seed PASS; 10 of r62's survivors caught, 11 listed without a test or proof (``r62_mutant_seeds.rst``)
+   * - r64 search clock gate check: extra bench in sign-off, ``make search-gate`` and its probe
+     - five builds, RTL and netlists
+     -
+     -
+     -
+     -
+     -
+     - seed 0's survivor 12 caught by the extra bench; every run passes on the RTL and the ten netlists, and fails with the gate's enable tied high (``r62_mutant_seeds.rst``)
+   * - r65 ``signoff run CONFIG --only coverage`` at 94d8571
+     - 1g0 base and compact, sources
+     -
+     -
+     -
+     -
+     -
+     - lines 100%, branches 196 of 197 (base) and 198 of 199 (compact), 99.5%; only the scan arm of the reset synchronizer not hit (``r62_mutant_seeds.rst``)
