@@ -221,6 +221,11 @@ A passing run prints one line for each frame start, for example on the derivativ
 
   search gate: frame start at segment 0 beat 1024 with the search disabled, search clock stopped
 
+The new bench in sign-off's other items
+---------------------------------------
+
+With the bench, cases and configurations of 94d8571, ``signoff run CONFIG --only lock,design,bench -j 4`` passed on all five configurations (lock 2 of 2, design 14 of 14 with "11 runs (at most 12)" and no place where the bench reaches inside the design, bench 15 of 15), and the 11 runs took 0.76 s of simulation on the base (``rtl_simulation_s``). ``--only gatesim -j 4`` passed 22 of 22 on the 1g0 base, the 1g1 base and the derivative. On the two ECO configurations it passed the final netlist's 11 runs and stopped on the synthesized netlist, which the shared build does not hold (``files.synth: there is no file build/eco1/synth/mimo_dec.v``, and the same for ``build/1g1/eco1``), so that half of their gate-level runs did not run here.
+
 Coverage (r65)
 --------------
 
