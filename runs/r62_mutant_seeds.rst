@@ -96,7 +96,7 @@ r62 left 21 survivors in seeds 1 to 4. Ten of them are caught in r63 by the test
      - the core reset falls while a beat waits on the egress, so a reset taken before the synchronizer's two edges breaks the AXI hold rule
      - core_reset
 
-The tied range bins are the generator's ``stimulus.tied_leakage``: per transceiver, Doppler 0 vectors of four RX whose energies at a winner and a rival 3 or 5 offsets apart are equal, with every other offset 2^32 or more below, so the lower offset wins by the tie rule. On a model of the squarers' partial products (every cross, negative and diagonal term of both squares of the four squarers, stuck at 0, stuck at 1 or inverted, 5,040 changes), the search case's first five range bins move the offsets found for 1,610 of them and all nine range bins for 5,002. The first attempt at the stalled search held it for 40 cycles, an even count, after which the counter bit that the mutant flips was back where it started; the stalls are now 41 cycles long, 39 of them with the search stalled, and ``m_axis_tready`` is no longer random near the second frame end, so the count does not depend on the run's seed.
+The tied range bins are the generator's ``stimulus.tied_leakage``: per transceiver, Doppler 0 vectors of four RX whose energies at a winner and a rival 3 or 5 offsets apart are equal, with every other offset 2^32 or more below, so the lower offset wins by the tie rule. On a model of the squarers' partial products (every cross, negative and diagonal term of both squares of the four squarers, stuck at 0, stuck at 1 or inverted, 5,040 changes), the search case's first five range bins move the offsets found for 1,610 of them and all nine range bins for 5,002 (``python3 runs/square_mutants.py``, which adds each change's weight to the energies of the offsets and leaves out the 40-bit power's wrap). The first attempt at the stalled search held it for 40 cycles, an even count, after which the counter bit that the mutant flips was back where it started; the stalls are now 41 cycles long, 39 of them with the search stalled, and ``m_axis_tready`` is no longer random near the second frame end, so the count does not depend on the run's seed.
 
 Eleven survivors remain, the same on both configurations. None was proved equal to the design: the equivalence checker compares the two designs register by register, and each of these changes the next state of some register, so a proof that the outputs never differ would have to follow the registers over time. They stay as listed misses, with what we found:
 
