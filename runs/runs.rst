@@ -647,7 +647,7 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - all caught 27, 27, 26 and 25 of 30 (seed 4 under the bar of 26), control 18, 19, 18 and 19 of 20, the same on both configurations; 21 survivors (``r62_mutant_seeds.rst``)
-   * - r63 the same, seeds 0 to 4, bench of 94d8571
+   * - r63 the same, seeds 0 to 4, bench of 3c438ab
      - 1g0 base and compact, sources
      -
      -
@@ -663,7 +663,7 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - seed 0's survivor 12 caught by the extra bench; every run passes on the RTL and the ten netlists, and fails with the gate's enable tied high (``r62_mutant_seeds.rst``)
-   * - r65 ``signoff run CONFIG --only coverage`` at 94d8571
+   * - r65 ``signoff run CONFIG --only coverage`` at 3c438ab
      - 1g0 base and compact, sources
      -
      -
