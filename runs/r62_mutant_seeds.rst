@@ -3,7 +3,7 @@ Runs r62 to r65: mutant seeds 1 to 4, the search clock gate check and coverage
 
 Sign-off's mutants item draws 30 mutants over all modules and 20 more in control logic, and the benches must catch 26 and 14 of them. Every run before this one drew with the default seed, where one mutant survived: the search's clock gate held open (``u_gate_search.enable`` stuck at 1, number 12). We drew seeds 1 to 4 as well, on grade 1g0's base (``signoff/mimo_dec.toml``, whose RTL grade 1g1 shares) and on the derivative (``signoff/mimo_dec_compact.toml``, ECO 1's sources), each with ``signoff run CONFIG --only mutants --seed N -j 4``. The draw comes from the RTL's text, which did not change, so both configurations drew the same mutants under the same numbers, apart from one mutant that the derivative numbers 28 and the base 27.
 
-r62 ran the four seeds with the bench as it stood, at e1e3b96 with ECO 1's sources as the lead had built them. Every survivor then got a better test where one could be found, and r63 ran seeds 0 to 4 again at 3c438ab, whose bench, cases and configurations are those of bfa5ed3. r64 is the check of the search clock gate and its runs, r65 coverage before and after.
+r62 ran the four seeds with the bench as it stood, at e1e3b96, with ECO 1's sources as ``make eco-src`` had built them from that commit. Every survivor then got a better test where one could be found, and r63 ran seeds 0 to 4 again at 3c438ab, whose bench, cases and configurations are those of bfa5ed3. r64 is the check of the search clock gate and its runs, r65 coverage before and after.
 
 Seeds 1 to 4, by run
 --------------------
@@ -224,7 +224,7 @@ A passing run prints one line for each frame start, for example on the derivativ
 The new bench in sign-off's other items
 ---------------------------------------
 
-With the bench, cases and configurations of 3c438ab, ``signoff run CONFIG --only lock,design,bench -j 4`` passed on all five configurations (lock 2 of 2, design 14 of 14 with "11 runs (at most 12)" and no place where the bench reaches inside the design, bench 15 of 15), and the 11 runs took 0.76 s of simulation on the base (``rtl_simulation_s``). ``--only gatesim -j 4`` passed 22 of 22 on the 1g0 base, the 1g1 base and the derivative. On the two ECO configurations it passed the final netlist's 11 runs and stopped on the synthesized netlist, which the shared build does not hold (``files.synth: there is no file build/eco1/synth/mimo_dec.v``, and the same for ``build/1g1/eco1``), so that half of their gate-level runs did not run here.
+With the bench, cases and configurations of 3c438ab, ``signoff run CONFIG --only lock,design,bench -j 4`` passed on all five configurations (lock 2 of 2, design 14 of 14 with "11 runs (at most 12)" and no place where the bench reaches inside the design, bench 15 of 15), and the 11 runs took 0.76 s of simulation on the base (``rtl_simulation_s``). ``--only gatesim -j 4`` passed 22 of 22 on the 1g0 base, the 1g1 base and the derivative. On the two ECO configurations it passed the final netlist's 11 runs and stopped on the synthesized netlist, which the build folder of these runs does not hold (``files.synth: there is no file build/eco1/synth/mimo_dec.v``, and the same for ``build/1g1/eco1``), so that half of their gate-level runs did not run here.
 
 Coverage (r65)
 --------------
