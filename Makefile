@@ -106,6 +106,30 @@ config-latency-probe: config-latency-build
 	  { cat $(CONFIG_LATENCY_DIR)/probe.log; echo "probe: the latency bench did not fail on a bound of 50 ns"; exit 1; }
 	@echo "probe caught: $$(grep -m 1 -o 'config: .* over the bound of 50.0 ns' $(CONFIG_LATENCY_DIR)/probe.log)"
 
+# survivors of mutant seeds 1 to 4 against the design in the open proof
+# tools, and the probe, in which each miter must fail on a change that reaches
+# its outputs. A survivor whose proof fails or ends undecided fails the target.
+MUTANT_PROOFS_DIR := $(BUILD)/mutant_proofs
+MUTANT_PROOF_SURVIVORS := seed1_19 seed1_104 seed2_7 seed3_99 seed2_19 seed4_18 seed2_95 seed3_94 seed3_16 seed4_17 seed4_103
+MUTANT_PROOF_PROBES := seed1_19_bit12 seed3_97 seed1_91
+MUTANT_PROOF_TIMEOUT ?= 900
+
+.PHONY: mutant-proofs mutant-proofs-probe
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOFS_DIR); failed=0; \
+	for mutant in $(MUTANT_PROOF_SURVIVORS); do \
+	  python3 tests/mutant_proofs/prove.py $$mutant --out $(MUTANT_PROOFS_DIR) --timeout $(MUTANT_PROOF_TIMEOUT); \
+	done | tee $(MUTANT_PROOFS_DIR)/summary.txt; \
+	! grep -qv '^PROOF PASS' $(MUTANT_PROOFS_DIR)/summary.txt
+
+mutant-proofs-probe:
+	@mkdir -p $(MUTANT_PROOFS_DIR)/probe; \
+	for mutant in $(MUTANT_PROOF_PROBES); do \
+	  python3 tests/mutant_proofs/prove.py $$mutant --out $(MUTANT_PROOFS_DIR)/probe --timeout $(MUTANT_PROOF_TIMEOUT); \
+	done | tee $(MUTANT_PROOFS_DIR)/probe/summary.txt; \
+	test $$(grep -c '^PROOF FAIL' $(MUTANT_PROOFS_DIR)/probe/summary.txt) -eq $(words $(MUTANT_PROOF_PROBES))
+
 # model vectors for the hand-off
 # VECTOR_CASES names a subset of the cases, all of them by default.
 VECTORS_DIR := $(BUILD)/vectors
