@@ -1,5 +1,5 @@
 // Cube buffer against its mutant, both read by one sequencer. Each macro
-// returns the same free word in both copies when both read it at one edge,
+// returns its bit of macro_bits in both copies when both read it at one edge,
 // and holds its word otherwise, so a read that only the mutant makes leaves
 // that macro's word different until both read it again.
 module cube_miter (
@@ -15,7 +15,8 @@ module cube_miter (
   input logic        ready_out,
   input logic [1:0]  write_half,
   input logic [7:0]  write_address_west,
-  input logic [7:0]  write_address_east
+  input logic [7:0]  write_address_east,
+  input logic [7:0]  macro_bits
 );
 
   // Core clock

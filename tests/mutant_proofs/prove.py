@@ -41,8 +41,10 @@ MITERS = {
         "bench": "tests/mutant_proofs/cube_miter.sv",
         "claim": "the read register never differs",
         "tops": ["mdec_sequencer", "mdec_clock_gate"],
-        "after": [f"connect -set u_mutant.{macro}.u_macro.shared_bit u_design.{macro}.u_macro.shared_bit"
-                  for macro in ("h0_a_w", "h0_a_e", "h0_b_w", "h0_b_e", "h1_a_w", "h1_a_e", "h1_b_w", "h1_b_e")],
+        "after": [f"connect -set {copy}.{macro}.u_macro.shared_bit macro_bits[{index}]"
+                  for copy in ("u_design", "u_mutant")
+                  for index, macro in enumerate(("h0_a_w", "h0_a_e", "h0_b_w", "h0_b_e",
+                                                 "h1_a_w", "h1_a_e", "h1_b_w", "h1_b_e"))],
     },
 }
 
@@ -81,11 +83,13 @@ def write_job(mutant, miter, mutated, out_dir, args):
         f"read_slang {' '.join(path.name for path in rtl)} {' '.join('--top ' + top for top in tops)}\n"
         f"read -formal {bench.name}\n"
         + f"chparam{parameters} {miter['top']}\n" * bool(parameters)
+        # Ties between the copies go in before prep, which would otherwise
+        # take the stubs' undriven bits as undefined
+        + f"hierarchy -top {miter['top']}\nproc\nflatten\n" * bool(miter.get("after"))
+        + "".join(command + "\n" for command in miter.get("after", []))
         + f"prep -top {miter['top']}\n"
         + "memory_map\n"
         + "setundef -init -zero\n" * miter.get("zero_start", False)
-        + "flatten\n" * bool(miter.get("after"))
-        + "".join(command + "\n" for command in miter.get("after", []))
         + "\n"
         "[files]\n" + "".join(f"{path}\n" for path in rtl + [bench])
     )

@@ -1,6 +1,6 @@
-// Macro stub for the cube miter. A read returns one free bit on every data
-// bit, and the proof script ties that bit to the same macro of the other
-// copy. The cube passes each data bit through the same selects, so one bit
+// Macro stub for the cube miter. A read returns one bit on every data bit,
+// and the proof script drives that bit from the same input of the miter in
+// both copies. The cube passes each data bit through the same selects, so one bit
 // stands in for the word.
 module fakeram7_256x256 (
   output logic [255:0] rd_out,
@@ -12,9 +12,10 @@ module fakeram7_256x256 (
 );
 
   (* keep *) logic shared_bit;
+  logic [255:0] word = '0;
 
-  initial rd_out = '0;
+  always_ff @(posedge clk) if (ce_in) word <= {256{shared_bit}};
 
-  always_ff @(posedge clk) if (ce_in) rd_out <= {256{shared_bit}};
+  assign rd_out = word;
 
 endmodule
