@@ -129,13 +129,24 @@ module cube_miter (
     .read_lanes         (read_lanes[1])
   );
 
-  // Read lanes agree
-  // The read register has no reset, so it is compared from the first edge
-  // of the decoder clock on.
-  logic lanes_loaded = 1'b0;
+  // Read lanes agree when they carry a read
+  // The sequencer tags each word with the valid of its read, and only tagged
+  // words reach the search and the egress, so the words taken while no read
+  // is in the read stage are not compared. These two flops follow the
+  // sequencer's read stage and its first side-band valid.
+  logic read_stage = 1'b0;
+  logic lanes_valid = 1'b0;
 
-  always @(posedge decoder_clk) lanes_loaded <= 1'b1;
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_stage <= 1'b0;
+      lanes_valid <= 1'b0;
+    end else if (ready_out) begin
+      read_stage <= read_valid;
+      lanes_valid <= read_stage;
+    end
+  end
 
-  always @($global_clock) if (lanes_loaded) assert (read_lanes[0] == read_lanes[1]);
+  always @($global_clock) if (lanes_valid) assert (read_lanes[0] == read_lanes[1]);
 
 endmodule

@@ -40,6 +40,7 @@ MITERS = {
         "models": ["sim/ICGx1_ASAP7_75t_R.sv", "tests/mutant_proofs/sram_stub.sv"],
         "bench": "tests/mutant_proofs/cube_miter.sv",
         "claim": "the read register never differs",
+        "engine": "abc scorr; dc2; pdr",
         "tops": ["mdec_sequencer", "mdec_clock_gate"],
         "after": [f"connect -set {copy}.{macro}.u_macro.shared_bit macro_bits[{index}]"
                   for copy in ("u_design", "u_mutant")
@@ -74,7 +75,7 @@ def write_job(mutant, miter, mutated, out_dir, args):
         engine = "smtbmc yices"
     else:
         mode = "mode prove\n"
-        engine = args.engine
+        engine = miter.get("engine", args.engine)
     job = out_dir / "proof.sby"
     job.write_text(
         "[options]\n" + mode + "multiclock on\n\n"
@@ -100,7 +101,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mutant", choices=sorted(BY_NAME))
     parser.add_argument("--out", default="build/mutant_proofs")
-    parser.add_argument("--engine", default="abc pdr")
+    parser.add_argument("--engine", default="abc pdr", help="engine of a miter that names none")
     parser.add_argument("--depth", type=int, default=0, help="bounded check to this depth instead of a proof")
     parser.add_argument("--parameter", nargs=2, action="append", default=[], metavar=("NAME", "VALUE"))
     parser.add_argument("--timeout", type=int, default=600)
