@@ -98,7 +98,7 @@ r62 left 21 survivors in seeds 1 to 4. Ten of them are caught in r63 by the test
 
 The tied range bins are the generator's ``stimulus.tied_leakage``: per transceiver, Doppler 0 vectors of four RX whose energies at a winner and a rival 3 or 5 offsets apart are equal, with every other offset 2^32 or more below, so the lower offset wins by the tie rule. On a model of the squarers' partial products (every cross, negative and diagonal term of both squares of the four squarers, stuck at 0, stuck at 1 or inverted, 5,040 changes), the search case's first five range bins move the offsets found for 1,610 of them and all nine range bins for 5,002 (``python3 runs/square_mutants.py``, which adds each change's weight to the energies of the offsets and leaves out the 40-bit power's wrap). The first attempt at the stalled search held it for 40 cycles, an even count, after which the counter bit that the mutant flips was back where it started; the stalls are now 41 cycles long, 39 of them with the search stalled, and ``m_axis_tready`` is no longer random near the second frame end, so the count does not depend on the run's seed.
 
-Eleven survivors remain, the same on both configurations. None was proved equal to the design: the equivalence checker compares the two designs register by register, and each of these changes the next state of some register, so a proof that the outputs never differ would have to follow the registers over time. They stay as listed misses, with what we found:
+Eleven survivors remain, the same on both configurations. None was proved equal to the design in these runs: the equivalence checker compares the two designs register by register, and each of these changes the next state of some register, so a proof that the outputs never differ would have to follow the registers over time. The record "Run r71: proofs for the eleven survivors of mutant seeds 1 to 4" proves five of them equal to the design (the three extra macro reads, and seed 2, number 95, and seed 3, number 94, for every ring period of at least four core periods), proves part of seed 1, number 19, and finds that the five others in the status crossing do change the ring's copy of the status in a module-level trace. They stay as listed misses, with what we found here:
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ The stalled searches of the backpressure run reach the branch of ``mdec_sequence
 What failed or went unchecked
 -----------------------------
 
-- Eleven survivors of seeds 1 to 4 have no test, as listed above, and none has a proof.
+- Eleven survivors of seeds 1 to 4 have no test, as listed above, and none had a proof in these runs (see run r71 for the proofs since made).
 - A check that FRAME_OFFSETS read within 32 core cycles of a core reset still shows the value before it was tried on three mutants and on a design without the status quiet guard, and failed on none of them; it was not kept.
 - A lower bound on the status crossing's latency (one core and one ring cycle) was tried against mutant 103 of seed 4 and did not catch it; it was not kept.
 - The first backpressure stall held the search for an even number of cycles and left mutant 92 of seed 1 alive in sign-off, though a copy of the RTL with a similar change failed under one seed of the bench's randomness.

@@ -735,3 +735,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - hand-off GDS md5 83be08bda8ee1ca9a98c2df7c3103c6e in both builds and from both merges, whose own md5s differ; equal to the final GDS but the dates, byte for byte and as layouts; final DEF and GDS unchanged (``r70_gds_date.rst``)
+   * - r71 ``make mutant-proofs`` and ``make mutant-proofs-probe`` at afaa31e: miters of the eleven survivors of seeds 1 to 4 in Yosys and SBY with ABC's PDR
+     - RTL of the 1g0 base, module miters
+     -
+     -
+     -
+     -
+     -
+     - proved equal: seed 1, number 104, seed 2, number 7, and seed 3, number 99 (extra macro reads), seed 2, number 95, and seed 3, number 94 (ring period of at least 4 core periods); seed 1, number 19, proved to add exactly 2^12 to TX 1's squarer, the rest argued; seed 2, number 19, seed 3, number 16, and seed 4, numbers 17, 18 and 103 fail with traces and stay open; each miter fails on its probe (``r71_survivor_proofs.rst``)
