@@ -28,16 +28,15 @@ SURVIVORS = [
            "if (status_capture)", "if (!status_capture)", "config_cdc"),
 ]
 
-# Mutants that sign-off's bench catches, for the failing run of each miter
+# Changes that reach each miter's outputs, for the probe: two that the bench
+# catches and one of our own in the survivor's adder
 CAUGHT = [
     Mutant("seed1_91", "rtl/mdec_config_cdc.sv", "mdec_config_cdc", 94,
            "config_req && config_ack_core", "1'b0", "config_cdc"),
     Mutant("seed1_19_bit12", "rtl/mdec_square_sum.sv", "mdec_square_sum", 106,
            "(x[38:0] & z[38:0])", "((x[38:0] & z[38:0]) | 39'(level == 1 && t == 4) << 12)", "square_sum"),
-]
-
-CAUGHT.append(
     Mutant("seed3_97", "rtl/mdec_cube.sv", "mdec_cube", 36,
-           "& ~read_group", "& (h == 0 ? 1'b0 : ~read_group)", "cube"))
+           "& ~read_group", "& (h == 0 ? 1'b0 : ~read_group)", "cube"),
+]
 
 BY_NAME = {m.name: m for m in SURVIVORS + CAUGHT}
