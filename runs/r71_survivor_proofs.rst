@@ -30,7 +30,7 @@ The configuration miter starts every register at 0 because the synchronizers and
 Results
 -------
 
-The results below are from the final runs at afaa31e (``make mutant-proofs`` in effect, mutant by mutant, and ``make mutant-proofs-probe``), on the RTL of the 1g0 base, which grade 1g1 shares. The derivative's sources differ from it only in ECO 1's scale stage, which none of these modules contains.
+The results below are from the final runs at afaa31e, mutant by mutant, and were the same from ``make mutant-proofs`` (2 min 29 s, failing on the five open survivors as it must) and ``make mutant-proofs-probe`` at 2e9ab79, on the RTL of the 1g0 base, which grade 1g1 shares. The derivative's sources differ from it only in ECO 1's scale stage, which none of these modules contains.
 
 .. list-table::
    :header-rows: 1
