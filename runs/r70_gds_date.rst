@@ -71,6 +71,8 @@ From the views step (``build/compact/views/work/handoff_gds.rpt`` and ``handoff_
 
 The layout itself did not change. The derivative's final DEF kept md5 ``db2de903ed57592813d59fc86d5c1956`` and its final GDS md5 ``2aa77a6ed5443453557f760780e9118c`` and modification time (04:33:26), before and after both view builds.
 
+Later the same day a sign-off run in the shared build, from a checkout whose ``flow/merge_gds.py`` was newer than the GDS, merged the derivative's GDS again from the same DEF at 16:29. That file has md5 ``412dde3f9ed3c8b24aa50deb89028eb8`` and the date 2026-12-24 16:29:32, and the views step of that run wrote from it a hand-off GDS with md5 ``83be08bda8ee1ca9a98c2df7c3103c6e`` once more (``GDS SAME`` in its report). This is the case the fixed dates are for, since a file's modification time in a new checkout is enough to merge the GDS again.
+
 Release 1.3's layouts
 ---------------------
 
