@@ -639,6 +639,14 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - drc PASS in every draw, no marker outside the stock rules; 382 of 640 windows drawn (59.7%) (``r56_drc_draws.rst``)
+   * - r69 ``make drc-draws OUTLINE=compact``, seeds 19 to 29
+     - compact, layout of r51
+     -
+     -
+     -
+     -
+     -
+     - drc PASS in every draw, no marker outside the stock rules; 335 of 456 windows drawn (73.5%) by seeds 0 to 29, under the 95% asked for; seeds 24 to 29 read the GDS merged again at 16:29, equal apart from its dates, so the union over both GDS files is taken by ``runs/drc_draws_union.py`` (``r69_drc_draws.rst``)
    * - r70 ``make views OUTLINE=compact`` twice in a scratch build at f8111a6, and two merges of the final DEF by hand
      - compact, layout of r51
      -
