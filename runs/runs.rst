@@ -727,6 +727,14 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +35.5 (scratch)
      - +6.49 (scratch, FF, register to register)
      - the layout reads less hold where the launch branch carries more clock wire; the extraction sets it, as in r48. The 4.95 ps allowance costs 101 hold buffers (7.68 um2) and buys 1.28 ps of sign-off's FF hold (``r68_hold_allowance.rst``)
+   * - r69 ``make drc-draws OUTLINE=compact``, seeds 19 to 29
+     - compact, layout of r51
+     -
+     -
+     -
+     -
+     -
+     - drc PASS in every draw, no marker outside the stock rules; 335 of 456 windows drawn (73.5%) by seeds 0 to 29, under the 95% asked for; seeds 24 to 29 read the GDS merged again at 16:29, equal apart from its dates, so the union over both GDS files is taken by ``runs/drc_draws_union.py`` (``r69_drc_draws.rst``)
    * - r70 ``make views OUTLINE=compact`` twice in a scratch build at f8111a6, and two merges of the final DEF by hand
      - compact, layout of r51
      -
