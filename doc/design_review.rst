@@ -322,3 +322,64 @@ Open:
 * D6: further DRC draws covered 63.8% of the derivative's die and about 60% of each ECO layout's, not the 95% asked for (runs r55 to r57). It stands as a row of the project's own in signoff/pending.
 * The search clock gate held open survives the mutants and stays argued.
 * The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").
+
+Release 1.5
+-----------
+
+Release 1.5 changes no layout. It times the block flat in a parent against its models, gives the surviving mutant a test, draws further mutant seeds, and closes the findings of the release 1.4 review, named E1 to E6 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Sign-off's rtl item counts 8,477 registers on the derivative, where release 1.3's 8,428 and the 56 spare flops make 8,484.
+     - low
+     - None needed. With scan off a spare flop's next state is its D, tied low, and in five clusters two or three spare flops share one tie net and one clock leaf, so the item counts each such group once: the 56 flops make 49 registers. The design's 8,402 flops, 298 clock gates and lockup latch are the same by name in both releases' netlists.
+     - Run r66: the rtl item on the layouts of r31 and r51, and ``runs/register_census.py``, which fails on a spare flop off its tie net.
+   * - E2
+     - The open row of D6 had the key ``review:D6``, in the NAME:CHECK form of the sign-off command's own rows, where a row of the project's own takes a key without a colon.
+     - low
+     - The row's key is ``review-D6``, a key of the project's own; its figure and cause stay.
+     - ``signoff lock`` and every sign-off run of release 1.5 read signoff/pending with the new key.
+   * - E3
+     - D6 asked for 95% of the derivative's DRC windows to be drawn; 19 draws had drawn 63.8%.
+     - low
+     - The derivative's draws continued on cores that the other runs left idle, to 95% or 50 draws, whichever came first.
+     - Run r69 (``make drc-draws OUTLINE=compact``, seeds 19 to 29, and ``runs/drc_draws_union.py``): 30 draws covered 335 of the 456 windows (73.5%), with no marker outside the stock rules. 95% was not reached by the end of the release's runs; 121 windows are missing, 113 of them over or beside an SRAM, and at about four new windows a draw some 25 more draws would be needed. The row ``review-D6`` in signoff/pending keeps this figure.
+   * - E4
+     - The views' GDS changed its checksum on every rebuild, because the merged header carries the date of the merge.
+     - low
+     - The views step writes the hand-off GDS from the final GDS with every library and structure date set to 1970-01-01, checks that it equals the final GDS byte for byte apart from those dates, and the views note gives its md5. The final GDS and the layout stages are unchanged.
+     - Run r70: two builds of the derivative's views gave md5 83be08bda8ee1ca9a98c2df7c3103c6e; the comparison's probe refuses three bad copies.
+   * - E5
+     - ``runs/power_groups.py`` stopped on layouts with spares, and the spare flops' clock power stood on r49's layout, before the plan was derived again.
+     - low
+     - Spare cells have a group of their own, and the spare flops a clock table over the whole tree. A register whose scan input is its only toggling data pin may read up to 100 ppm more and is counted; any other rise still stops the script. On r29's tables without spares the report is the old one byte for byte.
+     - Run r67: 136.38 uW for the spare flops on r51's layout (59.36 uW at their clock pins, 77.01 uW their share of the tree), in the spare plan's record; the script's probes.
+   * - E6
+     - On the derivative the layout's timer reads up to 1.66 ps less FF hold than sign-off, where release 1.3's read about 4 ps more, while the derivative's repair target adds 4.95 ps for the old sign.
+     - low
+     - Traced with r48's method to the layout's extraction of the upper clock tree: per endpoint the sign follows the clock branch that crosses more trunk wire after the split, and the median over endpoints under 20 ps stays +0.41 ps, as in release 1.3. The allowance costs 101 hold buffers (7.68 um2) and buys 1.28 ps of sign-off's register-to-register FF hold (+7.77 against +6.49 ps on a scratch layout with a 6 ps margin). The flow is unchanged.
+     - Run r68: ``make hold-trace`` on two endpoints of r51, ``runs/hold_margin_trial.sh`` and ``runs/hold_buffers.py``.
+
+What release 1.5 closed, and what stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed:
+
+* E1, E2, E4, E5 and E6, as the table says.
+* The parent's flat timing, which the integration notes had left to the integrator: the models read within the 2 ps bound of flat timing at every port of the three current layouts, in both modes at SS and FF, and flat hold is at least +7.22 ps everywhere in the parents (runs r58 to r60). One model fault was found there and fixed at its cause (``scan_in[0]``'s setup in the functional models).
+* The survivor of the default mutant draw, the search's clock gate held open, is caught by the search clock gate check (r64).
+
+Open:
+
+* E3, and with it D6: 73.5% of the derivative's DRC windows drawn in 30 draws, and about 60% of each release 1.3 ECO layout's (r56, r57, r69).
+* Five survivors of mutant seeds 1 to 4, all in the status crossing, have neither a test nor a proof, and the squarer survivor's proof covers its sum alone (r71).
+* The search clock gate check runs as an extra bench and in ``make search-gate``, not in the main bench or sign-off's gate-level runs, so the release bar still counts that mutant as a survivor.
+* The ECO's route stage holds the clock nets' double spacing with keep-outs that sign-off's routing item does not check (record "Run r27").
