@@ -751,3 +751,107 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - proved equal: seed 1, number 104, seed 2, number 7, and seed 3, number 99 (extra macro reads), seed 2, number 95, and seed 3, number 94 (ring period of at least 4 core periods); seed 1, number 19, proved to add exactly 2^12 to TX 1's squarer, the rest argued; seed 2, number 19, seed 3, number 16, and seed 4, numbers 17, 18 and 103 fail with traces and stay open; each miter fails on its probe (``r71_survivor_proofs.rst``)
+   * - r72 ``make signoff-level SIGNOFF_ARGS='--record -j 6'`` at 685c2ba
+     - 1g0 base, layout of r29
+     - 0.312
+     - 0.040
+     - 26.71
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 29 checks, no recorded figure moved; FLAT TIMING PASS and the project's checks (``r72_signoff_excerpt.txt``)
+   * - r73 ``make signoff-level GRADE=1g1 SIGNOFF_ARGS='--record -j 6'`` at 685c2ba
+     - 1g1 base, layout of r30
+     - 0.293
+     - 0.035
+     - 29.39
+     - +19.8
+     - +0.9 (FF)
+     - SIGNOFF PASS, 29 checks, no recorded figure moved; FLAT TIMING PASS and the project's checks (``r73_signoff_excerpt.txt``)
+   * - r74 ``make signoff-level OUTLINE=compact SIGNOFF_ARGS='--record -j 6'`` at 685c2ba
+     - compact, layout of r51
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 29 checks, no recorded figure moved; FLAT TIMING PASS and the project's checks (``r74_signoff_excerpt.txt``)
+   * - r75 ``make signoff-level GRADE=1g1 ECO=eco1 SIGNOFF_ARGS='--record -j 6'`` at 685c2ba
+     - 1g1 ECO 1, layout of r32
+     - 0.293
+     - 0.035
+     - 29.61
+     - +19.9
+     - +1.5 (FF)
+     - SIGNOFF PASS, 30 checks, no recorded figure moved; FLAT TIMING PASS and the project's checks (``r75_signoff_excerpt.txt``)
+   * - r76 ``make signoff-level ECO=eco1 SIGNOFF_ARGS='--record -j 6'`` at 965481f
+     - 1g0 ECO 1, layout of r31
+     - 0.312
+     - 0.040
+     - 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 30 checks, no recorded figure moved; FLAT TIMING PASS; a first attempt at 685c2ba was killed by the out-of-memory killer with three sign-off runs at once (``r76_signoff_excerpt.txt``)
+   * - r77 ``signoff run signoff/mimo_dec_compact.toml --release -j 4`` at 2af5398
+     - compact, layout of r51
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 30 checks, record 19 of 19 (``r77_signoff_excerpt.txt``)
+   * - r78 ``signoff run signoff/mimo_dec.toml --release -j 4`` at 87a8638
+     - 1g0 base, layout of r29
+     - 0.312
+     - 0.040
+     - 26.71
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 30 checks (``r78_signoff_excerpt.txt``)
+   * - r79 ``signoff run signoff/mimo_dec_eco.toml --release -j 4`` at e854220
+     - 1g0 ECO 1, layout of r31
+     - 0.312
+     - 0.040
+     - 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 31 checks (``r79_signoff_excerpt.txt``)
+   * - r80 ``signoff run signoff/mimo_dec_1g1.toml --release -j 4`` at 7c96556
+     - 1g1 base, layout of r30
+     - 0.293
+     - 0.035
+     - 29.39
+     - +19.8
+     - +0.9 (FF)
+     - SIGNOFF PASS, 30 checks (``r80_signoff_excerpt.txt``)
+   * - r81 ``signoff run signoff/mimo_dec_1g1_eco.toml --release -j 4`` at 630fb96
+     - 1g1 ECO 1, layout of r32
+     - 0.293
+     - 0.035
+     - 29.61
+     - +19.9
+     - +1.5 (FF)
+     - SIGNOFF PASS, 31 checks (``r81_signoff_excerpt.txt``)
+   * - r82 ``make signoff OUTLINE=compact`` in a clean clone of 685c2ba, empty HOME
+     - compact, rebuilt
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 29 checks (lock not applicable outside the project tree), FLAT TIMING PASS, the DEF of r51, make exit 0, 1696 s (``r82_signoff_excerpt.txt``)
+   * - r83 ``make signoff`` in the same clone, after r82
+     - 1g0 base and ECO 1, rebuilt
+     - 0.312
+     - 0.040
+     - 26.71 and 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS on both (29 and 30 checks), FLAT TIMING PASS on both, the DEFs of r29 and r31, make exit 0, 3851 s (``r83_signoff_excerpt.txt``)
+   * - r84 ``make signoff GRADE=1g1`` in the same clone, after r83
+     - 1g1 base and ECO 1, rebuilt
+     - 0.293
+     - 0.035
+     - 29.39 and 29.61
+     - +19.8 and +19.9
+     - +0.9 and +1.5 (FF)
+     - SIGNOFF PASS on both (29 and 30 checks), FLAT TIMING PASS on both, the DEFs of r30 and r32, make exit 0, 4052 s (``r84_signoff_excerpt.txt``)

@@ -1,6 +1,67 @@
 # mimo_dec
 
-`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. Release 1.4 adds a derivative with ECO 1's function in a compact outline of 44,945 um2 at grade 1g0 (section Release 1.4). The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. Release 1.4 adds a derivative with ECO 1's function in a compact outline of 44,945 um2 at grade 1g0 (section Release 1.4). Release 1.5 times the block flat in a parent against its models and changes no layout (section Release 1.5). The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+
+## Release 1.5
+
+Release 1.5 changes no layout. It times the block flat in a parent against its Liberty models on the three current layouts, gives the surviving mutant a test, draws four more mutant seeds, and closes the findings of the release 1.4 review (E1 to E6 in the review table). Every layout keeps its final DEF: the md5s of r29 to r32 for release 1.3 and of r51 for the derivative.
+
+**Status: release 1.5 is signed off on all five configurations, with four items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof, the squarer survivor's proof, which covers its sum alone, and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits after 685c2ba change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents.
+
+### The block in a parent, flat and from its models
+
+`make flat-timing` (with GRADE, ECO and OUTLINE as elsewhere) generates a timing parent from the block's port list: the block among one neighbour register per port bit (the Doppler engine on the ingress, the angle engine on the egress, the ring's neighbours on `ring_clk`, a scan source and sink for each chain), whose side of each path takes exactly the budget that the specification leaves outside the block (650 ps at the ingress, 400 ps at the egress, 4 ns on the ring, 0 ps early). The neighbours are clocked at the mean port-register arrival that the integration notes give. One script times the parent in func and shift, at SS and FF, each corner and model in a session of its own: flat, from the final netlist with its SPEF read under the instance, and from the four Liberty models. It fails on a model that reads more than 2 ps above flat timing (the bound's derivation is in the views note, section Models against flat timing), on flat hold below 0 ps anywhere in the parent, and on a missing session, port, path or report line. `make signoff` runs it after sign-off, and `make flat-timing-probe` shows it failing on a planted optimistic arc and a planted hold shortfall (r61). The record is [runs/r58_flat_timing.rst](runs/r58_flat_timing.rst).
+
+| Figure (ps) | Derivative (r58, layout of r51) | 1g0 ECO 1 (r59, layout of r31) | 1g1 ECO 1 (r60, layout of r32) |
+|---|---|---|---|
+| Setup, worst in the parent, flat, SS | +20.77 | +35.32 | +16.34 |
+| Hold, worst in the parent, flat, FF | +7.22 | +7.31 | +9.01 |
+| Hold register to register inside the block, flat FF, against the block alone (sign-off) | +7.22 against +7.77 | +7.31 against +6.88 | +9.01 against +8.04 |
+| Ingress hold, worst port, flat FF | +56.71 | +57.15 | +28.41 (+1.51 alone, `s2_axis_tdata[65]`) |
+| Model against flat, most optimistic, any port, check and corner (bound 2) | +1.09 | +0.46 | +1.37 |
+| Model against flat, most pessimistic | -1.01 | -0.65 | -0.92 |
+| Verdict | FLAT TIMING PASS | FLAT TIMING PASS | FLAT TIMING PASS |
+
+These ran at ac96795 (r58 to r60, about a minute each) and again inside every `make signoff-level` of this release (table below). Flat timing inside the block did not take the 4 to 6 ps off hold that the sign-off command's notes on closing report at a top: the parent clocks the block at its own pins, so each path inside keeps its own clock tree and common-path credit. The 1g1 ingress, at +0.9 and +1.5 ps in the block alone, holds +28.41 ps flat, because the block alone launches it at a register's early clock arrival while the parent launches at the mean. The comparison found one fault in the models, fixed at its cause: the functional models credited the ring clock tree to chain 0's entry, since the model writer drops the exception that bounds `scan_in[0]`, which read 257 ps (SS) and 152 ps (FF) optimistic on the derivative; the functional models now take that setup from the second model, as the reset pins' setup already was, and the views of all three layouts were rebuilt (ee8d68c). The integration notes (section Flat timing in a parent) give what stays with the parent, among it that the notes' insertion delays assume the `BUFx2` driver that the block's constraints set on each clock pin.
+
+### Mutants and the search clock gate
+
+The survivor of sign-off's mutants (the search's clock gate held open, `u_gate_search.enable` stuck at 1) now has a test: a check bound into the gate's cell, found by its instance name `u_gate_search.u_icg` in the RTL and in every netlist, holds the gated clock stopped while a range bin decodes and between range bins, and running through each search (r64). It runs as an extra bench in all five sign-off configurations, where the mutants item catches the survivor, and on the RTL and every synthesized and final netlist through `make search-gate`; `make search-gate-probe` ties the gate's enable high in copies of the RTL and of a netlist, where every run fails. Sign-off's gate-level runs flatten each netlist without instance names and cannot carry the check, and the extra bench does not count at a release. Seeds 1 to 4 (r62, r63; record [runs/r62_mutant_seeds.rst](runs/r62_mutant_seeds.rst)) drew the same mutants on grade 1g0's base and on the derivative:
+
+| Seed | Caught, all / control, bench of e1e3b96 (r62) | Caught, all / control, release bench (r63) | Survivors after r63 |
+|---|---|---|---|
+| 0 | 29 / 20 (r51) | 30 / 20, 29 / 20 by the main bench alone | 0 (1 with the main bench alone, the gate held open) |
+| 1 | 27 / 18 | 29 / 19 | 2: 104 proved equal; 19 proved to add 2^12 to one squarer, its effect on the offsets argued |
+| 2 | 27 / 19 | 28 / 19 | 3: 7 and 95 proved equal; 19 open |
+| 3 | 26 / 18 | 29 / 18 | 3: 94 and 99 proved equal; 16 open |
+| 4 | 25 / 19, under the bar of 26 | 28 / 19 | 3: 17, 18 and 103 open |
+
+Of the 21 survivors of seeds 1 to 4 with the old bench, ten are caught by new tests (r63). Of the other eleven, five are proved equal to the design in module miters with an open property checker, since the project's equivalence checker pairs registers and cannot follow these; one is proved to add exactly 2^12 to every result of one squarer, and that this leaves the offsets found unchanged is argued; five in the status crossing stay open. Each of those five changes only when a status value reaches the ring, a latency that the specification bounds only from above, so no bench check separates them (r71, [runs/r71_survivor_proofs.rst](runs/r71_survivor_proofs.rst); `make mutant-proofs` fails while they stay open). Coverage stays at 100% of lines, and branches rise to 196 of 197 on the base and 198 of 199 on the derivative (99.5%); the branch not hit is the scan arm of the reset synchronizer, since sign-off holds `scan_mode` at 0 in every functional run (r65).
+
+### Findings of the release 1.4 review
+
+- E1: the derivative's rtl item counts its 56 spare flops as 49 registers, because in five clusters two or three spare flops share a tie net and clock leaf and are equal registers with scan off; the design's flops, clock gates and lockup latch are the same by name in both releases (r66, [runs/r66_register_count.rst](runs/r66_register_count.rst)).
+- E2: the open row of D6 in signoff/pending has the key `review-D6`.
+- E3: the derivative's DRC draws continued to 30 seeds, which drew 335 of its 456 windows (73.5%) with no marker outside the stock rules; 95% was not reached, and the open row `review-D6` keeps the figure (r69, [runs/r69_drc_draws.rst](runs/r69_drc_draws.rst)). Seeds 24 to 29 read the final GDS as merged again by this release's `--record` run, equal to the first apart from its dates, so the union over both files is counted by `runs/drc_draws_union.py`.
+- E4: the views write the hand-off GDS with fixed dates, so two builds give one md5, given in the views note; the final GDS and DEF are untouched (r70, [runs/r70_gds_date.rst](runs/r70_gds_date.rst)).
+- E5: `runs/power_groups.py` serves layouts with spares; the spare flops take 136.38 uW on r51's layout, 59.36 uW at their clock pins and 77.01 uW as their share of the tree (r67, [runs/r67_spare_power.rst](runs/r67_spare_power.rst)).
+- E6: the layout's timer reads less hold than sign-off where the launch branch crosses more upper-tree wire, an effect of its extraction as in r48; over the endpoints under 20 ps it still reads a median +0.41 ps more. The derivative's 4.95 ps allowance costs 101 hold buffers (7.68 um2) and buys 1.28 ps of sign-off's register-to-register hold (r68, [runs/r68_hold_allowance.rst](runs/r68_hold_allowance.rst)).
+
+### Sign-off of release 1.5
+
+Every configuration was signed off again on its unchanged DEF with the release's bench. The `--record` runs went through `make signoff-level ... SIGNOFF_ARGS='--record -j 6'`, which also runs the project's checks, the views and `make flat-timing`; no recorded figure moved, so runs/signoff.csv kept its rows. The `--release` runs are `signoff run CONFIG --release -j 4`. The clean clones ran `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` one after the other in one clone of 685c2ba with an empty HOME, each with `make flat-timing` inside it. The commits after 685c2ba add the survivor proofs (`make mutant-proofs`, which no sign-off target runs), the DRC draws' union script, run records and documents.
+
+| Configuration (final DEF md5) | `--record` | `--release` | `make signoff` from a clean clone |
+|---|---|---|---|
+| 1g0 base, `signoff/mimo_dec.toml` (a94a726a...) | r72 at 685c2ba: PASS, 29 checks; FLAT TIMING PASS | r78 at 87a8638: PASS, 30 checks | r83: PASS, 29 checks; FLAT TIMING PASS; same DEF; 3851 s for both 1g0 configurations |
+| 1g0 ECO 1, `signoff/mimo_dec_eco.toml` (c0153ea3...) | r76 at 965481f: PASS, 30 checks; FLAT TIMING PASS | r79 at e854220: PASS, 31 checks | r83: PASS, 30 checks; FLAT TIMING PASS; same DEF |
+| 1g1 base, `signoff/mimo_dec_1g1.toml` (8036a319...) | r73 at 685c2ba: PASS, 29 checks; FLAT TIMING PASS | r80 at 7c96556: PASS, 30 checks | r84: PASS, 29 checks; FLAT TIMING PASS; same DEF; 4052 s for both 1g1 configurations |
+| 1g1 ECO 1, `signoff/mimo_dec_1g1_eco.toml` (23eb677a...) | r75 at 685c2ba: PASS, 30 checks; FLAT TIMING PASS | r81 at 630fb96: PASS, 31 checks | r84: PASS, 30 checks; FLAT TIMING PASS; same DEF |
+| derivative, `signoff/mimo_dec_compact.toml` (db2de903...) | r74 at 685c2ba: PASS, 29 checks; FLAT TIMING PASS | r77 at 2af5398: PASS, 30 checks, record 19 of 19 | r82: PASS, 29 checks (lock not applicable outside the project tree); FLAT TIMING PASS; same DEF; 1696 s |
+
+The first `--record` run of the 1g0 ECO layout was killed by the machine's out-of-memory killer during sign-off, while three sign-off runs shared the machine; r76 is the same make run again. Two `--release` runs started beside two others were stopped the same way within four minutes and were run again with at most one other run beside them (r80, r81). The clean-clone runs' lock item is not applicable, since a clone has no locked copy beside it. Flat timing in the base layouts' parents, from the same runs: setup +35.75 and +16.98 ps at SS, hold +7.71 and +9.01 ps at FF, at 1g0 and 1g1. Excerpts are in runs/ (`r72_signoff_excerpt.txt` to `r84_signoff_excerpt.txt`).
+
+CI ([.ci/run](.ci/run)) now runs the search clock gate check on the RTL after the bench items and on each placed netlist after its scan shift, with its probe. From a clean clone of 7ea8567 with an empty HOME and no FLOW_HOME it passed in 1320 s (22 min), while two sign-off runs shared the machine, so over the 20 minutes aimed at; the commits after 7ea8567 do not change .ci/run or anything that it runs but runs/drc_draws_union.py, which it does not call (run r85).
 
 ## Release 1.4
 
@@ -229,24 +290,26 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
 - The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
 - The scan path around the patch is kept by a walk through buffers and inverters from bit 0's output; two first layouts of ECO 1 got it wrong, and the chain tracers and sign-off's equiv, rtl and gate simulation caught them (record of ECO 1).
-- One mutant survives the testbench: the search's clock gate held open. It shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, where it changes FRAME_OFFSETS; the ports give the bench no way to place a stop to the edge, and the bench may not reach inside the design. The search run's FRAME_OFFSETS check was the test tried (run record of r08 to r11, section The survivor).
+- The main bench still lets one mutant of the default draw survive, the search's clock gate held open: it shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, and the main bench may not reach inside the design. The search clock gate check catches it (r64), but as an extra bench, which sign-off's release bar does not count, and not in sign-off's gate-level runs, whose flat netlists keep no instance names; `make search-gate` runs it on the netlists instead. Of the survivors of mutant seeds 1 to 4, five in the status crossing have neither a test nor a proof, and the squarer survivor's proof covers its sum alone (r71).
 - The squarers in gates cost 7% more cells (37,656 against 35,058 synthesized at 1g0) and 0.46 mW of logic power at 1g0 (run r20), the price of the full proof.
 - Grade 1g1 closes with thin margins: in release 1.3 its base keeps +19.8 ps of setup and only +0.9 ps of hold at FF (r30; release 1.2 had +8.4 and +3.9 ps in r22), and 0.91 mW on logic and clock power; the ECO layout reads as listed in section Release 1.3. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
 - The goals pass with thin margins at 1g0: 16 ps on `clock_latency_ns` and 5 ps on `clock_skew_ns` in release 1.2 (r21), against 17 and 8 ps in release 1.1 (r15); at 1g1 35 and 13 ps (r22). The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
 - The ring tree's match rests on two measured figures: extraction takes more off the core tree than off the ring tree at FF (about 16 ps in the first outline, 10 ps in the compact outline's one-stage trunk, r41), and the ring tree's delay (all in cells) scales with the corner unlike the core tree's (partly wire). The first was measured again for the compact outline after its first trial missed hold in shift mode by 3.3 ps against the 6 ps margin (r41); a changed floorplan or tree needs both measured again.
-- Hold at FF is +6.9 ps at 1g0 (r29, r31) and +0.9 ps (base, r30) and +1.5 ps (ECO 1, r32) at 1g1 after 10 ps of hold uncertainty; release 1.2 had +8.1 and +3.9 ps (r21, r22). Split by kind of path (run r45, [runs/r45_hold_split.rst](runs/r45_hold_split.rst)), grade 1g1's figures belong to an ingress port path (`s2_axis_tdata[65]` into `u_ingress2.port_data[65]`), whose hold is the parent's budget at the port: a minimum input delay of 0 ps, which the parent must meet (integration notes, Hold at the ingress). Register to register, sign-off's FF hold is +6.85 ps (base) and +6.88 ps (ECO 1) at 1g0 and +8.04 ps on both 1g1 layouts, in both modes, more than the 4 to 6 ps that the sign-off command's notes on closing report flat timing at the top to take off hold inside a block. Flat timing in the parent has not been run.
+- Hold at FF is +6.9 ps at 1g0 (r29, r31) and +0.9 ps (base, r30) and +1.5 ps (ECO 1, r32) at 1g1 after 10 ps of hold uncertainty; release 1.2 had +8.1 and +3.9 ps (r21, r22). Split by kind of path (run r45, [runs/r45_hold_split.rst](runs/r45_hold_split.rst)), grade 1g1's figures belong to an ingress port path (`s2_axis_tdata[65]` into `u_ingress2.port_data[65]`), whose hold is the parent's budget at the port: a minimum input delay of 0 ps, which the parent must meet (integration notes, Hold at the ingress). Register to register, sign-off's FF hold is +6.85 ps (base) and +6.88 ps (ECO 1) at 1g0 and +8.04 ps on both 1g1 layouts, in both modes, more than the 4 to 6 ps that the sign-off command's notes on closing report flat timing at the top to take off hold inside a block. Flat timing in a parent (r59, r60) reads +7.31 and +9.01 ps there, and +28.41 ps on the 1g1 ingress.
 - The layout tool's timer and sign-off's differed by up to 41.5 ps of hold slack on one path in release 1.0 (`u_search.energy[2]`); on release 1.1 sign-off's 20 worst FF hold endpoints read within 1.21 ps in the layout's session, but other paths can differ more: `ring_in_data[11]` reads +5.2 ps in the layout's FF session against +14.6 ps in r15.
 - The hold check's comparison with sign-off covers sign-off's 20 worst FF hold endpoints, which read the same with SS or FF read first, so an optimistic loading of the corners is caught only by the comparison with FF alone in the same timer (run r19). That comparison cannot see a fault that both sessions share, and it leaves port paths out. `make hold-check-probe` needs release 1.0's layout and r08, so it is not in CI.
 - The derivative keeps +7.77 ps of FF hold register to register (r51) against its 6 ps bound, and its worst port path (`ring_in_data[11]`, +8.51 ps) counts from a minimum input delay of 0 ps that the parent must meet. Its static drop reads 2.31% on VSS against 3% (estimate 2.0%), and its setup slack, +34.2 ps, is 10 ps less than release 1.3's 1g0 ECO layout.
-- The compact spare flops' clock power (about 0.13 mW, leaf buffers shared out, the tree above them left out) was measured on r49's layout, before the plan was derived again on the frozen outline (r50). `runs/power_groups.py` puts no spare cell in a group and stops on layouts with spares; r49 summed the flops from its tables with a script of its own.
+- `runs/power_groups.py` lets a register whose scan input is its only toggling data pin read up to 100 ppm more power with its data pins still, which the power engine gives to a few scan flops (5 on r51); the cause in the kit's tables was not traced (r67).
 - The free-disk check before sign-off was seen to stop a real `--record` run once on its own argument parsing (a value starting with a dash), which the probe had not tried; it was mended before r51.
 - The SRAM has no layout in the kit, so DRC and LVS take it as a black box with its LEF pins, and its timing rests on a typical-only view.
-- Sign-off's DRC checks a sample of the die's 10 um windows in each run, a fifth of them. On the release 1.0 layout thirteen draws covered 331 windows (51.7%) as counted by runs/drc_windows.py, which places some sparse windows differently from the new count (r56), and the layouts of releases 1.1 to 1.3 were checked by the default draw of their runs. `make drc-draws` now runs the drc item with further seeds: 19 draws covered 291 of the derivative's 456 windows (63.8%, r55), and thirteen draws 60.3% and 59.7% of release 1.3's two ECO layouts (r56, r57), all without a marker outside the stock rules. The draws favour the central strip, where the cells are; the windows over and beside the SRAMs are rarely drawn, and 95% of any die was not reached. It would take at least 30 more draws of 20 to 30 minutes each on the derivative. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
+- Sign-off's DRC checks a sample of the die's 10 um windows in each run, a fifth of them. On the release 1.0 layout thirteen draws covered 331 windows (51.7%) as counted by runs/drc_windows.py, which places some sparse windows differently from the new count (r56), and the layouts of releases 1.1 to 1.3 were checked by the default draw of their runs. `make drc-draws` now runs the drc item with further seeds: 30 draws covered 335 of the derivative's 456 windows (73.5%, r55 and r69), and thirteen draws 60.3% and 59.7% of release 1.3's two ECO layouts (r56, r57), all without a marker outside the stock rules. The draws favour the central strip, where the cells are; 113 of the derivative's 121 missing windows lie over or beside an SRAM, and 95% of any die was not reached. It would take some 25 more draws of 20 to 30 minutes each on the derivative. A flat run of the flow's KLayout deck over the whole GDS was tried on release 1.0 and stopped after 11 minutes and 10 GB in the well rules.
 - Every bench case runs with `clk` at 1.0 ns in sign-off at both grades; grade 1g1's power workload runs at 0.909 ns. The bench passes all eleven runs at 0.909 ns when started by hand, which no check repeats.
 - The specification's schedule with the search disabled (8 cycles a frame) is not checked by the bench, since no run has such frames at full rate.
-- The views' checks tell a shift model from a functional one by its library name only, and nothing compares the models with flat timing of the netlist and parasitics. The views of release 1.2 were built by r21 and r22 at 2a71291; the views note names the commit at which each grade's part was generated.
-- The functional models time `scan_in[0]` against `ring_clk` as an ordinary input, since the model writer leaves out the functional constraints' crossing bound on it (views note, What the views leave out).
+- The views' checks tell a shift model from a functional one by its library name only. `make flat-timing` compares the models with flat timing at every port in func and shift, at SS and FF; the TT corner and scan capture are not timed, the port nets' share of the 2 ps bound was measured on three layouts rather than derived, and the insertion delays that the parent's neighbours take assume the `BUFx2` that the block's constraints put on each clock pin (integration notes, section Flat timing in a parent). The views of release 1.2 were built by r21 and r22 at 2a71291; the views note names the commit at which each grade's part was generated.
+- The final GDS is remade whenever the merge script's file is newer than it, so its md5 changes with its date although the layout does not (the `--record` run of this release merged the derivative's again); the hand-off GDS in the views has fixed dates and kept its md5 through that merge (r70).
 - There are timing constraints for the functional and shift modes only, not for scan capture.
+- Three sign-off runs at once exceed the machine's 47 GB: release 1.5 lost one `--record` and two `--release` runs to the out-of-memory killer and ran them again with at most two at a time (r76, r80, r81). `make signoff-level` checks disk, not memory.
+- The parent of `make flat-timing` takes the integration notes' insertion delays for its neighbours, measured with a `BUFx2` on each clock pin; a parent that drives the pins harder shifts the port paths by up to 36 ps at SS (integration notes, section Flat timing in a parent). Setup inside the block reads up to 8.7 ps less flat than in the block alone on the 1g0 ECO layout (+35.32 against +44.0 ps), which was not traced.
 - The 1g1 timing rests on the same typical-only SRAM view and the same derates as 1g0; no read path through an SRAM is among the worst, but those paths are estimates at both grades.
 - The scan chain tracer follows scan inputs only; a flop whose scan enable is cut is found by the shift simulation alone.
 
@@ -274,7 +337,7 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make eco-picture ECO=eco1  # picture of the ECO layout with the changed nets and the spares in use
     make eco1-test     # ECO 1's model tests, cases, bench, and the base and ECO benches crossed with the RTL
     make config-latency  # configuration latency at both grades' periods, against the interface's bounds
-    make signoff       # base and then every ECO from a clean checkout, each with the sign-off command and the project's checks
+    make signoff       # base and then every ECO from a clean checkout, each with the sign-off command, the project's checks and flat timing
                        # (SIGNOFF_ARGS=--record or --release, run folder SIGNOFF_RUN, default full)
     make signoff-disk-probe  # the free-disk check before sign-off, on a need above the free space, which must stop it
     make hold-split-probe    # the 6 ps register-to-register bound on a planted copy of a sign-off run (HOLD_SPLIT_PROBE_RUN)
@@ -282,6 +345,11 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make pictures      # the level's layout and release 1.3's 1g0 base at one scale (PICTURE_BASE_DEF)
     make drc-draws SEEDS="0 1 2"  # sign-off's drc item with each seed, side by side (DRC_JOBS, DRC_CORES), and the windows drawn (runs r55 to r57)
     make drc-draws-probe SEEDS=0  # the draw count on planted bad runs, which must each fail
+    make flat-timing   # the block in a timing parent, flat and from its models, func and shift at SS and FF (run r58)
+    make flat-timing-probe  # a planted optimistic model arc and a planted hold shortfall, each of which must fail
+    make search-gate   # the search clock gate check on the RTL and the build's synthesized and final netlists (run r64)
+    make search-gate-probe  # the gate's enable tied high in copies of the RTL and a netlist, where every run must fail
+    make mutant-proofs mutant-proofs-probe  # module miters of the survivors of mutant seeds 1 to 4, and their probe (run r71)
 
 With `OUTLINE=compact` the targets build and check release 1.4's derivative at grade 1g0, in build/compact/ with signoff/mimo_dec_compact.toml. `make views OUTLINE=compact` writes its views into build/compact/views, and `make views-check OUTLINE=compact` runs their checks again. `make views-doc OUTLINE=compact`, which `make views` runs last, writes the outline, pin and supply strap tables of the integration notes' section Release 1.4 from the final DEF (flow/pin_table.py) and then the derivative's parts of the views note (section Compact outline). It fills the views note only once the layout's sign-off run is listed with its DEF md5 in flow/views_doc.py, and stops on any other layout. CI runs the derivative's lock, design and bench items, `make ci-flow OUTLINE=compact` and `make scan-shift OUTLINE=compact` on its placed netlist after release 1.3's steps. From a clean clone of 88b0830 with an empty HOME it passed in 746 s, with the machine shared with other runs.
 
