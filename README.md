@@ -28,7 +28,7 @@ These ran at ac96795 (r58 to r60, about a minute each) and again inside every `m
 
 The survivor of sign-off's mutants (the search's clock gate held open, `u_gate_search.enable` stuck at 1) now has a test: a check bound into the gate's cell, found by its instance name `u_gate_search.u_icg` in the RTL and in every netlist, holds the gated clock stopped while a range bin decodes and between range bins, and running through each search (r64). It runs as an extra bench in all five sign-off configurations, where the mutants item catches the survivor, and on the RTL and every synthesized and final netlist through `make search-gate`; `make search-gate-probe` ties the gate's enable high in copies of the RTL and of a netlist, where every run fails. Sign-off's gate-level runs flatten each netlist without instance names and cannot carry the check, and the extra bench does not count at a release. Seeds 1 to 4 (r62, r63; record [runs/r62_mutant_seeds.rst](runs/r62_mutant_seeds.rst)) drew the same mutants on grade 1g0's base and on the derivative:
 
-| Seed | Caught, all / control, bench of e1e3b96 (r62) | Caught, all / control, release bench (r63) | Survivors after r63 |
+| Seed | Caught, all / control, bench of e1e3b96 (r62) | Caught, all / control, release bench (r63, at 3c438ab) | Survivors after r63 |
 |---|---|---|---|
 | 0 | 29 / 20 (r51) | 30 / 20, 29 / 20 by the main bench alone | 0 (1 with the main bench alone, the gate held open) |
 | 1 | 27 / 18 | 29 / 19 | 2: 104 proved equal; 19 proved to add 2^12 to one squarer, its effect on the offsets argued |
