@@ -855,3 +855,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      - +19.8 and +19.9
      - +0.9 and +1.5 (FF)
      - SIGNOFF PASS on both (29 and 30 checks), FLAT TIMING PASS on both, the DEFs of r30 and r32, make exit 0, 4052 s (``r84_signoff_excerpt.txt``)
+   * - r85 ``.ci/run`` from a clean clone of d35888c, empty HOME, no FLOW_HOME
+     - CI: lock, design, bench, mutants and coverage, the search clock gate check, the flow through placement of three configurations
+     -
+     -
+     -
+     -
+     -
+     - passed, 1118 s, alone on the machine; at 7ea8567 it passed in 1320 s beside two sign-off runs
