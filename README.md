@@ -6,7 +6,7 @@
 
 Release 1.5 changes no layout. It times the block flat in a parent against its Liberty models on the three current layouts, gives the surviving mutant a test, draws four more mutant seeds, and closes the findings of the release 1.4 review (E1 to E6 in the review table). Every layout keeps its final DEF: the md5s of r29 to r32 for release 1.3 and of r51 for the derivative.
 
-**Status: release 1.5 is signed off on all five configurations, with four items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof, the squarer survivor's proof, which covers its sum alone, and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits after 685c2ba change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents.
+**Status: release 1.5 is signed off on all five configurations, with four items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof, and the squarer survivor's proof, which covers its sum alone (the row `mutant-survivors` in signoff/pending), and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits after 685c2ba change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents.
 
 ### The block in a parent, flat and from its models
 
@@ -59,7 +59,7 @@ Every configuration was signed off again on its unchanged DEF with the release's
 | 1g1 ECO 1, `signoff/mimo_dec_1g1_eco.toml` (23eb677a...) | r75 at 685c2ba: PASS, 30 checks; FLAT TIMING PASS | r81 at 630fb96: PASS, 31 checks | r84: PASS, 30 checks; FLAT TIMING PASS; same DEF |
 | derivative, `signoff/mimo_dec_compact.toml` (db2de903...) | r74 at 685c2ba: PASS, 29 checks; FLAT TIMING PASS | r77 at 2af5398: PASS, 30 checks, record 19 of 19 | r82: PASS, 29 checks (lock not applicable outside the project tree); FLAT TIMING PASS; same DEF; 1696 s |
 
-The first `--record` run of the 1g0 ECO layout was killed by the machine's out-of-memory killer during sign-off, while three sign-off runs shared the machine; r76 is the same make run again. Two `--release` runs started beside two others were stopped the same way within four minutes and were run again with at most one other run beside them (r80, r81). The clean-clone runs' lock item is not applicable, since a clone has no locked copy beside it. Flat timing in the base layouts' parents, from the same runs: setup +35.75 and +16.98 ps at SS, hold +7.71 and +9.01 ps at FF, at 1g0 and 1g1. Excerpts are in runs/ (`r72_signoff_excerpt.txt` to `r84_signoff_excerpt.txt`).
+The first `--record` run of the 1g0 ECO layout was killed by the machine's out-of-memory killer during sign-off, while three sign-off runs shared the machine; r76 is the same make run again. Two `--release` runs started beside two others were stopped the same way within four minutes and were run again with at most one other run beside them (r80, r81). The clean-clone runs' lock item is not applicable, since a clone has no locked copy beside it. The target table of section Release 1.4 holds for the derivative's r74 at 685c2ba as it stands for r51, since no recorded figure moved, except two bench figures: branches are covered 99.5% (was 99.0%), and mutants are caught 100% with the search clock gate check's extra bench, 96.7% (100% in control) by the main bench alone, which is what the release bar counts. The other layouts' figures in section Release 1.3 and 1.2 figures hold in the same way for r72, r73, r75 and r76, with branches at 99.5%. Flat timing in the base layouts' parents, from the same runs: setup +35.75 and +16.98 ps at SS, hold +7.71 and +9.01 ps at FF, at 1g0 and 1g1. Excerpts are in runs/ (`r72_signoff_excerpt.txt` to `r84_signoff_excerpt.txt`).
 
 CI ([.ci/run](.ci/run)) now runs the search clock gate check on the RTL after the bench items and on each placed netlist after its scan shift, with its probe. From a clean clone of 7ea8567 with an empty HOME and no FLOW_HOME it passed in 1320 s (22 min), while two sign-off runs shared the machine, so over the 20 minutes aimed at. From a clean clone of d35888c, the release's record commit, with an empty HOME and no FLOW_HOME, it passed in 1118 s (18 min 38 s) with no other run on the machine (r85); the later commits change only the README.
 
