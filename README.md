@@ -6,7 +6,7 @@
 
 Release 1.5 changes no layout. It times the block flat in a parent against its Liberty models on the three current layouts, gives the surviving mutant a test, draws four more mutant seeds, and closes the findings of the release 1.4 review (E1 to E6 in the review table). Every layout keeps its final DEF: the md5s of r29 to r32 for release 1.3 and of r51 for the derivative.
 
-**Status: release 1.5 is signed off on all five configurations, with four items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof, and the squarer survivor's proof, which covers its sum alone (the row `mutant-survivors` in signoff/pending), and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits after 685c2ba change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents.
+**Status: release 1.5 is signed off on all five configurations, with three items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof, with the squarer survivor's proof covering its sum alone (the row `mutant-survivors` in signoff/pending), and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits after 685c2ba change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents.
 
 ### The block in a parent, flat and from its models
 
