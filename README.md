@@ -61,7 +61,7 @@ Every configuration was signed off again on its unchanged DEF with the release's
 
 The first `--record` run of the 1g0 ECO layout was killed by the machine's out-of-memory killer during sign-off, while three sign-off runs shared the machine; r76 is the same make run again. Two `--release` runs started beside two others were stopped the same way within four minutes and were run again with at most one other run beside them (r80, r81). The clean-clone runs' lock item is not applicable, since a clone has no locked copy beside it. The target table of section Release 1.4 holds for the derivative's r74 at 685c2ba as it stands for r51, since no recorded figure moved, except two bench figures: branches are covered 99.5% (was 99.0%), and mutants are caught 100% with the search clock gate check's extra bench, 96.7% (100% in control) by the main bench alone, which is what the release bar counts. The other layouts' figures in section Release 1.3 and 1.2 figures hold in the same way for r72, r73, r75 and r76, with branches at 99.5%. Flat timing in the base layouts' parents, from the same runs: setup +35.75 and +16.98 ps at SS, hold +7.71 and +9.01 ps at FF, at 1g0 and 1g1. Excerpts are in runs/ (`r72_signoff_excerpt.txt` to `r84_signoff_excerpt.txt`).
 
-CI ([.ci/run](.ci/run)) now runs the search clock gate check on the RTL after the bench items and on each placed netlist after its scan shift, with its probe. From a clean clone of 7ea8567 with an empty HOME and no FLOW_HOME it passed in 1320 s (22 min), while two sign-off runs shared the machine, so over the 20 minutes aimed at. From a clean clone of d35888c, the release's record commit, with an empty HOME and no FLOW_HOME, it passed in 1118 s (18 min 38 s) with no other run on the machine (r85); the later commits change only the README.
+CI ([.ci/run](.ci/run)) now runs the search clock gate check on the RTL after the bench items and on each placed netlist after its scan shift, with its probe. From a clean clone of 7ea8567 with an empty HOME and no FLOW_HOME it passed in 1320 s (22 min), while two sign-off runs shared the machine, so over the 20 minutes aimed at. From a clean clone of d35888c, the release's record commit, with an empty HOME and no FLOW_HOME, it passed in 1118 s (18 min 38 s) with no other run on the machine (r85), and from a clean clone of f239653, with the row `mutant-survivors` in signoff/pending, in 1090 s; the later commit changes only the README.
 
 ## Release 1.4
 
