@@ -49,7 +49,7 @@ Ports
    * - ``m_axis_tuser``
      - out
      - 16
-     - Transceiver t's offset in bits [4t+3:4t], for the frame that the beat belongs to.
+     - Transceiver t's offset in bits [4t+3:4t], for the frame that the beat belongs to. While ``m_axis_tvalid`` is low it shows the current frame's offsets one cycle late, 0 after a core reset.
    * - ``m_axis_tvalid``, ``m_axis_tlast``
      - out
      - 1
@@ -208,7 +208,7 @@ Frames and throughput
 
 A frame is FRAME_LAST + 1 range bins, counted at the egress side. The first range bin written after a core reset is range bin 0 of a frame.
 
-Each frame uses one configuration from its first beat to its last. The block takes the latest configuration that has reached the core (see Configuration latency) at the start of each frame, after the previous frame's last beat has entered the egress register and before the search. A ring write made during a frame therefore applies from a later frame start, never within a frame.
+Each frame uses one configuration from its first beat to its last. The block takes the latest configuration that has reached the core (see Configuration latency) at the start of each frame, once the previous frame's last beat has entered the egress register and the frame's range bin 0 is complete in the cube buffer, and before the search. A ring write made during a frame therefore applies from a later frame start, never within a frame.
 
 With every ingress port valid and ``m_axis_tready`` high, the block accepts one beat on every port and sends one beat in every cycle in steady state, so consecutive range bins within a frame start exactly 512 cycles apart at the egress. A frame with the search enabled takes at most 512 cycles more than 512 cycles for each of its range bins, counted from its first egress beat to the next frame's first egress beat. During the search the ingress keeps accepting range bin 1 and then waits. The first egress beat of a range bin leaves at most 8 cycles after its first cube buffer read, without back-pressure.
 
@@ -231,7 +231,7 @@ Handshake outputs in each state
      - 0
      - as usual
    * - Normal operation
-     - 1 unless the buffer is full
+     - 1 unless the port's four-beat buffer is full
      - 1 while a beat waits
      - as usual
    * - Error stop (after a ``tlast`` error)
@@ -242,6 +242,8 @@ Handshake outputs in each state
      - unaffected
      - unaffected
      - 0
+
+The join takes one beat from all four port buffers at once, so a port runs at most four beats ahead of the slowest.
 
 Resets
 ------
@@ -257,7 +259,9 @@ Both resets may be asserted together; the block then starts as after power-up. A
 ``tlast`` errors
 ----------------
 
-The block counts the joined beats of a range bin from 0 to 511. When a port's ``tlast`` is 1 on a beat other than 511, or 0 on beat 511, the block sets that port's bit in STATUS and enters the error stop: it reads no further vector from the cube buffer, so at most the 8 beats already in its pipeline still leave on the egress, then ``m_axis_tvalid`` stays low. Every ingress port accepts and discards beats from then on, so the Doppler engine never stalls. Only a core reset ends the error stop; it also clears STATUS. Several ports may be flagged if their errors fall on the same beat.
+The block counts the joined beats of a range bin from 0 to 511. A beat is checked when the join takes it from the four port buffers, two ``clk`` edges after its transfer at the earliest, or later while another port's beat of the same index or a free cube half is awaited. When a port's ``tlast`` is 1 on a beat other than 511, or 0 on beat 511, the block sets that port's bit in STATUS at that edge and enters the error stop: it reads no further vector from the cube buffer, so at most the 8 beats already in its pipeline still leave on the egress after that edge, and at most 9 after the transfer of a beat that is taken at once; then ``m_axis_tvalid`` stays low. Every ingress port accepts and discards beats from then on, so the Doppler engine never stalls. Only a core reset ends the error stop; it also clears STATUS.
+
+Only the ports wrong on the first erroneous joined beat are flagged, several if their errors fall on that beat. Later beats, also those waiting in the port buffers, are discarded unchecked.
 
 Register ring
 -------------
@@ -325,7 +329,7 @@ Every frame that arrives with ``ring_in_valid`` high at a rising ``ring_clk`` ed
 Configuration latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core holds a copy of CONTROL, FRAME_LAST and OFFSETS, which a request and acknowledge handshake refreshes continuously. A value written on the ring reaches the copy at most 200 ``clk`` cycles after the write frame's ``ring_clk`` edge. STATUS and FRAME_OFFSETS on the ring side are copies of the core's values, likewise at most 200 ``clk`` cycles old while the core is out of reset, and both read 0 after a ring reset until the first copy returns. During a core reset, and for up to 200 ``clk`` cycles after it, they still show the values from before the reset.
+The core holds a copy of CONTROL, FRAME_LAST and OFFSETS, which a request and acknowledge handshake refreshes continuously. CONTROL, FRAME_LAST and OFFSETS are copied together, as they stood at one ``ring_clk`` edge. A value written on the ring reaches the copy at most 200 ``clk`` cycles after the write frame's ``ring_clk`` edge. STATUS and FRAME_OFFSETS on the ring side are copies of the core's values, likewise at most 200 ``clk`` cycles old while the core is out of reset, and both read 0 after a ring reset until the first copy returns. Between ring resets, a later read never returns an older value than an earlier one. During a core reset, and for up to 200 ``clk`` cycles after it, they still show the values from before the reset.
 
 The limit of 200 ``clk`` cycles holds at both grades with the ring clock at 100 MHz. We work it out from the handshake, with C the core period and R the ring period. Every exchange sends four changes across the clock boundary: request up, acknowledge up, request down and acknowledge down. A change reaches the flop that acts on it through a two-stage synchronizer, within three periods of the receiving clock, or four when the first stage goes metastable and settles to the old value.
 
@@ -371,13 +375,13 @@ Where requests meet
    * - Ring write and read of one register in one frame
      - A write frame is its own read: the response carries the value after the write. For read-only registers it carries the current value.
    * - Configuration write during a frame
-     - The running frame keeps its configuration to its last beat. The new value applies from the first frame start at least 200 ``clk`` cycles after the write; a frame that starts within those 200 cycles uses either the old or the new value, whole, and which one is not specified.
+     - The running frame keeps its configuration to its last beat. The new value applies from the first frame start at least 200 ``clk`` cycles after the write; a frame that starts within those 200 cycles uses either the old or the new values, whole (see Configuration latency), and which one is not specified.
    * - Search and decode of one half
      - The search reads range bin 0's half first; its decode starts only after the search result is final, so range bin 0 is always decoded with the offsets that its own search found.
    * - Egress stall during a half swap
      - The decoder holds every stage, including the cube buffer read, and resumes without loss. The half being read passes to the ingress only after its last word has been read, so the ingress waits while the stall lasts.
    * - ``tlast`` errors on several ports on one beat
-     - Every such port's STATUS bit is set.
+     - Every such port's STATUS bit is set (see ``tlast`` errors).
    * - Core reset and ring reset together
      - As after power-up.
    * - Ring frame during a ring reset

@@ -237,7 +237,7 @@ So an SRAM read reaches the egress in 6 cycles, against the 8 allowed, which lea
 Frame start
 -----------
 
-Frame start is defined at the decoder. The sequencer issues no read of a new frame's range bin 0 until the previous frame's last vector has entered the egress register; it then takes the latest complete configuration copy, runs the search if it is enabled, and decodes range bin 0 with the offsets found. Every beat of a frame therefore uses one shift, one frame length and one set of offsets, even with frames back to back and the configuration written in mid-frame. The drain costs 8 cycles a frame (Search schedule), inside the search's budget.
+Frame start is defined at the decoder. The sequencer issues no read of a new frame's range bin 0 until the previous frame's last vector has entered the egress register and the frame's range bin 0 is complete in the cube buffer; it then takes the latest complete configuration copy, runs the search if it is enabled, and decodes range bin 0 with the offsets found. Every beat of a frame therefore uses one shift, one frame length and one set of offsets, even with frames back to back and the configuration written in mid-frame. The drain costs 8 cycles a frame (Search schedule), inside the search's budget.
 
 Clocks, resets and modes
 ------------------------
