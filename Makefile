@@ -68,6 +68,17 @@ include eco/eco1/eco1.mk
 .PHONY: test
 test: model-test cases bench xprop-rtl latency sram-model
 
+# probe: the tlast run with its drain limit one beat under the 9 that
+# Interface of mimo_dec, section tlast errors, allows after the transfer
+BENCH_DRAIN_PROBE_LOG := $(BENCH_DIR)/drain_probe.log
+
+.PHONY: bench-drain-probe
+bench-drain-probe: $(BENCH_BINARY)
+	! $(BENCH_BINARY) +test=tlast +drain_beats=8 $(BENCH_PERIOD) > $(BENCH_DRAIN_PROBE_LOG) 2>&1
+	@grep -q "^BENCH FAIL: 9 egress beats after the tlast error's transfer, limit 8 " $(BENCH_DRAIN_PROBE_LOG) || \
+	  { cat $(BENCH_DRAIN_PROBE_LOG); echo "probe: the tlast run did not fail on a drain limit of 8 beats"; exit 1; }
+	@echo "probe caught: $$(grep -m 1 '^BENCH FAIL' $(BENCH_DRAIN_PROBE_LOG))"
+
 # configuration and status latency across the clock crossing, at both
 # grades' core periods, against the bounds derived in Interface of mimo_dec,
 # section Configuration latency: ring to core 12 C + 9 R, core to ring

@@ -190,7 +190,7 @@ The testbench takes the case name from ``+test=NAME`` and reads the three files 
 
 On every egress transfer it compares ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` with the expected line of every frame record that is still possible. A record is possible if its configuration had been written before the frame's first beat was offered and had not been replaced by a later write that reached the core (200 ``clk`` cycles) before the frame could start. Records that differ drop out at the first beat where they differ, and the run fails when none is left. Its message names the segment, frame, range bin, beat, RX and Doppler bin, and shows up to three TX fields that differ. The comparison is four-state, so an unknown or floating bit fails as well. A run ends with ``BENCH PASS`` once every expected egress beat has been checked and the run's own checks have passed.
 
-The runs also hold the ports to rules that need no vectors. While a beat waits, the egress keeps it unchanged, and the core_reset run lowers the reset pin while a beat waits, so that a reset taken before the synchronizer's two edges breaks this rule. While no beat is offered, ``m_axis_tuser`` shows the core's frame offsets one cycle late (Interface of mimo_dec, section Ports), so each value it shows between two beats must be the ``tuser`` of the beat before, 0 if a core reset came between, or of the beat after. After a core reset, ``tready`` rises within the configuration copy's bounds, and after a ``tlast`` error the egress stops within 16 beats while every port takes beats.
+The runs also hold the ports to rules that need no vectors. While a beat waits, the egress keeps it unchanged, and the core_reset run lowers the reset pin while a beat waits, so that a reset taken before the synchronizer's two edges breaks this rule. While no beat is offered, ``m_axis_tuser`` shows the core's frame offsets one cycle late (Interface of mimo_dec, section Ports), so each value it shows between two beats must be the ``tuser`` of the beat before, 0 if a core reset came between, or of the beat after. After a core reset, ``tready`` rises within the configuration copy's bounds. After a ``tlast`` error at most 9 egress beats leave from the edge at which the last of the four ports transferred the erroneous beat, the bound that Interface of mimo_dec, section ``tlast`` errors, gives for a beat taken at once, as the tlast run's are; then the egress stops while every port takes beats.
 
 ``make bench`` runs all 11 cases in Verilator, and ``make bench-4state`` runs them in the four-state simulator.
 

@@ -18,8 +18,12 @@ module mimo_dec_tb;
   localparam real RingPeriod = 10.0;
   localparam real WatchdogNs = 100000.0;
 
-  // The error stop lets at most 8 beats leave after the tlast check, and the
-  // drain limit adds the input register, skid FIFO and join ahead of that check.
+  // The join checks a beat two edges after the last of the four ports has
+  // transferred it, when a cube half is free, and the error stop lets at most
+  // 8 beats leave after that check, 9 after that transfer (Interface of
+  // mimo_dec, section tlast errors). The tlast run's erroneous beats meet a
+  // free half, so the drain is counted from that transfer; +drain_beats=N
+  // sets another limit.
   // After a core reset the copy takes the core's request flop, the load and the
   // tready flop, so tready cannot be seen high before the third cycle, nor
   // later than two cycles after the copy's 200-cycle limit. That limit holds
@@ -27,7 +31,7 @@ module mimo_dec_tb;
   localparam int ConfigReachCycles = 200;
   localparam int ConfigWaitMinCycles = 3;
   localparam int ConfigWaitMaxCycles = ConfigReachCycles + 2;
-  localparam int DrainBeats = 16;
+  localparam int DrainBeats = 9;
   localparam int StartMarginCycles = 16;
 
   // The slow port idles 1 to SlowGapMax cycles after each beat. A port counts
@@ -514,8 +518,9 @@ module mimo_dec_tb;
         fail("m_axis_tdata, tuser or tlast changed while a beat waited");
     end
 
-    // Without a beat, m_axis_tuser follows FRAME_OFFSETS, so it must show
-    // the offsets of the beats before it or of the beats after it.
+    // Without a beat, m_axis_tuser shows the core's frame offsets one cycle
+    // late, so it must show the offsets of the beats before it (0 after a
+    // core reset) or of the beats after it.
     if (core_seen && !core_reset_prev && core_free_edges >= 1 && m_tvalid === 1'b0) begin
       bit known;
       known = 0;
@@ -575,10 +580,11 @@ module mimo_dec_tb;
           if (in_error_beat < 0) begin
             in_error_beat = in_next[t];
             in_error_time = $realtime;
-            in_error_out_beats = out_beats_total;
           end
           if (in_next[t] == in_error_beat) in_error_ports[t] = 1'b1;
         end
+        // the last of the four ports to transfer the erroneous beat
+        if (in_next[t] == in_error_beat) in_error_out_beats = out_beats_total;
         in_next[t]++;
       end
     end
@@ -1092,6 +1098,7 @@ module mimo_dec_tb;
     for (int segment = 0; segment < 4; segment++) begin
       int cycles = 0;
       int drained;
+      int drain_limit = DrainBeats;
       logic [31:0] status;
       if (segment == 0) start_segment(0);
       else core_reset(8, segment);
@@ -1108,10 +1115,12 @@ module mimo_dec_tb;
         if (++cycles > 5000) fail("error stop: the ports did not take every beat");
       end
       repeat (300) @(posedge clk);
+      void'($value$plusargs("drain_beats=%d", drain_limit));
       drained = out_beats_total - in_error_out_beats;
-      $display("segment %0d: tlast error on beat %0d of ports %b; %0d egress beats after it", segment,
-               in_error_beat, in_error_ports, drained);
-      if (drained > DrainBeats) fail($sformatf("%0d egress beats after the tlast error", drained));
+      $display("segment %0d: tlast error on beat %0d of ports %b; %0d egress beats after its transfer on every port",
+               segment, in_error_beat, in_error_ports, drained);
+      if (drained > drain_limit)
+        fail($sformatf("%0d egress beats after the tlast error's transfer, limit %0d", drained, drain_limit));
       ring_read(AddrStatus, status);
       if (status !== {28'h0, in_error_ports})
         fail($sformatf("STATUS %h after the tlast error on ports %b", status, in_error_ports));
