@@ -117,11 +117,33 @@ config-latency-probe: config-latency-build
 	  { cat $(CONFIG_LATENCY_DIR)/probe.log; echo "probe: the latency bench did not fail on a bound of 50 ns"; exit 1; }
 	@echo "probe caught: $$(grep -m 1 -o 'config: .* over the bound of 50.0 ns' $(CONFIG_LATENCY_DIR)/probe.log)"
 
+# the crossing's hold words against the clock edges that load them, by
+# tests/cdc_hold/cdc_hold_check.sv bound into mdec_config_cdc: the crossing
+# bench under random short core resets and the testbench's runs, both on the
+# RTL at both grades' core periods; the probe, in which seed 4's mutants 17
+# and 103 and a planted configuration-side change must each fail; and the
+# least times of the crossing's survivors, for the record
+CDC_HOLD_DIR := $(BUILD)/cdc_hold
+CDC_HOLD = python3 tests/cdc_hold/cdc_hold.py --out $(CDC_HOLD_DIR) --periods $(CONFIG_LATENCY_PERIODS) --jobs $(BENCH_JOBS)
+
+.PHONY: cdc-hold cdc-hold-probe cdc-hold-survivors
+
+cdc-hold:
+	@status=0; $(CDC_HOLD) crossing || status=1; $(CDC_HOLD) bench || status=1; exit $$status
+
+cdc-hold-probe:
+	$(CDC_HOLD) probe
+
+cdc-hold-survivors:
+	$(CDC_HOLD) survivors
+
 # survivors of mutant seeds 1 to 4 against the design in the open proof
 # tools, and the probe, in which each miter must fail on a change that reaches
 # its outputs. A survivor whose proof fails or ends undecided fails the target.
 MUTANT_PROOFS_DIR := $(BUILD)/mutant_proofs
-MUTANT_PROOF_SURVIVORS := seed1_19 seed1_104 seed2_7 seed3_99 seed2_19 seed4_18 seed2_95 seed3_94 seed3_16 seed4_17 seed4_103
+# Seed 4's mutants 17 and 103 are caught by make cdc-hold-probe and are not
+# listed here.
+MUTANT_PROOF_SURVIVORS := seed1_19 seed1_104 seed2_7 seed3_99 seed2_19 seed4_18 seed2_95 seed3_94 seed3_16
 MUTANT_PROOF_PROBES := seed1_19_bit12 seed3_97 seed1_91
 MUTANT_PROOF_TIMEOUT ?= 900
 
