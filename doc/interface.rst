@@ -329,7 +329,7 @@ Every frame that arrives with ``ring_in_valid`` high at a rising ``ring_clk`` ed
 Configuration latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core holds a copy of CONTROL, FRAME_LAST and OFFSETS, which a request and acknowledge handshake refreshes continuously. CONTROL, FRAME_LAST and OFFSETS are copied together, as they stood at one ``ring_clk`` edge. A value written on the ring reaches the copy at most 200 ``clk`` cycles after the write frame's ``ring_clk`` edge. STATUS and FRAME_OFFSETS on the ring side are copies of the core's values, likewise at most 200 ``clk`` cycles old while the core is out of reset, and both read 0 after a ring reset until the first copy returns. Between ring resets, a later read never returns an older value than an earlier one. During a core reset, and for up to 200 ``clk`` cycles after it, they still show the values from before the reset.
+The core holds a copy of CONTROL, FRAME_LAST and OFFSETS, which a request and acknowledge handshake refreshes continuously. The three are copied together, as they stood at one ``ring_clk`` edge. A value written on the ring reaches the copy at most 200 ``clk`` cycles after the write frame's ``ring_clk`` edge. STATUS and FRAME_OFFSETS on the ring side are copies of the core's values, likewise at most 200 ``clk`` cycles old while the core is out of reset, and both read 0 after a ring reset until the first copy returns. Between ring resets, a later read never returns an older value than an earlier one. During a core reset, and for up to 200 ``clk`` cycles after it, they still show the values from before the reset.
 
 The limit of 200 ``clk`` cycles holds at both grades with the ring clock at 100 MHz. We work it out from the handshake, with C the core period and R the ring period. Every exchange sends four changes across the clock boundary: request up, acknowledge up, request down and acknowledge down. A change reaches the flop that acts on it through a two-stage synchronizer, within three periods of the receiving clock, or four when the first stage goes metastable and settles to the old value.
 

@@ -1,12 +1,21 @@
 # mimo_dec
 
-`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. Release 1.4 adds a derivative with ECO 1's function in a compact outline of 44,945 um2 at grade 1g0 (section Release 1.4). Release 1.5 times the block flat in a parent against its models and changes no layout (section Release 1.5). The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+`mimo_dec` is the MIMO decoder of an imaging radar processor: it buffers one range bin of four cascaded transceivers' Doppler output in a ping-pong cube buffer of eight 256x256 SRAMs, finds each transceiver's code offset once a frame, and decodes the 16-chirp Walsh-Hadamard code into one 512-bit vector of 16 TX samples per RX and Doppler bin. It is built flat on ASAP7 at SS (0.63 V, 100 C) in two speed grades with one RTL, one flow, the same pins and the same frozen outline: grade 1g0 at 1.0 GHz and grade 1g1 at 1.1 GHz, about 50,000 cells planned. Release 1.4 adds a derivative with ECO 1's function in a compact outline of 44,945 um2 at grade 1g0 (section Release 1.4). Release 1.5 times the block flat in a parent against its models and changes no layout (section Release 1.5); since then the interface page states its rules more fully and two checks were tightened (section After release 1.5). The specification, interface, integration notes, hand-off views note, model vectors page and review table are in [doc/](doc/).
+
+## After release 1.5
+
+The commits after release 1.5 change documents and checks, and no RTL, constraint or layout.
+
+- The interface page now says when a `tlast` beat is checked (when the join takes it from the four port buffers, two `clk` edges after its transfer at the earliest) and what the 8 drained beats count from (that edge; 9 from the transfer of a beat taken at once), that only the ports wrong on the first erroneous joined beat are flagged, that a frame start also waits for range bin 0 to be complete in the cube buffer, that each port has a four-beat buffer and runs at most four beats ahead of the slowest, what `m_axis_tuser` shows while `m_axis_tvalid` is low (the current frame's offsets one cycle late, 0 after a core reset), that CONTROL, FRAME_LAST and OFFSETS are copied together, and that a later STATUS or FRAME_OFFSETS read is never older than an earlier one between ring resets. The integration notes, the specification's Frame start and the model vectors page agree with it.
+- The testbench's drain limit after a `tlast` error is 9 egress beats from the edge at which the last of the four ports transferred the erroneous beat, as the interface gives for a beat taken at once; it was 16 from the erroneous port's own transfer. The tlast run drains 9 beats in three segments and 0 in the fourth, and `make bench-drain-probe` fails it with a limit of 8 (r86).
+- A check bound into the configuration and status crossing (`tests/cdc_hold/cdc_hold_check.sv`) fails when a hold word changes within one period of the loading clock before an edge that loads it, the rule of the specification's section Clocks, resets and modes. `make cdc-hold` runs it in a bench of the crossing alone under random short core and ring resets (12,000 status loads at each grade's core period; least 20.004 ns before a status load against 10 ns, 1.819 ns before a configuration load against 0.909 ns) and in the testbench's eleven runs at both periods. `make cdc-hold-probe` shows it catching seed 4's mutants 17 and 103 and a planted configuration-side fault; `make cdc-hold-survivors` shows that the three status-crossing survivors left keep the rule (r87). Record: [runs/r86_drain_and_crossing_hold.rst](runs/r86_drain_and_crossing_hold.rst).
+- `make mutant-proofs` lists the nine survivors that have no test: six are proved and three, in the status crossing, fail with traces as before (r88).
 
 ## Release 1.5
 
 Release 1.5 changes no layout. It times the block flat in a parent against its Liberty models on the three current layouts, gives the surviving mutant a test, draws four more mutant seeds, and closes the findings of the release 1.4 review (E1 to E6 in the review table). Every layout keeps its final DEF: the md5s of r29 to r32 for release 1.3 and of r51 for the derivative.
 
-**Status: release 1.5 is signed off on all five configurations, with three items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof, with the squarer survivor's proof covering its sum alone (the row `mutant-survivors` in signoff/pending), and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits after 685c2ba change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents.
+**Status: release 1.5 is signed off on all five configurations, with three items open.** Each configuration passed its whole sign-off with `--record` on its unchanged DEF (r72 to r76) and its release bar with `--release` (r77 to r81), and `make signoff OUTLINE=compact`, `make signoff` and `make signoff GRADE=1g1` from one clean clone of 685c2ba with an empty HOME passed with the DEF md5s above and `make flat-timing` passing inside each (r82 to r84). The block timed flat in a parent reads every model within the 2 ps bound and hold of at least +7.22 ps everywhere (r58 to r60). Open, and listed under Known weaknesses: review finding E3 with D6 (73.5% of the derivative's DRC windows drawn in 30 draws, against 95%; the row `review-D6` in signoff/pending), five survivors of mutant seeds 1 to 4 in the status crossing with neither a test nor a proof (three since r87, section After release 1.5), with the squarer survivor's proof covering its sum alone (the row `mutant-survivors` in signoff/pending), and the search clock gate check, which the release bar does not count. The figures come from the runs named in each table, at 685c2ba unless another commit is named; the commits from 685c2ba to 4a212f8 change no layout, bench or sign-off configuration; they add the survivor proofs, the DRC draws' union, the open row's new figure, run records and documents. Later commits change the bench (section After release 1.5).
 
 ### The block in a parent, flat and from its models
 
@@ -34,9 +43,9 @@ The survivor of sign-off's mutants (the search's clock gate held open, `u_gate_s
 | 1 | 27 / 18 | 29 / 19 | 2: 104 proved equal; 19 proved to add 2^12 to one squarer, its effect on the offsets argued |
 | 2 | 27 / 19 | 28 / 19 | 3: 7 and 95 proved equal; 19 open |
 | 3 | 26 / 18 | 29 / 18 | 3: 94 and 99 proved equal; 16 open |
-| 4 | 25 / 19, under the bar of 26 | 28 / 19 | 3: 17, 18 and 103 open |
+| 4 | 25 / 19, under the bar of 26 | 28 / 19 | 3: 18 open; 17 and 103 caught by `make cdc-hold-probe` (r87), outside sign-off |
 
-Of the 21 survivors of seeds 1 to 4 with the old bench, ten are caught by new tests (r63). Of the other eleven, five are proved equal to the design in module miters with an open property checker, since the project's equivalence checker pairs registers and cannot follow these; one is proved to add exactly 2^12 to every result of one squarer, and that this leaves the offsets found unchanged is argued; five in the status crossing stay open. Each of those five changes only when a status value reaches the ring, a latency that the specification bounds only from above, so no bench check separates them (r71, [runs/r71_survivor_proofs.rst](runs/r71_survivor_proofs.rst); `make mutant-proofs` fails while they stay open). Coverage stays at 100% of lines, and branches rise to 196 of 197 on the base and 198 of 199 on the derivative (99.5%); the branch not hit is the scan arm of the reset synchronizer, since sign-off holds `scan_mode` at 0 in every functional run (r65).
+Of the 21 survivors of seeds 1 to 4 with the old bench, ten are caught by new tests (r63). Of the other eleven, five are proved equal to the design in module miters with an open property checker, since the project's equivalence checker pairs registers and cannot follow these; one is proved to add exactly 2^12 to every result of one squarer, and that this leaves the offsets found unchanged is argued; five in the status crossing had neither (r71, [runs/r71_survivor_proofs.rst](runs/r71_survivor_proofs.rst)). Two of those five, seed 4's numbers 17 and 103, let a status hold word change within a ring period of a load, and the crossing's hold word check catches them (r87); it runs on the RTL through `make cdc-hold-probe`, and not in sign-off, whose mutants item builds the benches on a flat netlist without the crossing's module. The other three (seed 2 number 19, seed 4 number 18, which make one change, and seed 3 number 16) change only when a status value reaches the ring, a latency that the specification bounds only from above, so no check separates them; `make mutant-proofs` fails while they stay open. Coverage stays at 100% of lines, and branches rise to 196 of 197 on the base and 198 of 199 on the derivative (99.5%); the branch not hit is the scan arm of the reset synchronizer, since sign-off holds `scan_mode` at 0 in every functional run (r65).
 
 ### Findings of the release 1.4 review
 
@@ -290,7 +299,8 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
 - The ECO's route stage holds the clock nets' double spacing by keep-outs; the router's own DRC and sign-off's routing item hold rule nets to the LEF's spacing only (record r27).
 - The scan path around the patch is kept by a walk through buffers and inverters from bit 0's output; two first layouts of ECO 1 got it wrong, and the chain tracers and sign-off's equiv, rtl and gate simulation caught them (record of ECO 1).
-- The main bench still lets one mutant of the default draw survive, the search's clock gate held open: it shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, and the main bench may not reach inside the design. The search clock gate check catches it (r64), but as an extra bench, which sign-off's release bar does not count, and not in sign-off's gate-level runs, whose flat netlists keep no instance names; `make search-gate` runs it on the netlists instead. Of the survivors of mutant seeds 1 to 4, five in the status crossing have neither a test nor a proof, and the squarer survivor's proof covers its sum alone (r71).
+- The main bench still lets one mutant of the default draw survive, the search's clock gate held open: it shows at a port only when a `tlast` error stop falls within the 9 edges between the search's last read and its last compare, and the main bench may not reach inside the design. The search clock gate check catches it (r64), but as an extra bench, which sign-off's release bar does not count, and not in sign-off's gate-level runs, whose flat netlists keep no instance names; `make search-gate` runs it on the netlists instead. Of the survivors of mutant seeds 1 to 4, three in the status crossing have neither a test nor a proof, and the squarer survivor's proof covers its sum alone (r71, r88). Two others are caught by the crossing's hold word check (r87), which runs on the RTL only, outside sign-off: a bind into the crossing's module finds nothing in sign-off's flat netlists and Verilator skips it without a message. The check's simulation has no delays or metastability, and at 1.0 ns its crossing bench meets one phase between the clocks.
+- The testbench's drain limit after a `tlast` error holds beats that the join takes at once, the tlast run's only kind; the 8 beats after the check of a beat that waits for another port or a cube half are not checked (r86).
 - The squarers in gates cost 7% more cells (37,656 against 35,058 synthesized at 1g0) and 0.46 mW of logic power at 1g0 (run r20), the price of the full proof.
 - Grade 1g1 closes with thin margins: in release 1.3 its base keeps +19.8 ps of setup and only +0.9 ps of hold at FF (r30; release 1.2 had +8.4 and +3.9 ps in r22), and 0.91 mW on logic and clock power; the ECO layout reads as listed in section Release 1.3. Its ingress ports keep 259 ps of the period: the route stage trims their hold padding on extracted wires to 5 ps of hold slack, four times the agreement measured between the layout's extraction and sign-off's on the first 1g1 layout (1.32 ps; 1.71 ps against r22).
 - The goals pass with thin margins at 1g0: 16 ps on `clock_latency_ns` and 5 ps on `clock_skew_ns` in release 1.2 (r21), against 17 and 8 ps in release 1.1 (r15); at 1g1 35 and 13 ps (r22). The tree builder's own settings moved the insertion delay by -9 to +50 ps in trials without a pattern that its reports explain (record of r13 to r17, Trials at the tree stage), and the FF-first sessions cost 7 ps of it, because the tree builder balances at the corner read first.
@@ -349,7 +359,11 @@ Every target takes `GRADE=1g1` for the 1.1 GHz grade (build/1g1/); without it, g
     make flat-timing-probe  # a planted optimistic model arc and a planted hold shortfall, each of which must fail
     make search-gate   # the search clock gate check on the RTL and the build's synthesized and final netlists (run r64)
     make search-gate-probe  # the gate's enable tied high in copies of the RTL and a netlist, where every run must fail
-    make mutant-proofs mutant-proofs-probe  # module miters of the survivors of mutant seeds 1 to 4, and their probe (run r71)
+    make mutant-proofs mutant-proofs-probe  # module miters of the survivors of mutant seeds 1 to 4, and their probe (runs r71, r88)
+    make bench-drain-probe  # the tlast run with a drain limit of 8 beats, which must fail (run r86)
+    make cdc-hold      # the crossing's hold word check in the crossing bench and the testbench's runs, at both grades' periods (run r87)
+    make cdc-hold-probe  # seed 4's mutants 17 and 103 and a planted configuration-side fault, each of which must fail
+    make cdc-hold-survivors  # the least times of the three status-crossing survivors, for the record
 
 With `OUTLINE=compact` the targets build and check release 1.4's derivative at grade 1g0, in build/compact/ with signoff/mimo_dec_compact.toml. `make views OUTLINE=compact` writes its views into build/compact/views, and `make views-check OUTLINE=compact` runs their checks again. `make views-doc OUTLINE=compact`, which `make views` runs last, writes the outline, pin and supply strap tables of the integration notes' section Release 1.4 from the final DEF (flow/pin_table.py) and then the derivative's parts of the views note (section Compact outline). It fills the views note only once the layout's sign-off run is listed with its DEF md5 in flow/views_doc.py, and stops on any other layout. CI runs the derivative's lock, design and bench items, `make ci-flow OUTLINE=compact` and `make scan-shift OUTLINE=compact` on its placed netlist after release 1.3's steps. From a clean clone of 88b0830 with an empty HOME it passed in 746 s, with the machine shared with other runs.
 
