@@ -863,3 +863,75 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - passed, 1118 s, alone on the machine; at 7ea8567 it passed in 1320 s beside two sign-off runs
+   * - r86 ``make bench`` and ``make bench-drain-probe`` at dc94ee2
+     - testbench: the tlast drain limit, 9 beats from the last port's transfer
+     -
+     -
+     -
+     -
+     -
+     - all 11 runs pass at 1.0 ns, tlast also at 0.909 ns, drains of 9, 9, 9 and 0 beats; the probe with a limit of 8 fails as it must (``r86_drain_and_crossing_hold.rst``)
+   * - r87 ``make cdc-hold``, ``cdc-hold-probe`` and ``cdc-hold-survivors`` at cc0f22a
+     - the crossing's hold word check, on the RTL
+     -
+     -
+     -
+     -
+     -
+     - crossing bench and the testbench's 22 runs pass (least 20.004 ns before a status load, 1.819 ns before a configuration load); seed 4 numbers 17 and 103 and a planted configuration fault fail at both periods; the three survivors left pass (``r86_drain_and_crossing_hold.rst``)
+   * - r88 ``make mutant-proofs`` at 7bedbe7
+     - module miters of the nine survivors without a test
+     -
+     -
+     -
+     -
+     -
+     - six proved, three traces (seed 2 number 19, seed 4 number 18, seed 3 number 16); the target fails as it must while they stay open
+   * - r89 ``make signoff-level SIGNOFF_ARGS='--record -j 6'`` at 7bedbe7
+     - 1g0 base, layout of r29, rebuilt on this machine with the same DEF
+     - 0.312
+     - 0.040
+     - 26.71
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 29 checks, FLAT TIMING PASS; no recorded figure moved (``r89_signoff_excerpt.txt``)
+   * - r90 the same with ``ECO=eco1``
+     - 1g0 ECO 1, layout of r31, rebuilt with the same DEF
+     - 0.312
+     - 0.040
+     - 26.89
+     - +44.0
+     - +6.9 (FF)
+     - SIGNOFF PASS, 30 checks, FLAT TIMING PASS (``r90_signoff_excerpt.txt``)
+   * - r91 the same with ``GRADE=1g1``
+     - 1g1 base, layout of r30, rebuilt with the same DEF
+     - 0.293
+     - 0.035
+     - 29.39
+     - +19.8
+     - +0.9 (FF)
+     - SIGNOFF PASS, 29 checks, FLAT TIMING PASS (``r91_signoff_excerpt.txt``)
+   * - r92 the same with ``GRADE=1g1 ECO=eco1``
+     - 1g1 ECO 1, layout of r32, rebuilt with the same DEF
+     - 0.293
+     - 0.035
+     - 29.61
+     - +19.9
+     - +1.5 (FF)
+     - SIGNOFF PASS, 30 checks, FLAT TIMING PASS (``r92_signoff_excerpt.txt``)
+   * - r93 the same with ``OUTLINE=compact``
+     - derivative, layout of r51, rebuilt with the same DEF
+     - 0.280
+     - 0.040
+     - 26.26
+     - +34.2
+     - +7.8 (FF)
+     - SIGNOFF PASS, 29 checks, FLAT TIMING PASS (``r93_signoff_excerpt.txt``)
+   * - r94 ``.ci/run`` from a clean clone of 704f110, empty HOME, no FLOW_HOME
+     - CI, with the drain probe and the hold word check and probe
+     -
+     -
+     -
+     -
+     -
+     - passed, 2197 s, beside the sign-off run r92
