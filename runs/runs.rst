@@ -935,3 +935,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - passed, 2197 s, beside the sign-off run r92
+   * - r95 ``.ci/run`` from a clean clone of e099297, empty HOME, no FLOW_HOME
+     - CI, as r94
+     -
+     -
+     -
+     -
+     -
+     - passed, 1853 s, alone on the machine
