@@ -81,7 +81,7 @@ It prints the loads that it judged and the least time before each kind, and ``te
 
 The testbench's eleven runs on the RTL with the check bound (``make cdc-hold``) pass at both periods, with 31 to 249 status loads and as many configuration loads a run; the least times there are 23.486 ns before a status load and 1.841 ns before a configuration load. The same runs on copies of the RTL with one mutant each catch number 103 in six runs at 1.0 ns (workload, core_reset, tlast, config, scale, search) and four at 0.909 ns, and number 17 in none: their core resets are too few to land a capture in the window that the mutant opens. The crossing bench's random resets catch both at both periods.
 
-Sign-off's mutants item builds every bench on a flat netlist of the RTL, in which ``mdec_config_cdc`` is no module, and Verilator builds a bind to a missing module without a message (a two-module file with such a bind built and ran, exit 0, no warning). As an extra bench in sign-off the check would therefore be skipped without a word, so it is not one, and sign-off's mutants item with seed 4 still counts numbers 17 and 103 as survivors.
+Sign-off's mutants item builds every bench on a flat netlist of the RTL, in which ``mdec_config_cdc`` is no module, and Verilator builds a bind to a missing module without a message (a two-module file with such a bind built and ran, exit 0, no warning). As an extra bench in sign-off the check would therefore be skipped without a word, so it is not one, and a run of sign-off's mutants item with seed 4 would still count numbers 17 and 103 as survivors (not run again since r63).
 
 r88: the survivor proofs
 ------------------------
