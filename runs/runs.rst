@@ -943,3 +943,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - passed, 1853 s, alone on the machine
+   * - r96 ``.ci/run`` from a clean clone of b8286a1, empty HOME, no FLOW_HOME
+     - CI, as r94, with the new rows in signoff/pending
+     -
+     -
+     -
+     -
+     -
+     - passed, 1702 s, alone on the machine
