@@ -551,7 +551,7 @@ The block applies CONTROL, FRAME_LAST and OFFSETS at frame starts only, never wi
 ``tlast`` errors
 ~~~~~~~~~~~~~~~~
 
-The block counts the joined beats of a range bin and checks every port's ``tlast`` against beat 511 when the join takes the beat from the four port buffers. On a mismatch it sets that port's bit in STATUS (sticky) and stops. It reads no further vector, so at most the 8 beats already in its pipeline leave on the egress after the edge that checked the beat, and ``m_axis_tvalid`` then stays low. Interface of mimo_dec, section ``tlast`` errors, gives when a beat is checked, the count from its transfer, and which ports are flagged. Every ``tready`` stays high and the ports accept and discard beats, so the Doppler engine never stalls. The range bin on the egress is usually left incomplete, and the angle engine must drop any range bin that ends without its ``tlast``.
+The block counts the joined beats of a range bin and checks every port's ``tlast`` against beat 511 when the join takes the beat from the four port buffers. On a mismatch it sets that port's bit in STATUS (sticky) and stops. It reads no further vector, so at most the 8 beats already in its pipeline leave on the egress after the edge that checked the beat, and ``m_axis_tvalid`` then stays low. Interface of mimo_dec, section ``tlast`` errors, gives when a beat is checked, the count from its transfer, which ports are flagged, and the edge from which every ``tready`` is 1 and the ports accept and discard beats; from then on the Doppler engine is never stalled. The range bin on the egress is usually left incomplete, and the angle engine must drop any range bin that ends without its ``tlast``.
 
 Only a core reset ends the error stop. Software reads STATUS to find the port, asserts ``rst_n`` alone, and lets the Doppler and angle engines restart at range bin 0 of a new frame. The ring registers keep their values through the core reset, so the configuration need not be written again. STATUS is cleared by the reset, but the ring may still read the old value for up to 200 ``clk`` cycles after it.
 

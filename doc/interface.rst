@@ -235,7 +235,7 @@ Handshake outputs in each state
      - 1 while a beat waits
      - as usual
    * - Error stop (after a ``tlast`` error)
-     - 1 (beats are discarded)
+     - 1 from the ``clk`` edge after the one that enters the stop (beats are discarded)
      - 0 once the beats in flight have left
      - as usual
    * - Ring in reset
@@ -259,7 +259,7 @@ Both resets may be asserted together; the block then starts as after power-up. A
 ``tlast`` errors
 ----------------
 
-The block counts the joined beats of a range bin from 0 to 511. A beat is checked when the join takes it from the four port buffers, two ``clk`` edges after its transfer at the earliest, or later while another port's beat of the same index or a free cube half is awaited. When a port's ``tlast`` is 1 on a beat other than 511, or 0 on beat 511, the block sets that port's bit in STATUS at that edge and enters the error stop: it reads no further vector from the cube buffer, so at most the 8 beats already in its pipeline still leave on the egress after that edge, and at most 9 after the transfer of a beat that is taken at once; then ``m_axis_tvalid`` stays low. Every ingress port accepts and discards beats from then on, so the Doppler engine never stalls. Only a core reset ends the error stop; it also clears STATUS.
+The block counts the joined beats of a range bin from 0 to 511. A beat is checked when the join takes it from the four port buffers, two ``clk`` edges after its transfer at the earliest, or later while another port's beat of the same index or a free cube half is awaited. When a port's ``tlast`` is 1 on a beat other than 511, or 0 on beat 511, the block sets that port's bit in STATUS at that edge and enters the error stop: it reads no further vector from the cube buffer, so at most the 8 beats already in its pipeline still leave on the egress after that edge, and at most 9 after the transfer of a beat that is taken at once; then ``m_axis_tvalid`` stays low. From the next ``clk`` edge on, every ``s{t}_axis_tready`` is 1 and the ports accept and discard beats, so the Doppler engine never stalls. Only a core reset ends the error stop; it also clears STATUS.
 
 Only the ports wrong on the first erroneous joined beat are flagged, several if their errors fall on that beat. Later beats, also those waiting in the port buffers, are discarded unchecked.
 
