@@ -6,7 +6,7 @@
 
 The commits after release 1.5 change documents and checks, and no RTL, constraint or layout.
 
-- The interface page now says when a `tlast` beat is checked (when the join takes it from the four port buffers, two `clk` edges after its transfer at the earliest) and what the 8 drained beats count from (that edge; 9 from the transfer of a beat taken at once), that only the ports wrong on the first erroneous joined beat are flagged, that a frame start also waits for range bin 0 to be complete in the cube buffer, that each port has a four-beat buffer and runs at most four beats ahead of the slowest, what `m_axis_tuser` shows while `m_axis_tvalid` is low (the current frame's offsets one cycle late, 0 after a core reset), that CONTROL, FRAME_LAST and OFFSETS are copied together, and that a later STATUS or FRAME_OFFSETS read is never older than an earlier one between ring resets. The integration notes, the specification's Frame start and the model vectors page agree with it.
+- The interface page now says when a `tlast` beat is checked (when the join takes it from the four port buffers, two `clk` edges after its transfer at the earliest) and what the 8 drained beats count from (that edge; 9 from the transfer of a beat taken at once), that only the ports wrong on the first erroneous joined beat are flagged, that a frame start also waits for range bin 0 to be complete in the cube buffer, that each port has a four-beat buffer and runs at most four beats ahead of the slowest, what `m_axis_tuser` shows while `m_axis_tvalid` is low (the current frame's offsets one cycle late, 0 after a core reset), that CONTROL, FRAME_LAST and OFFSETS are copied together, that a later STATUS or FRAME_OFFSETS read is never older than an earlier one between ring resets, and that in a `tlast` error stop every `s{t}_axis_tready` is 1 from the `clk` edge after the check on (it is a register loaded from the stop flag, so a port whose buffer was full refuses beats for one more cycle). The integration notes, the specification's Frame start and the model vectors page agree with it.
 - The testbench's drain limit after a `tlast` error is 9 egress beats from the edge at which the last of the four ports transferred the erroneous beat, as the interface gives for a beat taken at once; it was 16 from the erroneous port's own transfer. The tlast run drains 9 beats in three segments and 0 in the fourth, and `make bench-drain-probe` fails it with a limit of 8 (r86).
 - A check bound into the configuration and status crossing (`tests/cdc_hold/cdc_hold_check.sv`) fails when a hold word changes within one period of the loading clock before an edge that loads it, the rule of the specification's section Clocks, resets and modes. `make cdc-hold` runs it in a bench of the crossing alone under random short core and ring resets (12,000 status loads at each grade's core period; least 20.004 ns before a status load against 10 ns, 1.819 ns before a configuration load against 0.909 ns) and in the testbench's eleven runs at both periods. `make cdc-hold-probe` shows it catching seed 4's mutants 17 and 103 and a planted configuration-side fault; `make cdc-hold-survivors` shows that the three status-crossing survivors left keep the rule (r87). Record: [runs/r86_drain_and_crossing_hold.rst](runs/r86_drain_and_crossing_hold.rst).
 - `make mutant-proofs` lists the nine survivors that have no test: six are proved and three, in the status crossing, fail with traces as before (r88).
