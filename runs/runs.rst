@@ -951,3 +951,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - passed, 1702 s, alone on the machine
+   * - r97 ``.ci/run`` from a clean clone of fc60346, empty HOME, no FLOW_HOME
+     - CI, as r94, after the interface's statement of when every ingress tready rises in a tlast error stop (documents only)
+     -
+     -
+     -
+     -
+     -
+     - passed, 2145 s, alone on the machine
