@@ -296,6 +296,7 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Known weaknesses
 
+- The interface's table Handshake outputs in each state gives `s{t}_axis_tready` in normal operation as "1 unless the port's four-beat buffer is full". By the RTL (`rtl/mdec_ingress.sv`, read, not simulated for this) the register is loaded low once the entries held, the beat being pushed and the beat that the current `tready` may admit reach four, so `tready` can be 0 with one or two entries free. The statement that a port runs at most four beats ahead of the slowest stays true. The row was left as it stands.
 - `make hold-check` on the release 1.3 layouts (r36) reads the layout's 20 worst FF hold endpoints within 3.26 to 4.03 ps of sign-off's, against the bound of 5 ps; release 1.2 read within 1.71 ps. The difference comes from the layout tool's parasitic extraction, which reads the capture clock branch of `u_cube_write.write_a_west[148]` lighter than sign-off's; with sign-off's parasitics the layout's timer agrees within 0.05 ps, and no setting of the layout's extraction closes the gap (r48). The derivative's hold repair margin carries it instead (11 ps), and the bound has about 1 ps to spare. Why the gap grew from release 1.2 was not separated, since release 1.2's layouts were not timed again.
 - `make signoff` at grade 1g1 did not pass in one make from a clean clone: r39's ECO sign-off failed its faults item when fault copies ran out of disk, and passed when run again in the same clone. `make signoff-level` now stops before sign-off when the derived need is not free, but the check has not yet run in a whole `make signoff`. The need leaves out the run's own reports beside the faults and any other run that shares the disk, and the 0.5 GB that each fault writes was measured in two faults runs on the base layouts, where the two faults in the views did not run because those builds had no views, and the ECO's own two faults were not among them. The copy rule and /var/tmp are the sign-off command's, as its help and those runs show, so a new version of the command can change the need.
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
