@@ -231,7 +231,7 @@ Handshake outputs in each state
      - 0
      - as usual
    * - Normal operation
-     - 1 unless the port's four-beat buffer is full
+     - 1 when, at the start of the cycle before, the port held at most two beats that the join had not taken (one transferred at that edge included); otherwise it may be 0
      - 1 while a beat waits
      - as usual
    * - Error stop (after a ``tlast`` error)

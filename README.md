@@ -6,7 +6,7 @@
 
 The commits after release 1.5 change documents and checks, and no RTL, constraint or layout.
 
-- The interface page now says when a `tlast` beat is checked (when the join takes it from the four port buffers, two `clk` edges after its transfer at the earliest) and what the 8 drained beats count from (that edge; 9 from the transfer of a beat taken at once), that only the ports wrong on the first erroneous joined beat are flagged, that a frame start also waits for range bin 0 to be complete in the cube buffer, that each port has a four-beat buffer and runs at most four beats ahead of the slowest, what `m_axis_tuser` shows while `m_axis_tvalid` is low (the current frame's offsets one cycle late, 0 after a core reset), that CONTROL, FRAME_LAST and OFFSETS are copied together, that a later STATUS or FRAME_OFFSETS read is never older than an earlier one between ring resets, and that in a `tlast` error stop every `s{t}_axis_tready` is 1 from the `clk` edge after the check on (it is a register loaded from the stop flag, so a port whose buffer was full refuses beats for one more cycle). The integration notes, the specification's Frame start and the model vectors page agree with it.
+- The interface page now says when a `tlast` beat is checked (when the join takes it from the four port buffers, two `clk` edges after its transfer at the earliest) and what the 8 drained beats count from (that edge; 9 from the transfer of a beat taken at once), that only the ports wrong on the first erroneous joined beat are flagged, that a frame start also waits for range bin 0 to be complete in the cube buffer, that each port has a four-beat buffer and runs at most four beats ahead of the slowest, what `m_axis_tuser` shows while `m_axis_tvalid` is low (the current frame's offsets one cycle late, 0 after a core reset), that CONTROL, FRAME_LAST and OFFSETS are copied together, that a later STATUS or FRAME_OFFSETS read is never older than an earlier one between ring resets, and that in a `tlast` error stop every `s{t}_axis_tready` is 1 from the `clk` edge after the check on (it is a register loaded from the stop flag, so a port whose buffer was full refuses beats for one more cycle), and from how many beats held in a port an ingress `tready` may be 0 in normal operation. The integration notes, the specification's Frame start and the model vectors page agree with it.
 - The testbench's drain limit after a `tlast` error is 9 egress beats from the edge at which the last of the four ports transferred the erroneous beat, as the interface gives for a beat taken at once; it was 16 from the erroneous port's own transfer. The tlast run drains 9 beats in three segments and 0 in the fourth, and `make bench-drain-probe` fails it with a limit of 8 (r86).
 - A check bound into the configuration and status crossing (`tests/cdc_hold/cdc_hold_check.sv`) fails when a hold word changes within one period of the loading clock before an edge that loads it, the rule of the specification's section Clocks, resets and modes. `make cdc-hold` runs it in a bench of the crossing alone under random short core and ring resets (12,000 status loads at each grade's core period; least 20.004 ns before a status load against 10 ns, 1.819 ns before a configuration load against 0.909 ns) and in the testbench's eleven runs at both periods. `make cdc-hold-probe` shows it catching seed 4's mutants 17 and 103 and a planted configuration-side fault; `make cdc-hold-survivors` shows that the three status-crossing survivors left keep the rule (r87). Record: [runs/r86_drain_and_crossing_hold.rst](runs/r86_drain_and_crossing_hold.rst).
 - `make mutant-proofs` lists the nine survivors that have no test: six are proved and three, in the status crossing, fail with traces as before (r88).
@@ -296,7 +296,6 @@ The RTL is frozen at commit a3ef493 (files in rtl/ and design.json's file list).
 
 ## Known weaknesses
 
-- The interface's table Handshake outputs in each state gives `s{t}_axis_tready` in normal operation as "1 unless the port's four-beat buffer is full". By the RTL (`rtl/mdec_ingress.sv`, read, not simulated for this) the register is loaded low once the entries held, the beat being pushed and the beat that the current `tready` may admit reach four, so `tready` can be 0 with one or two entries free. The statement that a port runs at most four beats ahead of the slowest stays true. The row was left as it stands.
 - `make hold-check` on the release 1.3 layouts (r36) reads the layout's 20 worst FF hold endpoints within 3.26 to 4.03 ps of sign-off's, against the bound of 5 ps; release 1.2 read within 1.71 ps. The difference comes from the layout tool's parasitic extraction, which reads the capture clock branch of `u_cube_write.write_a_west[148]` lighter than sign-off's; with sign-off's parasitics the layout's timer agrees within 0.05 ps, and no setting of the layout's extraction closes the gap (r48). The derivative's hold repair margin carries it instead (11 ps), and the bound has about 1 ps to spare. Why the gap grew from release 1.2 was not separated, since release 1.2's layouts were not timed again.
 - `make signoff` at grade 1g1 did not pass in one make from a clean clone: r39's ECO sign-off failed its faults item when fault copies ran out of disk, and passed when run again in the same clone. `make signoff-level` now stops before sign-off when the derived need is not free, but the check has not yet run in a whole `make signoff`. The need leaves out the run's own reports beside the faults and any other run that shares the disk, and the 0.5 GB that each fault writes was measured in two faults runs on the base layouts, where the two faults in the views did not run because those builds had no views, and the ECO's own two faults were not among them. The copy rule and /var/tmp are the sign-off command's, as its help and those runs show, so a new version of the command can change the need.
 - The spare plan was derived from release 1.2's placement and serves both grades; its estimate uses placement parasitics and ideal clocks. A lane-wide fix that takes spares from a second or third cluster pays 400 to 650 ps in the estimate (r28).
