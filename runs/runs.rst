@@ -959,3 +959,11 @@ The derivative in the compact outline (``signoff/mimo_dec_compact.toml``, ``make
      -
      -
      - passed, 2145 s, alone on the machine
+   * - r98 ``.ci/run`` from a clean clone of beb04c8, empty HOME, no FLOW_HOME
+     - CI, as r94, after the interface's bound on an ingress tready in normal operation (documents only)
+     -
+     -
+     -
+     -
+     -
+     - passed, 1931 s, alone on the machine

@@ -11,7 +11,7 @@ The commits after release 1.5 change documents and checks, and no RTL, constrain
 - A check bound into the configuration and status crossing (`tests/cdc_hold/cdc_hold_check.sv`) fails when a hold word changes within one period of the loading clock before an edge that loads it, the rule of the specification's section Clocks, resets and modes. `make cdc-hold` runs it in a bench of the crossing alone under random short core and ring resets (12,000 status loads at each grade's core period; least 20.004 ns before a status load against 10 ns, 1.819 ns before a configuration load against 0.909 ns) and in the testbench's eleven runs at both periods. `make cdc-hold-probe` shows it catching seed 4's mutants 17 and 103 and a planted configuration-side fault; `make cdc-hold-survivors` shows that the three status-crossing survivors left keep the rule (r87). Record: [runs/r86_drain_and_crossing_hold.rst](runs/r86_drain_and_crossing_hold.rst).
 - `make mutant-proofs` lists the nine survivors that have no test: six are proved and three, in the status crossing, fail with traces as before (r88).
 
-**Status: all five configurations passed their whole sign-off again with this bench, at 7bedbe7.** `make signoff-level SIGNOFF_ARGS='--record -j 6'` on the 1g0 base and ECO 1, the 1g1 base and ECO 1 and the derivative (r89 to r93) rebuilt each layout on this machine with the final DEF of its release (md5s of r29 to r32 and r51), gave SIGNOFF PASS with 29 or 30 checks and FLAT TIMING PASS, rebuilt the views with the same files (the views note names 7bedbe7 as the commit of its generation), and moved no recorded figure. Sign-off's mutants item still catches 30 of 30 with the search clock gate check and 29 of 30 with the main bench alone. The `--release` bars were not run again. Open: the row `review-D6` and the row `mutant-survivors`, now three status-crossing survivors and the squarer survivor's partial proof, and the three rows named below; neither the search clock gate check nor the hold word check counts at a release. Excerpts: `runs/r89_signoff_excerpt.txt` to `runs/r93_signoff_excerpt.txt`. The target tables of sections Release 1.4 and Release 1.3 hold for these runs at 7bedbe7 as they stand for r51 and r29 to r32: each run's figures equal the recorded ones (runs/signoff.csv kept its rows; for the derivative, r93 reads +34.2 ps setup, +7.8 ps hold, 0.280 ns latency, 0.040 ns skew and 26.26 mW), with branches at 99.5% and mutants at 96.7% by the main bench alone as in r72 to r76. The layout pictures in doc/ are unchanged, since every final DEF is. Besides `review-D6` and `mutant-survivors`, signoff/pending now holds three rows of the project's own: `drain-waiting-beat` (the drain bound for a beat that waits is checked by no run), `cdc-hold-signoff` (a 'tool:' row: sign-off's mutants item cannot carry the hold word check, and `make cdc-hold-probe` stands in) and `ci-time` (CI over the 20 minutes aimed at). CI from a clean clone of 704f110 with an empty HOME and no FLOW_HOME passed in 2197 s beside the sign-off run r92 (r94), from a clean clone of e099297, alone on the machine, in 1853 s (r95), from a clean clone of b8286a1, with the new rows in signoff/pending, alone in 1702 s (r96), and from a clean clone of fc60346, after a change to documents only, alone in 2145 s (r97), over the 20 minutes aimed at and above the 1090 s of f239653 in an earlier session. By the files' times in that clone, the drain probe and the hold word check with its probe took under a minute of it, `make test` about 5 minutes and ECO 1's steps about 10; the growth against the earlier run was not traced.
+**Status: all five configurations passed their whole sign-off again with this bench, at 7bedbe7.** `make signoff-level SIGNOFF_ARGS='--record -j 6'` on the 1g0 base and ECO 1, the 1g1 base and ECO 1 and the derivative (r89 to r93) rebuilt each layout on this machine with the final DEF of its release (md5s of r29 to r32 and r51), gave SIGNOFF PASS with 29 or 30 checks and FLAT TIMING PASS, rebuilt the views with the same files (the views note names 7bedbe7 as the commit of its generation), and moved no recorded figure. Sign-off's mutants item still catches 30 of 30 with the search clock gate check and 29 of 30 with the main bench alone. The `--release` bars were not run again. Open: the row `review-D6` and the row `mutant-survivors`, now three status-crossing survivors and the squarer survivor's partial proof, and the three rows named below; neither the search clock gate check nor the hold word check counts at a release. Excerpts: `runs/r89_signoff_excerpt.txt` to `runs/r93_signoff_excerpt.txt`. The target tables of sections Release 1.4 and Release 1.3 hold for these runs at 7bedbe7 as they stand for r51 and r29 to r32: each run's figures equal the recorded ones (runs/signoff.csv kept its rows; for the derivative, r93 reads +34.2 ps setup, +7.8 ps hold, 0.280 ns latency, 0.040 ns skew and 26.26 mW), with branches at 99.5% and mutants at 96.7% by the main bench alone as in r72 to r76. The layout pictures in doc/ are unchanged, since every final DEF is. Besides `review-D6` and `mutant-survivors`, signoff/pending now holds three rows of the project's own: `drain-waiting-beat` (the drain bound for a beat that waits is checked by no run), `cdc-hold-signoff` (a 'tool:' row: sign-off's mutants item cannot carry the hold word check, and `make cdc-hold-probe` stands in) and `ci-time` (CI over the 20 minutes aimed at). CI from a clean clone of 704f110 with an empty HOME and no FLOW_HOME passed in 2197 s beside the sign-off run r92 (r94), from a clean clone of e099297, alone on the machine, in 1853 s (r95), from a clean clone of b8286a1, with the new rows in signoff/pending, alone in 1702 s (r96), from a clean clone of fc60346, after a change to documents only, alone in 2145 s (r97), and from a clean clone of beb04c8, after another change to documents only, alone in 1931 s (r98), over the 20 minutes aimed at and above the 1090 s of f239653 in an earlier session. By the files' times in that clone, the drain probe and the hold word check with its probe took under a minute of it, `make test` about 5 minutes and ECO 1's steps about 10; the growth against the earlier run was not traced.
 
 ## Release 1.5
 
